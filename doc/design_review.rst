@@ -1,0 +1,56 @@
+.. ===========================================================================
+.. design_review.rst : review findings against the plan and their cover
+.. ===========================================================================
+
+=============
+Design review
+=============
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before any design work, by
+working concrete cases through it. Each finding below was shown with a
+failing case and fixed in the specification. The last column names the
+test or run that covers it. Runs are the testbench's ``+test`` names, and
+``model`` is the reference model's own test.
+
+====  ========  ==================================================  ==================================================  =====================================
+Row   Severity  Failing case                                        Fix                                                 Covered by
+====  ========  ==================================================  ==================================================  =====================================
+R1    high      Three macro rows and two 100 um channels need       Core height is three macro rows, two channels and   floorplan check in CI; first
+                1,449.6 um of height, more than the outline gives   two 10 um margins; channel width from the measured  placement run record
+                at 44% and a 1.6 aspect ratio. The west column      cell area; west column mirrored.
+                faced its port-0 control pins to the block edge.
+R2    high      The drop formula mixed quarter-scale D and M with   Formula in stored units with 4D and 4M and a        ``model`` (ladder solve at FEED 0,
+                full-scale T: 1.72 times the true drop at row 940   35-bit signed bracket (specification, section       0.5 and 1; the quarter-scale form is
+                with FEED = 0.                                      5.2).                                               seen to fail); bench ``workload``
+R3    high      A register-port reset clears the held address       Holders not reset, each synchronizer reset by its   bench ``resets``
+                while the request is in the pixel-side              own domain, outcomes per phase and minimum reset
+                synchronizer, so address 0 is written.              lengths in the interface specification, section 3.
+R4    high      VS 16 clocks after line 959 flips the bank while    Frame boundary at the first DE after VS; band-23    bench ``vblank_min``
+                the band-23 pass still reads.                       pass latches its bank at the end of line 959.
+R5    medium    A memory-window read with no video never finds a    Served in any clock in which the macro's port 0 is  bench ``windows``
+                slot, so reg_ack never comes.                       free; worst-case latency stated.
+R6    medium    A line of 1,281 clocks addresses ladder 320, which  Ladder and row counts saturate; no memory access    bench ``geometry``
+                aliases into band 6 of the grid.                    beyond ladder 319 or row 959.
+R7    medium    SRAM address and mask pins allow 40 ps of slew,     Per-macro address and mask registers with a         sign-off electrical check; first
+                which no cell meets at ss over a shared net.        dedicated driver near each pin; pins listed with    placed timing run record
+                                                                    their reason; SDC limit that the drivers meet.
+R8    medium    met5 supply straps put pin shapes inside the        met5 straps and pins stop at the keep-out edge.     floorplan check in CI; sign-off grid
+                north-east keep-out.                                                                                    and ir checks
+R9    medium    A drop pipeline deeper than four windows puts the   Each park write lands three windows after its       bench ``hblank_min`` with the RTL
+                park writes of ladders 316 to 319 into the next     read; each line's schedule runs on its own count.   assertion that no macro port is used
+                line's slots.                                                                                           twice in one clock
+====  ========  ==================================================  ==================================================  =====================================
+
+2. Later changes
+================
+
+One change to the plan was made while writing the specification. With the
+windows 12 clocks after the DE rise, a line's schedule ends at count 1303,
+past the next DE rise at the minimum blanking (count 1296). The schedule
+therefore runs on each line's own count instead of being restarted by the
+next DE rise, and the first access of the next line still comes 4 clocks
+after the last access of the previous one. It is covered by the bench run
+``hblank_min`` and the RTL assertion of row R9.
