@@ -94,8 +94,8 @@ video, in blanking and with no video at all.
 ----------------
 
 Addresses are word addresses. Bits not listed read 0 and are ignored on
-write. Scalars take their programmed value at the next frame boundary and
-hold it for that frame. Tables take effect as section 2.4 states.
+write. The scalars (CONTROL.ENABLE, SCALE, FEED and COUPLING) take their
+programmed value at the next frame boundary and hold it for that frame. Tables take effect as section 2.4 states.
 
 ===============  ===========  ======  ======  ===============================================
 Address          Name         Bits    Access  Function
@@ -122,7 +122,9 @@ Address          Name         Bits    Access  Function
 
 Predictor points exist for i < PRED_POINTS. The addresses of higher points
 are unmapped. The memory windows cover all 512 words of each macro and
-return its raw content.
+return its raw content. Words that the block never writes (accumulator
+words 320 to 511, grid words 480 to 511) and every word before the first
+frame hold unspecified values.
 
 The STATUS bits are listed in the next table.
 

@@ -94,8 +94,10 @@ pixels at columns x = 2c and x = 2c + 1.
 The frame boundary is the first DE rise after a VS event, not the VS event
 itself. The line that starts at the frame boundary is row 0, and each later
 DE rise adds one row. Row and column indices saturate at 959 and 2559 for
-all arithmetic, so a long line or an extra line reuses the last ladder or
-row and issues no memory access beyond ladder 319 or row 959.
+all arithmetic of the compensator. The accumulator issues no memory access
+for pairs beyond count 1279 of a line or for lines after the 960th of a
+frame, so a long line or an extra line never aliases into another ladder
+or band.
 
 The image is divided into 320 ladders of 8 columns (ladder l holds columns
 8l to 8l + 7, so one ladder is 4 clocks) and 24 bands of 40 rows. The grid
@@ -117,6 +119,8 @@ the following hold, and broken otherwise.
 Each violation sets a sticky status bit (interface specification, STATUS).
 A frame whose 961st line starts before the next VS event is broken as an
 extra-line frame, and the band-23 pass of that frame is abandoned.
+After a broken frame, the contents of both accumulator banks and of the
+grid are unspecified, and the next frame treats them as invalid.
 
 2.4 Output
 ----------
@@ -213,7 +217,7 @@ row k).
 -------------
 
 On node row r = 40b + 20 the accumulator computes the drop of ladder l at
-band b from the current frame's sums up to the row above, S(l, r-1) and
+band b from the current frame's double sum up to the row above,
 D(l, r-1), and the previous frame's T and M of the same ladder. With FEED
 and SCALE the values loaded at the frame boundary, all in stored units,
 
