@@ -1,0 +1,23 @@
+# =============================================================================
+# tools.mk : tool commands for synthesis, layout and equivalence
+# =============================================================================
+
+THREADS         ?= 8
+
+# Synthesis, and the line of its log that gives cells, area and slack
+SYNTH           = gatesyn tools/synth.tcl
+SYNTH_SUMMARY   = 'FLOW-040'
+
+# Layout in OpenROAD's commands. A constraint that finds no object, or an
+# exception left with nothing, is only a warning in the log.
+LAYOUT          = laypnr -exit
+LAYOUT_SDC_MISS = '\[WARNING STA-[0-9]+\] .*(not found|does nothing)'
+
+# Equivalence of the placed netlist with the RTL
+EQUIV           = bash tools/eqcheck.sh
+
+# Cells that synthesis may not choose: the kits' probe and low-power cells,
+# and on sky130 the scan flip-flops, which the scan swap puts in later
+SKY130_DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
+                  sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+IHP_DONT_USE    = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
