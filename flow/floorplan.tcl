@@ -1,0 +1,317 @@
+# =============================================================================
+# floorplan.tcl : outline, macros, keep-out, pins and SRAM pin drivers
+# =============================================================================
+
+source flow/settings.tcl
+source flow/common.tcl
+
+read_views
+read_verilog $netlist
+link_design $top
+read_sdc $sdc_file
+set_dont_use $dont_use
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# =============================================================================
+# SRAM pin drivers
+# =============================================================================
+
+# Every address and mask pin of every SRAM gets a driver of its own, which the
+# macro placement below puts beside the pin.
+set sram_instances [get_cells -filter "ref_name == $sram_master"]
+if {[llength $sram_instances] != [expr {[llength $macro_slots] / 3}]} {
+    error "floorplan: found [llength $sram_instances] instances of $sram_master"
+}
+
+set sram_drivers {}
+foreach sram $sram_instances {
+    foreach pin [sram_driven_pins $sram] {
+        set driver [insert_buffer -buffer_cell $sram_driver_master -load_pins $pin \
+                        -buffer_name sram_pin_driver -net_name sram_pin_net]
+        lappend sram_drivers [list [get_full_name $driver] [get_full_name $sram] [get_property $pin lib_pin_name]]
+    }
+}
+puts "floorplan: [llength $sram_drivers] SRAM pin drivers"
+
+# =============================================================================
+# Outline from the measured cell area
+# =============================================================================
+
+# Flip-flops count at the area of their scan twins, which replace them before
+# the first placement.
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    set twin [scan_twin [$master getName]]
+    if {$twin ne ""} {
+        set twin_master [$db findMaster $twin]
+        set area [expr {[microns [$twin_master getWidth]] * [microns [$twin_master getHeight]]}]
+    }
+    set cell_area [expr {$cell_area + $area}]
+}
+
+set keepout_area [expr {$keepout_size * $keepout_size}]
+set core_area    [expr {$cell_area / $start_utilization + $macro_area + $keepout_area}]
+set core_height  [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
+set core_width   [expr {round($core_area / $core_height / $site_width) * $site_width}]
+
+initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
+    -core_area [list 0 0 $core_width $core_height] -site $site
+source $platform_dir/make_tracks.tcl
+
+# =============================================================================
+# Macros
+# =============================================================================
+
+set sram_master_db [$db findMaster $sram_master]
+set macro_width  [microns [$sram_master_db getWidth]]
+set macro_height [microns [$sram_master_db getHeight]]
+
+# Macro rows, top edges on the route grid, margins kept
+set bottom_top [expr {$macro_top_offset + $macro_grid * ceil(($edge_margin + $macro_height - $macro_top_offset) / $macro_grid)}]
+set upper_top  [expr {$macro_top_offset + $macro_grid * floor(($core_height - $edge_margin - $macro_top_offset) / $macro_grid)}]
+set middle_top [expr {$bottom_top + $macro_grid * round(($upper_top - $bottom_top) / 2.0 / $macro_grid)}]
+set row_y [dict create \
+    S [expr {$bottom_top - $macro_height}] \
+    M [expr {$middle_top - $macro_height}] \
+    N [expr {$upper_top - $macro_height}]]
+
+# Macro columns, the outer ones a margin from the edge
+set west_x   [expr {$site_width * ceil($edge_margin / $site_width)}]
+set east_x   [expr {$site_width * floor(($core_width - $edge_margin - $macro_width) / $site_width)}]
+set centre_x [expr {$site_width * round(($west_x + $east_x) / 2.0 / $site_width)}]
+set column_x [dict create W $west_x C $centre_x E $east_x]
+
+set lower_channel [expr {[dict get $row_y M] - $bottom_top}]
+set upper_channel [expr {[dict get $row_y N] - $middle_top}]
+set west_channel  [expr {$centre_x - $west_x - $macro_width}]
+set east_channel  [expr {$east_x - $centre_x - $macro_width}]
+if {min($lower_channel, $upper_channel, $west_channel, $east_channel) < 2 * $macro_halo} {
+    error "floorplan: the macros do not fit a core of $core_width x $core_height um"
+}
+
+set placed_slots {}
+foreach sram $sram_instances {
+    set name [get_full_name $sram]
+    if {![regexp {^(u_\w+)[./]u_macro$} $name -> wrapper]} {
+        error "floorplan: SRAM $name is not the u_macro of a wrapper"
+    }
+    set slot ""
+    foreach {candidate instance orientation} $macro_slots {
+        if {$instance eq $wrapper} { set slot $candidate; break }
+    }
+    if {$slot eq ""} {
+        error "floorplan: no slot for $name"
+    }
+    set x [dict get $column_x [string index $slot 1]]
+    set y [dict get $row_y [string index $slot 0]]
+    place_macro -macro_name $name -location [list $x $y] -orientation $orientation -exact
+    [$block findInst $name] setPlacementStatus FIRM
+    lappend placed_slots $slot
+}
+if {[llength [lsort -unique $placed_slots]] != [llength $sram_instances]} {
+    error "floorplan: two SRAMs share a slot ($placed_slots)"
+}
+
+# =============================================================================
+# Keep-out
+# =============================================================================
+
+set keepout_box [list [expr {$core_width - $keepout_size}] [expr {$core_height - $keepout_size}] \
+                      $core_width $core_height]
+create_blockage -region $keepout_box
+foreach layer {met1 met2 met3 met4} {
+    odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
+        {*}[lmap value $keepout_box { dbu $value }]
+}
+
+# =============================================================================
+# Rows and taps
+# =============================================================================
+
+# Rows end two sites short of the keep-out, so that it holds no tap, and the
+# rails, which run a little past the last site, stay outside it too.
+set keepout_x [expr {[dbu [lindex $keepout_box 0]] - 2 * [dbu $site_width]}]
+set keepout_y [dbu [lindex $keepout_box 1]]
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMax] <= $keepout_y || [$row_box xMax] <= $keepout_x} continue
+    set site_db [$row getSite]
+    set sites [expr {($keepout_x - [$row_box xMin]) / [$site_db getWidth]}]
+    set name   [$row getName]
+    set origin [$row getOrigin]
+    set orient [$row getOrient]
+    odb::dbRow_destroy $row
+    odb::dbRow_create $block $name $site_db {*}$origin $orient HORIZONTAL $sites [$site_db getWidth]
+}
+
+tapcell -distance $tap_distance -tapcell_master $tap_master \
+    -halo_width_x $macro_halo -halo_width_y $macro_halo
+
+# Between a macro and the core edge lies only a margin, which keeps no rows
+# above and below the macro. Beside it the short rows and their taps are
+# removed too, and the placer is kept out of the margins and the halos.
+set reach [expr {$edge_margin + $macro_grid}]
+set margin_boxes {}
+foreach sram $sram_instances {
+    set box [[$block findInst [get_full_name $sram]] getBBox]
+    set x0 [expr {[microns [$box xMin]] - $macro_halo}]
+    set y0 [expr {[microns [$box yMin]] - $macro_halo}]
+    set x1 [expr {[microns [$box xMax]] + $macro_halo}]
+    set y1 [expr {[microns [$box yMax]] + $macro_halo}]
+    if {$y0 < $reach} { set y0 0 }
+    if {$core_height - $y1 < $reach} { set y1 $core_height }
+    if {$x0 < $reach} { lappend margin_boxes [list 0 $y0 $x0 $y1]; set x0 0 }
+    if {$core_width - $x1 < $reach} { lappend margin_boxes [list $x1 $y0 $core_width $y1]; set x1 $core_width }
+    create_blockage -region [list $x0 $y0 $x1 $y1]
+}
+foreach margin $margin_boxes {
+    lassign [lmap value $margin { dbu $value }] x0 y0 x1 y1
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            odb::dbRow_destroy $row
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $tap_master} continue
+        set box [$inst getBBox]
+        if {[$box xMin] >= $x0 && [$box xMax] <= $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+            odb::dbInst_destroy $inst
+        }
+    }
+}
+
+# Soft blockages where the channels cross keep the placer from filling the
+# mouths of the channels, where global routes meet.
+foreach x [list [expr {$west_x + $macro_width}] [expr {$centre_x + $macro_width}]] \
+        width [list $west_channel $east_channel] {
+    foreach y [list $bottom_top $middle_top] height [list $lower_channel $upper_channel] {
+        create_blockage -region [list $x $y [expr {$x + $width}] [expr {$y + $height}]] -soft
+    }
+}
+
+# =============================================================================
+# Pins
+# =============================================================================
+
+# Video in enters the upper channel, reaching down beside the macro only where
+# the channel is too narrow for its pins.
+set upper_channel_bottom $middle_top
+set upper_channel_top    [dict get $row_y N]
+set west_pins   [get_ports $west_ports]
+set west_pitch  [microns [[[$db getTech] findLayer $pin_layer_horizontal] getPitch]]
+set west_length [expr {2 * $west_pitch * [llength $west_pins]}]
+set west_bottom [expr {min($upper_channel_bottom, $upper_channel_top - $west_length)}]
+set_io_pin_constraint -pin_names $west_pins -region left:$west_bottom-$upper_channel_top
+set_io_pin_constraint -pin_names [get_ports $east_ports] \
+    -region right:$upper_channel_bottom-[expr {$core_height - $keepout_size - $edge_margin}]
+set_io_pin_constraint -pin_names [get_ports $register_ports] \
+    -region bottom:[expr {$west_x + $macro_width}]-$centre_x
+set_io_pin_constraint -pin_names [get_ports $test_ports] \
+    -region bottom:[expr {$centre_x + $macro_width}]-$east_x
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
+    -min_distance 1 -min_distance_in_tracks \
+    -exclude top:* \
+    -exclude right:[expr {$core_height - $keepout_size}]-$core_height
+
+# =============================================================================
+# Place the SRAM pin drivers
+# =============================================================================
+
+# Each driver goes on the nearest free legal site outside the macro's halo,
+# clear of the taps and of the drivers placed before it.
+set occupied [dict create]
+set farthest 0.0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || ![$inst isPlaced]} continue
+    set box [$inst getBBox]
+    dict lappend occupied [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+foreach entry $sram_drivers {
+    lassign $entry driver_name sram_name pin_name
+    set sram  [$block findInst $sram_name]
+    set pin_box [[$sram findITerm $pin_name] getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+    set macro_box [$sram getBBox]
+    set halo   [dbu $macro_halo]
+    set window [dbu [expr {3 * $sram_driver_reach}]]
+
+    set driver [$block findInst $driver_name]
+    set width  [[$driver getMaster] getWidth]
+    set best {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        set y0 [$row_box yMin]
+        set y1 [$row_box yMax]
+        if {abs(($y0 + $y1) / 2 - $pin_y) > $window} continue
+        set step [[$row getSite] getWidth]
+        set row_x0 [$row_box xMin]
+        set first [expr {$row_x0 + $step * max(0, ($pin_x - $window - $row_x0) / $step)}]
+        set last  [expr {min([$row_box xMax], $pin_x + $window) - $width}]
+        set taken [expr {[dict exists $occupied $y0] ? [dict get $occupied $y0] : {}}]
+        for {set x0 $first} {$x0 <= $last} {incr x0 $step} {
+            set x1 [expr {$x0 + $width}]
+            if {$x1 > [$macro_box xMin] - $halo && $x0 < [$macro_box xMax] + $halo &&
+                $y1 > [$macro_box yMin] - $halo && $y0 < [$macro_box yMax] + $halo} continue
+            set clash 0
+            foreach span $taken {
+                if {$x1 > [lindex $span 0] && $x0 < [lindex $span 1]} { set clash 1; break }
+            }
+            if {$clash} continue
+            set dx [expr {max(0, max($x0 - $pin_x, $pin_x - $x1))}]
+            set dy [expr {max(0, max($y0 - $pin_y, $pin_y - $y1))}]
+            set distance [expr {hypot($dx, $dy)}]
+            if {$best eq "" || $distance < [lindex $best 0]} {
+                set best [list $distance $x0 $y0 [$row getOrient]]
+            }
+        }
+    }
+    if {$best eq ""} {
+        error "floorplan: no site for the driver of $sram_name/$pin_name"
+    }
+    lassign $best distance x0 y0 orientation
+    if {[microns $distance] > $sram_driver_reach} {
+        error "floorplan: the driver of $sram_name/$pin_name is [format %.1f [microns $distance]] um from its pin"
+    }
+    place_inst -name $driver_name -location [list [microns $x0] [microns $y0]] \
+        -orientation $orientation -status LOCKED
+    set_dont_touch [get_cells $driver_name]
+    dict lappend occupied $y0 [list $x0 [expr {$x0 + $width}]]
+    set farthest [expr {max($farthest, [microns $distance])}]
+}
+
+# =============================================================================
+# Record
+# =============================================================================
+
+set free_area [expr {$core_width * $core_height - $macro_area - $keepout_area}]
+set report [open $build/reports/floorplan.rpt w]
+puts $report "cell_area_um2          [format %.1f $cell_area]"
+puts $report "macro_area_um2         [format %.1f $macro_area]"
+puts $report "keepout_area_um2       [format %.1f $keepout_area]"
+puts $report "core_width_um          [format %.2f $core_width]"
+puts $report "core_height_um         [format %.2f $core_height]"
+puts $report "aspect_ratio           [format %.3f [expr {$core_width / $core_height}]]"
+puts $report "start_utilization      [format %.4f [expr {$cell_area / $free_area}]]"
+puts $report "lower_channel_um       [format %.2f $lower_channel]"
+puts $report "upper_channel_um       [format %.2f $upper_channel]"
+puts $report "west_channel_um        [format %.2f $west_channel]"
+puts $report "east_channel_um        [format %.2f $east_channel]"
+puts $report "bottom_margin_um       [format %.2f [dict get $row_y S]]"
+puts $report "top_margin_um          [format %.2f [expr {$core_height - $upper_top}]]"
+puts $report "sram_pin_drivers       [llength $sram_drivers]"
+puts $report "sram_driver_farthest   [format %.2f $farthest]"
+close $report
+
+save_stage 1_floorplan

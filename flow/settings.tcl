@@ -1,0 +1,110 @@
+# =============================================================================
+# settings.tcl : layout settings by stage
+# =============================================================================
+
+set top          yucamane_irc
+set build        $::env(FLOW_BUILD)
+set threads      $::env(FLOW_THREADS)
+
+# =============================================================================
+# Kit and views
+# =============================================================================
+
+set platform_dir $::env(FLOW_HOME)/platforms/sky130hd
+set cell_lib_dir $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib
+
+set tech_lef     $platform_dir/lef/sky130_fd_sc_hd.tlef
+set cell_lef     $platform_dir/lef/sky130_fd_sc_hd_merged.lef
+set slow_liberty $cell_lib_dir/sky130_fd_sc_hd__ss_100C_1v60.lib
+
+set sram_master  sky130_sram_2kbyte_1rw1r_32x512_8
+set sram_lef     $build/views/$sram_master.lef
+set sram_liberty $build/views/${sram_master}_TT_1p8V_25C.lib
+
+set netlist      $::env(FLOW_NETLIST)
+set sdc_file     $::env(FLOW_SDC)
+
+set site         unithd
+set row_height   2.72
+set site_width   0.46
+set tap_master   sky130_fd_sc_hd__tapvpwrvgnd_1
+set tap_distance 14
+set tie_master   sky130_fd_sc_hd__conb_1
+
+set dont_use {
+    sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8
+    sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
+}
+
+# =============================================================================
+# Floorplan
+# =============================================================================
+
+set start_utilization     0.44
+set utilization_tolerance 0.01
+set aspect_ratio          1.6
+set edge_margin           10.0
+set keepout_size          200.0
+
+# Macro rows sit with their top edge this far above a multiple of the
+# global-route grid (15 met2 tracks), where SRAM columns routed clean.
+set macro_grid            6.9
+set macro_top_offset      0.8
+set macro_halo            2.0
+
+# Slot, instance and orientation of each macro, west to east and north to
+# south. Port 0 of every macro faces a horizontal channel, and its control
+# pins a vertical one.
+set macro_slots {
+    NW u_grid_0   MY
+    NC u_grid_1   R0
+    MW u_acc_a_hi MY
+    MC u_grid_2   MX
+    ME u_grid_3   MX
+    SW u_acc_a_lo R180
+    SC u_acc_b_lo MX
+    SE u_acc_b_hi MX
+}
+
+# Pins by edge
+set pin_layer_horizontal  met3
+set pin_layer_vertical    met2
+set west_ports            {pix_clk pix_rst_n vin_de vin_hs vin_vs vin_data[*]}
+set east_ports            {vout_de vout_hs vout_vs vout_data[*]}
+set register_ports        {reg_clk reg_rst_n reg_req reg_we reg_addr[*] reg_wdata[*]
+                           reg_ack reg_rdata[*]}
+set test_ports            {test_mode scan_en scan_in[*] scan_out[*]}
+
+# SRAM pin drivers
+set sram_driver_master    sky130_fd_sc_hd__buf_8
+set sram_driven_patterns  {addr0* wmask0*}
+set sram_driver_reach     10.0
+
+# =============================================================================
+# Power grid
+# =============================================================================
+
+set rail_width            0.48
+set met4_width            1.6
+set met4_pitch            27.14
+set met5_width            1.6
+set met5_pitch            27.2
+
+# =============================================================================
+# Scan
+# =============================================================================
+
+set scan_enable_port      scan_en
+set clock_gate_master     sky130_fd_sc_hd__sdlclkp_*
+set clock_gate_count      6
+
+# =============================================================================
+# Placement
+# =============================================================================
+
+set place_density         0.60
+set place_seed            1
+set min_routing_layer     met1
+set max_routing_layer     met4
+set max_wire_length       800
+set port_buffer_master    sky130_fd_sc_hd__buf_4
