@@ -7,7 +7,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 
-PRED_POINTS ?= 17
+PRED_POINTS ?= 33
 BUILD       ?= build/flow
 STAMPS      := $(BUILD)/stamps
 
