@@ -45,8 +45,8 @@ export FLOW_THREADS := $(THREADS)
 export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC     := $(SDC)
 
-.PHONY: all views synth synth-ihp floorplan power scan place equivalence early \
-        check-floorplan check-floorplan-bad clean-flow FORCE
+.PHONY: all sram-views synth synth-ihp floorplan power scan place route-global placed-picture \
+        equivalence early check-floorplan check-floorplan-bad check-route clean-flow FORCE
 
 all: place check-floorplan
 
@@ -87,7 +87,7 @@ endef
 # SRAM views
 # =============================================================================
 
-views: $(SRAM_LEF) $(SRAM_LIB)
+sram-views: $(SRAM_LEF) $(SRAM_LIB)
 
 $(STAMPS)/views.hash: FORCE
 	$(call stamp,views,flow/sram_views.py $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib,)
@@ -132,6 +132,7 @@ floorplan: $(BUILD)/1_floorplan.odb
 power:     $(BUILD)/2_power.odb
 scan:      $(BUILD)/3_scan.odb
 place:     $(BUILD)/4_place.odb
+route-global: $(BUILD)/4_route_global.odb
 
 $(STAMPS)/floorplan.hash: FORCE $(NETLIST) $(SRAM_LEF) $(SRAM_LIB)
 	$(call stamp,floorplan,flow/floorplan.tcl $(LAYOUT_TCL) $(SDC) $(NETLIST) $(SRAM_LEF) $(SRAM_LIB),)
@@ -160,6 +161,131 @@ $(BUILD)/4_place.odb $(BUILD)/placed.def $(BUILD)/placed.v &: $(STAMPS)/place.ha
 	$(call matched,place)
 	@head -2 $(BUILD)/reports/place_timing.rpt
 
+# Global route of the placement, judged for congestion before the clock tree
+$(STAMPS)/route_global.hash: FORCE $(BUILD)/4_place.odb
+	$(call stamp,route_global,flow/route_global.tcl $(LAYOUT_TCL) $(SDC) $(BUILD)/4_place.odb,)
+
+$(BUILD)/4_route_global.odb: $(STAMPS)/route_global.hash
+	$(call timed,route_global,$(LAYOUT) flow/route_global.tcl)
+	@echo "route overflow $$($(ROUTE_OVERFLOW) $(BUILD)/reports/route_global.rpt)"
+	@head -2 $(BUILD)/reports/route_global_timing.rpt
+
+# =============================================================================
+# Scan chains, clock tree and routing
+# =============================================================================
+
+.PHONY: stitch cts global-route route gds views layout
+
+ROUTE_TCL := flow/settings_route.tcl flow/corners.tcl $(LAYOUT_TCL)
+
+stitch:       $(BUILD)/5_stitch.odb
+cts:          $(BUILD)/6_cts.odb
+global-route: $(BUILD)/7_global_route.odb
+route:        $(BUILD)/final.def
+
+$(STAMPS)/stitch.hash: FORCE $(BUILD)/4_place.odb
+	$(call stamp,stitch,flow/stitch.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/4_place.odb,)
+
+$(BUILD)/5_stitch.odb $(BUILD)/scan_chains.tsv &: $(STAMPS)/stitch.hash
+	$(call timed,stitch,$(LAYOUT) flow/stitch.tcl)
+
+$(STAMPS)/cts.hash: FORCE $(BUILD)/5_stitch.odb
+	$(call stamp,cts,flow/cts.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/5_stitch.odb,)
+
+$(BUILD)/6_cts.odb: $(STAMPS)/cts.hash
+	$(call timed,cts,$(LAYOUT) flow/cts.tcl)
+	$(call matched,cts)
+	@head -3 $(BUILD)/reports/cts_timing.rpt
+
+$(STAMPS)/global_route.hash: FORCE $(BUILD)/6_cts.odb
+	$(call stamp,global_route,flow/global_route.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/6_cts.odb,)
+
+$(BUILD)/7_global_route.odb: $(STAMPS)/global_route.hash
+	$(call timed,global_route,$(LAYOUT) flow/global_route.tcl)
+	$(call matched,global_route)
+	@head -6 $(BUILD)/reports/global_route_timing.rpt
+
+$(STAMPS)/route.hash: FORCE $(BUILD)/7_global_route.odb
+	$(call stamp,route,flow/route.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/7_global_route.odb,)
+
+$(BUILD)/8_route.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/route.hash
+	$(call timed,route,$(LAYOUT) flow/route.tcl)
+	$(call matched,route)
+	@head -6 $(BUILD)/reports/route_timing.rpt
+
+# =============================================================================
+# GDS and picture
+# =============================================================================
+
+SKY130_LYT      := $(FLOW_HOME)/platforms/sky130hd/sky130hd.lyt
+SKY130_CELL_GDS := $(FLOW_HOME)/platforms/sky130hd/gds/sky130_fd_sc_hd.gds
+SRAM_GDS        := $(SRAM_KIT)/gds/$(SRAM).gds
+PYTHON_EXE      ?= python3
+
+gds: $(BUILD)/final.gds $(BUILD)/final.png
+
+$(STAMPS)/gds.hash: FORCE $(BUILD)/final.def
+	$(call stamp,gds,flow/gds.py $(BUILD)/final.def $(SKY130_LYT) $(SKY130_CELL_GDS) $(SRAM_GDS) $(SRAM_LEF),)
+
+$(BUILD)/final.gds: $(STAMPS)/gds.hash
+	$(call timed,gds,$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --lyt $(SKY130_LYT) \
+	    --lef $(SKY130_TECH_LEF) $(SKY130_CELL_LEF) $(SRAM_LEF) \
+	    --gds $(SKY130_CELL_GDS) $(SRAM_GDS) --out $@)
+
+placed-picture: $(BUILD)/placed.png
+
+$(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
+	$(call timed,placed_picture,env QT_QPA_PLATFORM=offscreen PICTURE_TECH_LEF=$(SKY130_TECH_LEF) \
+	    PICTURE_CELL_LEF=$(SKY130_CELL_LEF) PICTURE_SRAM_LEF=$(SRAM_LEF) PICTURE_DEF=$(BUILD)/placed.def \
+	    PICTURE_RESOLUTION=3 PICTURE_FILE=$@ openroad -no_init -exit flow/picture.tcl)
+
+$(BUILD)/final.png: $(STAMPS)/gds.hash flow/picture.tcl
+	$(call timed,picture,env QT_QPA_PLATFORM=offscreen PICTURE_TECH_LEF=$(SKY130_TECH_LEF) \
+	    PICTURE_CELL_LEF=$(SKY130_CELL_LEF) PICTURE_SRAM_LEF=$(SRAM_LEF) PICTURE_DEF=$(BUILD)/final.def \
+	    PICTURE_RESOLUTION=2 PICTURE_FILE=$@ openroad -no_init -exit flow/picture.tcl)
+
+# =============================================================================
+# Hand-off views
+# =============================================================================
+
+HANDOFF     := $(BUILD)/handoff
+CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+CORNER_LIBS := $(foreach corner,$(CORNERS),$(HANDOFF)/yucamane_irc_$(corner).lib)
+
+views: $(HANDOFF)/yucamane_irc.gds $(HANDOFF)/yucamane_irc.lef $(CORNER_LIBS) \
+       $(HANDOFF)/yucamane_irc.v $(HANDOFF)/yucamane_irc.sdc
+
+$(STAMPS)/handoff.hash: FORCE $(BUILD)/8_route.odb
+	$(call stamp,handoff,flow/views.tcl flow/abstract.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/8_route.odb,)
+
+# The timing views are written from the constraints without their port
+# drivers, each corner in a session of its own and in functional mode.
+$(HANDOFF)/views.sdc: $(STAMPS)/handoff.hash
+	@mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' $(SDC) > $@
+
+$(CORNER_LIBS): $(HANDOFF)/yucamane_irc_%.lib: $(HANDOFF)/views.sdc
+	$(call timed,views_$*,env VIEW_CORNER=$* SIGNOFF_MODE=func $(LAYOUT) flow/views.tcl)
+	$(call matched,views_$*)
+
+$(HANDOFF)/yucamane_irc.lef: $(STAMPS)/handoff.hash
+	@mkdir -p $(HANDOFF)
+	$(call timed,abstract,$(LAYOUT) flow/abstract.tcl)
+
+$(HANDOFF)/yucamane_irc.gds: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/yucamane_irc.v: $(BUILD)/final.v
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/yucamane_irc.sdc: $(SDC)
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+layout: route gds views
+
 # =============================================================================
 # Checks
 # =============================================================================
@@ -180,6 +306,13 @@ check-floorplan-bad: $(SRAM_LEF)
 	     { cat $(BUILD)/logs/check_floorplan_bad.log; echo "check-floorplan-bad: no $$kind failure"; exit 1; }; done
 	@echo "check-floorplan-bad: every fault of the bad case was found"
 
+# Fails where any layer overflows, or where the router's summary can't be read
+check-route: $(BUILD)/4_route_global.odb
+	@overflow=$$($(ROUTE_OVERFLOW) $(BUILD)/reports/route_global.rpt); \
+	 if [ -z "$$overflow" ]; then echo "check-route: no overflow figure in $(BUILD)/reports/route_global.rpt"; exit 1; fi; \
+	 if [ "$$overflow" -ne 0 ]; then echo "check-route: $$overflow tracks overflow"; exit 1; fi; \
+	 echo "check-route: no overflow"
+
 equivalence: $(BUILD)/placed.v
 	$(call timed,equivalence,$(EQUIV) $(BUILD)/equivalence $(BUILD)/placed.v $(BUILD)/synth/stages $(PRED_POINTS) \
 	    $(SKY130_SLOW_LIB) $(SRAM_LIB) -- $(RTL_SKY130))
@@ -189,3 +322,34 @@ early: $(BUILD)/placed.def
 
 clean-flow:
 	rm -rf $(BUILD)
+
+# =============================================================================
+# Tests
+# =============================================================================
+
+.PHONY: model-test bench ci sim
+
+# One run of the testbench by hand (TEST=NAME, SEED=N). The kit's SRAM model
+# prints every access, so the run takes a quiet copy from the build folder.
+TEST ?= workload
+SEED ?= 1
+SRAM_MODEL_QUIET := $(BUILD)/models/$(SRAM).v
+
+$(SRAM_MODEL_QUIET): $(SRAM_KIT)/verilog/$(SRAM).v
+	@mkdir -p $(dir $@)
+	sed -e 's/VERBOSE *= *1/VERBOSE = 0/' $< > $@
+
+sim: $(SRAM_MODEL_QUIET)
+	@mkdir -p $(BUILD)/sim
+	sed -e 's|.*sky130_sram_macros/verilog/.*|$(SRAM_MODEL_QUIET)|' tb/files.f > $(BUILD)/sim/files.f
+	$(SIM) -f $(BUILD)/sim/files.f --top yucamane_irc_tb --seed $(SEED) +test=$(TEST) +seed=$(SEED) +period_ns=12.755
+
+model-test:
+	python3 -m pytest -q model
+
+bench:
+	signoff run signoff/yucamane_irc.toml --only lock,design,bench,mutants --out build/signoff/bench
+
+# Every landing: model, bench and mutants, the flow through placement with
+# its checks, equivalence of the placed netlist, and the early sign-off.
+ci: model-test bench place check-floorplan check-floorplan-bad equivalence early synth-ihp

@@ -32,12 +32,24 @@
   "bench": {
     "top": "yucamane_irc_tb",
     "files": [
+      "tb/irc_tb_pkg.sv",
       "tb/yucamane_irc_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [],
     "seconds": null,
-    "plusargs": []
+    "plusargs": [
+      "+test=workload",
+      "+test=resets +seed=3 +verilator+rand+reset+2",
+      "+test=vblank_min +seed=4 +verilator+rand+reset+2",
+      "+test=windows +seed=5 +verilator+rand+reset+2",
+      "+test=geometry +seed=6 +verilator+rand+reset+2",
+      "+test=hblank_min +seed=7 +verilator+rand+reset+2",
+      "+test=tables +seed=8 +verilator+rand+reset+2",
+      "+test=regs +seed=9 +verilator+rand+reset+2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/irc_model.py",
