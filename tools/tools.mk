@@ -13,6 +13,10 @@ SYNTH_SUMMARY   = 'FLOW-040'
 LAYOUT          = laypnr -exit
 LAYOUT_SDC_MISS = '\[WARNING STA-[0-9]+\] .*(not found|does nothing)'
 
+# Total overflow, in tracks, from the last line of the router's final
+# congestion table in a copy of its log
+ROUTE_OVERFLOW  = awk '/GRT-0096/ { table = 1 } table && $$1 == "Total" { print $$NF; exit }'
+
 # Equivalence of the placed netlist with the RTL
 EQUIV           = bash tools/eqcheck.sh
 
@@ -21,3 +25,6 @@ EQUIV           = bash tools/eqcheck.sh
 SKY130_DONT_USE = sky130_fd_sc_hd__probe_p_8 sky130_fd_sc_hd__probec_p_8 \
                   sky130_fd_sc_hd__lpflow_* sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*
 IHP_DONT_USE    = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
+
+# Simulation of the testbench, four-state, from the repository's root
+SIM             = poppy sim
