@@ -24,6 +24,10 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
 
+# Every unit is optimized across its borders but keeps its path in the names
+# of its cells, so that the layout can find a unit's logic by query.
+set_keep_hierarchy -all -across
+
 read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 
 synthesize -stages $output/stages
@@ -32,4 +36,4 @@ synthesize -stages $output/stages
 report_results        > $output/results.rpt
 report_cell_usage     > $output/cells.rpt
 report_checks -path_count 20 > $output/paths.rpt
-write_netlist $output/$top.v
+write_netlist -flat -paths $output/$top.v

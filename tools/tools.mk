@@ -28,3 +28,14 @@ IHP_DONT_USE    = sg13g2_lgcp_1 sg13g2_sighold sg13g2_dfrbp_2
 
 # Simulation of the testbench, four-state, from the repository's root
 SIM             = poppy sim
+
+# The scan shift and four-state benches, from X. Gate-level runs take the
+# kit's cell models without their specify blocks, and every flip-flop
+# switches one time unit after its clock, so that a clock tree without
+# delay cannot race the data that it clocks.
+SIM_THREADS     ?= 4
+SIM_BENCH       = $(SIM) --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify \
+                  -DFUNCTIONAL -DUNIT_DELAY=\#1
+
+# $(call sim_run,TOP,FILELIST) runs the bench TOP from a list of sources
+sim_run         = $(SIM_BENCH) --top $(1) -f $(2)
