@@ -54,3 +54,17 @@ therefore runs on each line's own count instead of being restarted by the
 next DE rise, and the first access of the next line still comes 4 clocks
 after the last access of the previous one. It is covered by the bench run
 ``hblank_min`` and the RTL assertion of row R9.
+
+The floorplan was changed after the first global route, as the next table
+shows.
+
+====  ========  ==================================================  ==================================================  =====================================
+Row   Severity  Failing case                                        Fix                                                 Covered by
+====  ========  ==================================================  ==================================================  =====================================
+L1    high      At 0.355 mm2 of cells the horizontal channels are   Margins cut to 3.4 um; channels shared by their     ``make check-floorplan`` (each channel
+                66.46 and 59.56 um, below the 75 um floor, and the  traffic (59.56, 80.26, 60.72 and 117.30 um); the    at its derived width); ``make
+                first global route overflows by 59,987 tracks,      register file, predictor and pixel side of the      route-global`` and ``make
+                with the tables and their readers spread over       compensator fenced into the free slot; register     check-route``; record "Floorplan
+                every channel.                                      port at the east channel. Overflow is 24,923, so    redesign"
+                                                                    the case stays open.
+====  ========  ==================================================  ==================================================  =====================================

@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. floorplan.rst : outline, macros, channels, pins and grid of the block
+.. floorplan.rst : outline, macros, channels, regions, pins and grid
 .. ===========================================================================
 
 =======================
@@ -11,16 +11,29 @@ Yucamane-IRC floorplan
 
 Yucamane-IRC is one flat sky130hd block. Its eight SRAMs stand in a 3 x 3
 grid of slots with the north-east slot left empty, and the standard cells
-fill two horizontal and two vertical channels between them, the empty slot
-and the edge margins. A 200 um square keep-out in the north-east corner
-holds the chip's process monitor. Video enters on the west edge into the
-upper channel and leaves on the east edge below the keep-out. The register
-and test ports lie on the south edge, at the foot of the vertical channels.
+fill two horizontal and two vertical channels between them and the free
+slot. A 200 um square keep-out in the north-east corner holds the chip's
+process monitor. Video enters on the west edge into the upper channel and
+leaves on the east edge below the keep-out. The register port lies on the
+south edge at the foot of the east channel, and the test port at the foot of
+the west channel.
+
+The free slot beside the keep-out is the table area. It holds the register
+file, the current predictor and the pixel side of the compensator, which
+read the register file's tables every clock. The accumulator and the
+register port stand in the east channel below it, and the grid side of the
+compensator and the relaxation in the upper channel.
 
 The floorplan is made by the layout's floorplan stage from the synthesized
 netlist, so the outline follows the measured cell area. The figures below
-are those of the run recorded in "First placement" (runs), on the netlist
-of that record.
+are those of the run recorded in "Floorplan redesign" (runs), at
+PRED_POINTS = 33.
+
+The layout at the first placement is shown below. The grey area is the
+table area, and the dark square in its corner the keep-out. The picture is
+written by ``make placed-picture`` and copied here.
+
+.. image:: floorplan_placed.png
 
 2. Outline
 ==========
@@ -36,17 +49,17 @@ standard cells at the first placement:
 
 The cell area counts every cell of the netlist, with each flip-flop at the
 area of the scan flip-flop that replaces it before placement, and the 104
-SRAM pin drivers of section 8. Taps are not counted. The measured figures
+SRAM pin drivers of section 9. Taps are not counted. The measured figures
 are given in the next table.
 
 =================================  ==================
 Quantity                           Value
 =================================  ==================
-Cell area                          326,075 um2
+Cell area                          355,467 um2
 Macro area (8 x 683.1 x 416.54)    2,276,308 um2
 Keep-out area                      40,000 um2
-Core                               2,212.60 x 1,381.76 um
-Aspect ratio                       1.601
+Core                               2,234.68 x 1,398.08 um
+Aspect ratio                       1.598
 Starting utilization               44.0%
 =================================  ==================
 
@@ -61,11 +74,11 @@ buffers that placement adds.
 Port 0 of the SRAM has its data, write-mask and two lowest address pins on
 the macro's south edge (met4), and its control pins (clk0, csb0, web0,
 addr0[8:2]) on its west edge (met3), 40 to 185 um above the south-west
-corner. Port 1 is tied off. Each macro is turned so that its port-0 data
-pins face a horizontal channel and its control pins face a vertical
-channel, in the half of the macro next to that horizontal channel. The
-slots and orientations are listed in the next table. Each row of it was
-checked against the LEF's pin shapes on the first placement.
+corner. Port 1 is tied off. Its inputs are clk1 and two addr1 pins on the
+north edge, five addr1 pins and csb1 on the east edge, and two addr1 pins on
+the south edge. Each macro is turned so that its port-0 data pins face a
+horizontal channel and its control pins face a vertical channel. The slots
+and orientations are listed in the next table.
 
 =====  ==============  ===========  ===================  ===================
 Slot   Instance        Orientation  Data pins face       Control pins face
@@ -78,72 +91,135 @@ ME     u_grid_3        MX           upper channel        east channel
 SW     u_acc_a_lo      R180         lower channel        west channel
 SC     u_acc_b_lo      MX           lower channel        west channel
 SE     u_acc_b_hi      MX           lower channel        east channel
-NE     none                         keep-out and cells
 =====  ==============  ===========  ===================  ===================
 
-No port-0 pin faces the block edge. The tied port-1 pins (clk1, csb1,
-addr1 and the unused dout1) of seven macros face an edge margin, where their
-tie nets are routed.
+The north-east slot holds no macro, but the keep-out and the table area of
+section 5. No port-0 pin faces the block edge. Six macros turn their control pins to
+the west channel, and only u_grid_3 and u_acc_b_hi to the east channel.
 
 Each macro row is placed with its top edge 0.8 um above a multiple of
 6.9 um, the global-route grid of 15 met2 tracks, where SRAM columns have
-routed clean. The bottom row is the lowest such position with a margin of at
-least 10 um, the top row the highest, and the middle row the one nearest to
-halfway between them. The outer columns stand 10.12 um (22 sites) from the
-west and east edges, and the centre column on the site nearest to halfway.
+routed clean.
 
 4. Channels and margins
 =======================
 
-The widths that follow from the outline are given in the next table. The
-floorplan check derives the same figures from the placed core and fails on
-any channel below them.
+4.1 Margins
+-----------
 
-========================  ==========
-Space                     Width
-========================  ==========
-Lower channel             52.66 um
-Upper channel             52.66 um
-West channel              71.76 um
-East channel              71.30 um
-Bottom margin             12.06 um
-Top margin                14.76 um
-West and east margins     10.12 um
-========================  ==========
+The macros stand at least 3.4 um from the core edge. A margin holds no rows.
+It carries only the tie routes of the port-1 pins that face the edge, at
+most six nets along one side of a macro, for which 3.4 um gives seven met2
+and five met3 tracks. The supply needs no margin, because the met5 straps
+reach the SRAM supply pins inside the macro outline and the block has no
+ring. The bottom row is the lowest grid position with a margin of at least
+3.4 um and the top row the highest, which leaves 5.16 um below and 3.48 um
+above. The outer columns stand 3.68 um (8 sites) from the west and east
+edges.
 
-The margins beside, above and below the macros hold no rows, and are kept
-for routing to the edge pins and the tied port-1 pins. Every macro has a halo of
-2 um. Soft blockages cover the four crossings of the channels, so that the
-placer leaves their mouths to the global routes.
+4.2 Channels
+------------
 
-The floorplan was planned for at least about 0.40 mm2 of cells, below which
-the channels become too narrow for the logic they hold. The measured
-0.326 mm2 lies below it, and the horizontal channels are 52.66 um against
-the 75 um that 0.40 mm2 gives. The first placement is legal and
-meets timing at this size, and the outline is fixed from the netlist at RTL
-freeze.
+Between the outer rows, 1,394.60 - 421.70 - 2 x 416.54 = 139.82 um of
+height remain for the two horizontal channels, and between the outer
+columns 1,547.90 - 3.68 - 2 x 683.10 = 178.02 um of width remain for the two
+vertical channels. The middle row takes 0.43 of the height for the lower
+channel, rounded to the route grid, and the centre column takes 0.34 of the
+width for the west channel, rounded to a site:
 
-5. Pins
+.. code-block:: text
+
+   middle row top = bottom row top + 6.9 x round((416.54 + 0.43 x 139.82) / 6.9)
+   centre column  = west column + 683.1 + 0.34 x 178.02, rounded to a site
+
+The resulting widths are given in the next table. The floorplan check
+derives the same figures from the placed core and fails on any channel
+below its own.
+
+========================  ==========  ==========================================
+Space                     Width       Holds
+========================  ==========  ==========================================
+Lower channel             59.56 um    capture and pin registers of the
+                                      accumulator banks, part of the accumulator
+Upper channel             80.26 um    video input, grid capture registers,
+                                      relaxation, grid side of the compensator
+West channel              60.72 um    control pins of six macros, their drivers
+                                      and pin registers, test port
+East channel              117.30 um   accumulator, register port, the way into
+                                      the table area from the south
+Bottom margin             5.16 um     tie routes
+Top margin                3.48 um     tie routes
+West and east margins     3.68 um     tie routes
+========================  ==========  ==========================================
+
+The shares follow from the traffic into the table area. Every net between
+the table area and the rest of the block crosses one of its two mouths, the
+upper channel at the west edge of the free slot or the east channel at its
+foot, and about 500 nets do so. The east channel therefore gets every
+micron that the west channel can give up. The west channel keeps 60 um,
+because control pins face it from both sides, and 60 um is the least gap
+left between SRAMs on sky130. The upper channel is the wider horizontal channel,
+since it is the other mouth and also carries the video stream.
+
+Every macro has a halo of 2 um. Soft blockages cover the four crossings of
+the channels, so that the placer leaves their mouths to the global routes.
+
+5. Table area
+=============
+
+The table area is a placement region of two boxes, given in the next table.
+It is the free slot beside the keep-out with the end of the upper channel
+below it, less a strip of 14 um along the data pins of u_grid_3, where that
+macro's capture registers stand at their pins.
+
+===============================  =========================================
+Box                              Corners (um)
+===============================  =========================================
+East channel, north part         (1,430.60, 897.80) to (1,547.90, 1,398.08)
+Free slot and upper channel      (1,547.90, 911.80) to (2,234.68, 1,398.08)
+===============================  =========================================
+
+The placement stage fences into it these cells, found by name: every cell of
+``u_regs`` and ``u_predictor``, and the compensator's output-side registers
+(``gain*``, ``scaled*``, ``compensated*``, ``video_*``, ``vout_*`` and
+``unity*``) with the cells of their input cones inside ``u_compensator``.
+Synthesis keeps the path of its unit in the name of every cell for this
+purpose. The fence holds 20,241 cells of 264,720 um2, 75.1% of the area less
+the keep-out. Cells that placement adds inside the area (port buffers,
+repair buffers and tie cells) join the fence before each legalization,
+because a region is closed to all other cells.
+
+The register file holds 3,195 table bits, whose outputs go as full vectors
+to the predictor and the compensator. In the first placement the tables,
+the predictor and the compensator were spread over every channel around the
+centre macro, and most of the wire ran along the channels. With the
+tables beside the multiplexers that read them, the area is entered only by
+the video stream, the gain index, the row sums, the frame registers and the
+register port's traffic.
+
+6. Pins
 =======
 
 Signal pins lie on met3 on the west and east edges and on met2 on the south
 edge, one track apart at least. Their ranges are given in the next table.
 
-==============================  ======  =========================================
+==============================  ======  ==========================================
 Ports                           Edge    Range
-==============================  ======  =========================================
-pix_clk, pix_rst_n, vin_*       west    upper channel, reaching down beside u_acc_a_hi
-                                        where the channel is shorter than the pins
-                                        need (862.06 to 950.46 um)
-vout_*                          east    upper channel to 10 um below the keep-out
-                                        (897.80 to 1,171.76 um)
-reg_*                           south   west channel (693.22 to 764.98 um)
-test_mode, scan_en, scan_*      south   east channel (1,448.08 to 1,519.38 um)
-==============================  ======  =========================================
+==============================  ======  ==========================================
+pix_clk, pix_rst_n, vin_*       west    upper channel, reaching down beside
+                                        u_acc_a_hi where the channel is shorter
+                                        than the pins need (889.66 to 978.06 um)
+vout_*                          east    upper channel to 3.4 um below the
+                                        keep-out (897.80 to 1,194.68 um)
+reg_*                           south   east channel (1,430.60 to 1,547.90 um)
+test_mode, scan_en, scan_*      south   west channel (686.78 to 747.50 um)
+==============================  ======  ==========================================
 
-No pin lies on the north edge or beside the keep-out.
+The register port stands at the foot of the east channel, which leads
+straight up to the register file. No pin lies on the north edge or beside
+the keep-out.
 
-6. Keep-out
+7. Keep-out
 ===========
 
 The keep-out is the square of 200 um in the north-east corner of the core.
@@ -151,7 +227,7 @@ It is a placement blockage and a routing blockage of met1 to met4. The rows
 end two sites short of it, so that it holds no tap and no rail, and the met5
 straps and supply pins stop at its edge. No signal pin lies on its edges.
 
-7. Power grid
+8. Power grid
 =============
 
 The grid is made of the layers in the next table. The supply nets are VDD
@@ -162,8 +238,8 @@ straps join it.
 Layer    Use                         Width    Pitch     Where
 =======  ==========================  =======  ========  =================
 met1     rails                       0.48 um  2.72 um   rows
-met4     straps                      1.6 um   27.14 um  channels, margins
-                                                        and the free slot
+met4     straps                      1.6 um   27.14 um  channels and the
+                                                        free slot
 met5     straps and pins             1.6 um   27.2 um   whole block but
                                                         the keep-out
 =======  ==========================  =======  ========  =================
@@ -172,7 +248,7 @@ The met4 straps stop at the macros' halos. Each SRAM has its vccd1 and vssd1
 pins on met4 along its east and west edges, which the met5 straps cross and
 reach through vias.
 
-8. SRAM pin drivers
+9. SRAM pin drivers
 ===================
 
 The SRAM's Liberty limits the slew at addr0 and wmask0 to 0.04 ns, which
@@ -180,15 +256,28 @@ no sky130hd cell meets at ss. Each of these 13 pins of each macro therefore
 has a buffer of its own (sky130_fd_sc_hd__buf_8), which the floorplan stage
 puts on the nearest free site outside the macro's halo, at most 10 um from
 the pin, and fixes. Its input comes from the wrapper's own address or mask
-register. At the first placement the worst slew at these pins was 0.078 ns
-at ss. Sign-off holds them to the constraints' limit of 1.0 ns in place of
-the Liberty's.
+register. Sign-off holds these pins to the constraints' limit of 1.0 ns in
+place of the Liberty's.
 
-9. Build
-========
+10. Global route
+================
 
-``make floorplan`` makes the outline, the macros, the keep-out, the taps,
-the pins and the drivers, ``make place`` goes on through the power grid,
-the scan swap and placement, and ``make check-floorplan`` holds the placed
-design to sections 2 to 6. Each stage runs again only when the contents of
-its inputs change.
+The placed design is routed globally on met1 to met4, with 20% of every
+layer's capacity kept back for detailed routing, before the clock tree is
+built. The clock nets are routed as plain nets. The router's summary with
+the overflow of each layer, its list of congested gcells and the timing on
+the routes are kept in the reports. At the redesign the route overflows by
+24,923 tracks, against 59,987 before it, as recorded in "Floorplan
+redesign" (runs).
+
+11. Build
+=========
+
+``make floorplan`` makes the outline, the macros, the keep-out, the table
+area, the taps, the pins and the drivers, ``make place`` goes on through
+the power grid, the scan swap and placement, and ``make check-floorplan``
+holds the placed design to sections 2 to 7. ``make route-global`` routes the
+placement globally, and ``make check-route`` fails while any layer
+overflows or the router's summary can't be read. ``make placed-picture``
+draws the placement. Each stage runs again only when the contents of its
+inputs change.

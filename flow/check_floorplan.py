@@ -151,10 +151,23 @@ def macro_rows(settings, core_height, macro_height):
     margin = float(settings["edge_margin"])
     grid = float(settings["macro_grid"])
     offset = float(settings["macro_top_offset"])
+    share = float(settings["lower_channel_share"])
     bottom = offset + grid * math.ceil((margin + macro_height - offset) / grid - 1e-9)
     top = offset + grid * math.floor((core_height - margin - offset) / grid + 1e-9)
-    middle = bottom + grid * tcl_round((top - bottom) / 2 / grid)
+    channels = top - bottom - 2 * macro_height
+    middle = bottom + grid * tcl_round((macro_height + share * channels) / grid)
     return bottom, middle, top
+
+
+def macro_columns(settings, core_width, macro_width):
+    """The left edges of the west, centre and east macro columns, as the floorplan derives them."""
+    margin = float(settings["edge_margin"])
+    site = float(settings["site_width"])
+    share = float(settings["west_channel_share"])
+    west = site * math.ceil(margin / site - 1e-9)
+    east = site * math.floor((core_width - margin - macro_width) / site + 1e-9)
+    centre = site * tcl_round((west + macro_width + share * (east - west - 2 * macro_width)) / site)
+    return west, centre, east
 
 
 # =============================================================================
@@ -262,23 +275,16 @@ def check(design, settings, sizes):
     # Channel widths
     if len(rows) == 3 and len(columns) == 3:
         bottom, middle, top = macro_rows(settings, height, macro_height)
-        derived = min(middle - macro_height - bottom, top - macro_height - middle)
-        site = float(settings["site_width"])
-        margin = float(settings["edge_margin"])
-        west = site * math.ceil(margin / site - 1e-9)
-        east = site * math.floor((width - margin - macro_width) / site + 1e-9)
-        centre = site * tcl_round((west + east) / 2 / site)
-        derived_vertical = min(centre - west - macro_width, east - centre - macro_width)
-        horizontal = [rows[i + 1] - rows[i] - macro_height for i in range(2)]
-        vertical = [columns[i + 1] - columns[i] - macro_width for i in range(2)]
-        print(f"horizontal channels {horizontal[0]:.2f} {horizontal[1]:.2f} um (derived {derived:.2f})")
-        print(f"vertical channels {vertical[0]:.2f} {vertical[1]:.2f} um (derived {derived_vertical:.2f})")
-        for name, value in zip(("lower", "upper"), horizontal):
-            if value < derived - 0.005:
-                failures.append(f"channels: {name} channel {value:.2f} um is below the derived {derived:.2f} um")
-        for name, value in zip(("west", "east"), vertical):
-            if value < derived_vertical - 0.005:
-                failures.append(f"channels: {name} channel {value:.2f} um is below the derived {derived_vertical:.2f} um")
+        west, centre, east = macro_columns(settings, width, macro_width)
+        derived = {"lower": middle - macro_height - bottom, "upper": top - macro_height - middle,
+                   "west": centre - west - macro_width, "east": east - centre - macro_width}
+        measured = {"lower": rows[1] - rows[0] - macro_height, "upper": rows[2] - rows[1] - macro_height,
+                    "west": columns[1] - columns[0] - macro_width, "east": columns[2] - columns[1] - macro_width}
+        for name in derived:
+            print(f"{name} channel {measured[name]:.2f} um (derived {derived[name]:.2f})")
+            if measured[name] < derived[name] - 0.005:
+                failures.append(f"channels: {name} channel {measured[name]:.2f} um is below "
+                                f"the derived {derived[name]:.2f} um")
 
     # Scan flip-flops
     plain = [c["name"] for c in design["components"] if PLAIN_FLOP.match(c["master"])]

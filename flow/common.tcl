@@ -60,3 +60,37 @@ proc microns {dbu} {
 proc dbu {microns} {
     return [expr {round($microns * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# Cells that placement adds join the region that holds them, because a region
+# is closed to every cell outside its group and legalization would push them
+# out. An unplaced port buffer counts at its port.
+proc join_regions {} {
+    set block [ord::get_db_block]
+    foreach inst [$block getInsts] {
+        if {[$inst getGroup] ne "NULL" || [$inst isFixed] || [[$inst getMaster] isBlock]} continue
+        set point {}
+        if {[$inst isPlaced]} {
+            set box [$inst getBBox]
+            set point [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        } else {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] ne "SIGNAL" || [$iterm getNet] eq "NULL"} continue
+                foreach bterm [[$iterm getNet] getBTerms] {
+                    set box [$bterm getBBox]
+                    set point [list [$box xMin] [$box yMin]]
+                }
+            }
+        }
+        if {$point eq ""} continue
+        lassign $point x y
+        foreach region [$block getRegions] {
+            foreach box [$region getBoundaries] {
+                if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+                    [lindex [$region getGroups] 0] addInst $inst
+                    break
+                }
+            }
+            if {[$inst getGroup] ne "NULL"} break
+        }
+    }
+}

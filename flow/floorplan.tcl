@@ -1,5 +1,5 @@
 # =============================================================================
-# floorplan.tcl : outline, macros, keep-out, pins and SRAM pin drivers
+# floorplan.tcl : outline, macros, keep-out, table area, pins, drivers
 # =============================================================================
 
 source flow/settings.tcl
@@ -75,19 +75,23 @@ set sram_master_db [$db findMaster $sram_master]
 set macro_width  [microns [$sram_master_db getWidth]]
 set macro_height [microns [$sram_master_db getHeight]]
 
-# Macro rows, top edges on the route grid, margins kept
+# Macro rows, top edges on the route grid. The outer rows stand as close to
+# the core edges as the margin allows, and the middle row shares the height
+# left between them out to the two horizontal channels.
 set bottom_top [expr {$macro_top_offset + $macro_grid * ceil(($edge_margin + $macro_height - $macro_top_offset) / $macro_grid)}]
 set upper_top  [expr {$macro_top_offset + $macro_grid * floor(($core_height - $edge_margin - $macro_top_offset) / $macro_grid)}]
-set middle_top [expr {$bottom_top + $macro_grid * round(($upper_top - $bottom_top) / 2.0 / $macro_grid)}]
+set channels   [expr {$upper_top - $bottom_top - 2 * $macro_height}]
+set middle_top [expr {$bottom_top + $macro_grid * round(($macro_height + $lower_channel_share * $channels) / $macro_grid)}]
 set row_y [dict create \
     S [expr {$bottom_top - $macro_height}] \
     M [expr {$middle_top - $macro_height}] \
     N [expr {$upper_top - $macro_height}]]
 
-# Macro columns, the outer ones a margin from the edge
+# Macro columns, the outer ones a margin from the edge and the centre one
+# sharing the width left between them out to the two vertical channels
 set west_x   [expr {$site_width * ceil($edge_margin / $site_width)}]
 set east_x   [expr {$site_width * floor(($core_width - $edge_margin - $macro_width) / $site_width)}]
-set centre_x [expr {$site_width * round(($west_x + $east_x) / 2.0 / $site_width)}]
+set centre_x [expr {$site_width * round(($west_x + $macro_width + $west_channel_share * ($east_x - $west_x - 2 * $macro_width)) / $site_width)}]
 set column_x [dict create W $west_x C $centre_x E $east_x]
 
 set lower_channel [expr {[dict get $row_y M] - $bottom_top}]
@@ -200,6 +204,23 @@ foreach x [list [expr {$west_x + $macro_width}] [expr {$centre_x + $macro_width}
 }
 
 # =============================================================================
+# Table area
+# =============================================================================
+
+# The free slot beside the keep-out and the east end of the upper channel
+# below it form one region. The placement stage fences into it the register
+# file and the logic that reads its tables. A strip along the data pins of
+# the macro below stays outside, for the capture registers of that macro.
+set table_area_boxes [list \
+    [list [expr {$centre_x + $macro_width}] $middle_top $east_x $core_height] \
+    [list $east_x [expr {$middle_top + $capture_strip}] $core_width $core_height]]
+set table_area [odb::dbRegion_create $block table_area]
+foreach box $table_area_boxes {
+    odb::dbBox_create $table_area {*}[lmap value $box { dbu $value }]
+}
+odb::dbGroup_create $table_area table_area
+
+# =============================================================================
 # Pins
 # =============================================================================
 
@@ -214,9 +235,12 @@ set west_bottom [expr {min($upper_channel_bottom, $upper_channel_top - $west_len
 set_io_pin_constraint -pin_names $west_pins -region left:$west_bottom-$upper_channel_top
 set_io_pin_constraint -pin_names [get_ports $east_ports] \
     -region right:$upper_channel_bottom-[expr {$core_height - $keepout_size - $edge_margin}]
-set_io_pin_constraint -pin_names [get_ports $register_ports] \
-    -region bottom:[expr {$west_x + $macro_width}]-$centre_x
 set_io_pin_constraint -pin_names [get_ports $test_ports] \
+    -region bottom:[expr {$west_x + $macro_width}]-$centre_x
+
+# The register port stands at the foot of the east channel, which leads
+# straight up to the register file beside the keep-out.
+set_io_pin_constraint -pin_names [get_ports $register_ports] \
     -region bottom:[expr {$centre_x + $macro_width}]-$east_x
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
     -min_distance 1 -min_distance_in_tracks \
@@ -310,6 +334,11 @@ puts $report "west_channel_um        [format %.2f $west_channel]"
 puts $report "east_channel_um        [format %.2f $east_channel]"
 puts $report "bottom_margin_um       [format %.2f [dict get $row_y S]]"
 puts $report "top_margin_um          [format %.2f [expr {$core_height - $upper_top}]]"
+puts $report "west_margin_um         [format %.2f $west_x]"
+puts $report "east_margin_um         [format %.2f [expr {$core_width - $east_x - $macro_width}]]"
+foreach box $table_area_boxes {
+    puts $report "table_area_box_um      [join [lmap value $box { format %.2f $value }]]"
+}
 puts $report "sram_pin_drivers       [llength $sram_drivers]"
 puts $report "sram_driver_farthest   [format %.2f $farthest]"
 close $report

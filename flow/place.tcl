@@ -1,5 +1,5 @@
 # =============================================================================
-# place.tcl : port buffers, global and detailed placement, placed timing
+# place.tcl : table area, port buffers, placement, placed timing
 # =============================================================================
 
 source flow/settings.tcl
@@ -10,8 +10,63 @@ load_stage $build/3_scan.odb
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
 set_placement_padding -masters $tie_master -left 1 -right 1
 
+set block [ord::get_db_block]
+
+# =============================================================================
+# Table area
+# =============================================================================
+
+# The register file and the units that read its tables are fenced into the
+# table area, where each table register stands beside the multiplexers that
+# read it. The grid side of the compensator stays outside, near the grid
+# macros, and hands in only the gain index.
+# Without the unit's path in every cell name only the registers would be
+# fenced, and their logic would be pushed out of the region.
+if {![llength [get_cells -quiet {u_regs._* u_predictor._*}]]} {
+    error "place: the cells of u_regs and u_predictor carry no unit path"
+}
+
+set members [dict create]
+foreach cell [get_cells $table_area_cells] {
+    dict set members [get_full_name $cell] 1
+}
+set pixel_registers [get_cells $pixel_side_registers]
+foreach cell $pixel_registers {
+    dict set members [get_full_name $cell] 1
+}
+foreach cell [get_fanin -to [get_pins -of_objects $pixel_registers -filter "direction == input"] -only_cells] {
+    set name [get_full_name $cell]
+    if {[string match u_compensator.* $name] && ![[[$block findInst $name] getMaster] isSequential]} {
+        dict set members $name 1
+    }
+}
+
+set table_group [$block findGroup table_area]
+set member_area 0.0
+foreach name [dict keys $members] {
+    set inst [$block findInst $name]
+    $table_group addInst $inst
+    set master [$inst getMaster]
+    set member_area [expr {$member_area + [microns [$master getWidth]] * [microns [$master getHeight]]}]
+}
+set region_area [expr {-$keepout_size * $keepout_size}]
+foreach box [[$block findRegion table_area] getBoundaries] {
+    set region_area [expr {$region_area + [microns [$box dx]] * [microns [$box dy]]}]
+}
+set report [open $build/reports/table_area.rpt w]
+puts $report "cells            [dict size $members]"
+puts $report "cell_area_um2    [format %.0f $member_area]"
+puts $report "region_area_um2  [format %.0f $region_area]"
+puts $report "density          [format %.3f [expr {$member_area / $region_area}]]"
+close $report
+
+# =============================================================================
+# Placement
+# =============================================================================
+
 # Ports
 buffer_ports -buffer_cell $port_buffer_master
+join_regions
 
 # Global placement, buffering left to repair_design because the placer's own
 # repair put buffers inside the macros, which legalization moved by 330 um
@@ -20,13 +75,19 @@ global_placement -timing_driven -density $place_density -random_seed $place_seed
 save_stage 4_1_global
 write_def $build/global.def
 
+# One tie cell beside each tied pin, because a shared tie net ran across the die
+repair_tie_fanout -separation 1 $tie_master/LO
+repair_tie_fanout -separation 1 $tie_master/HI
+
 # Repair and legalize, twice, because repair buffers that land over a macro
 # move far in legalization and leave long nets behind them
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
+join_regions
 detailed_placement
 estimate_parasitics -placement
 repair_design -max_wire_length $max_wire_length
+join_regions
 detailed_placement
 check_placement
 

@@ -43,14 +43,27 @@ set dont_use {
 set start_utilization     0.44
 set utilization_tolerance 0.01
 set aspect_ratio          1.6
-set edge_margin           10.0
 set keepout_size          200.0
+
+# Least distance from a macro to the core edge, which carries only the tie
+# routes of the port-1 pins that face the edge
+set edge_margin           3.4
+
+# Share of the height between the outer macro rows that goes to the lower
+# channel, and of the width between the outer columns that goes to the west
+# channel
+set lower_channel_share   0.43
+set west_channel_share    0.34
 
 # Macro rows sit with their top edge this far above a multiple of the
 # global-route grid (15 met2 tracks), where SRAM columns routed clean.
 set macro_grid            6.9
 set macro_top_offset      0.8
 set macro_halo            2.0
+
+# Height of the strip along the data pins of the macro below the table area,
+# which is left out of that region for the macro's capture registers
+set capture_strip         14.0
 
 # Slot, instance and orientation of each macro, west to east and north to
 # south. Port 0 of every macro faces a horizontal channel, and its control
@@ -108,3 +121,16 @@ set min_routing_layer     met1
 set max_routing_layer     met4
 set max_wire_length       800
 set port_buffer_master    sky130_fd_sc_hd__buf_4
+
+# Cells fenced into the table area beside the keep-out: the register file,
+# the predictor, and the registers of the compensator's pixel side, which
+# take the cells of their input cones along
+set table_area_cells      {u_regs.* u_predictor.*}
+set pixel_side_registers  {u_compensator.gain* u_compensator.scaled* u_compensator.compensated*
+                           u_compensator.video_* u_compensator.vout_* u_compensator.unity*}
+
+# =============================================================================
+# Global route
+# =============================================================================
+
+set route_adjustment      0.2

@@ -9,13 +9,17 @@ Runs
 Each run that decided something is listed below, with its record. Slack is
 setup at ss on estimated wires, and area is the core.
 
-================================  ==============  ========  ========  ====  ========  ===  ===========
-Record                            Stage reached   WNS       TNS       Hold  Overflow  DRC  Area
-================================  ==============  ========  ========  ====  ========  ===  ===========
-First synthesis, 9 points         placement       -0.40 ns  -0.40 ns  n/a   0.100     n/a  3.023 mm2
-First synthesis, 33 points        placement       -1.09 ns  -4.43 ns  n/a   0.100     n/a  3.120 mm2
-First placement, 17 points        placement       +0.14 ns  0.00 ns   n/a   0.099     n/a  3.057 mm2
-================================  ==============  ========  ========  ====  ========  ===  ===========
+================================  ==============  ========  ========  ====  =============  ===  ===========
+Record                            Stage reached   WNS       TNS       Hold  Overflow       DRC  Area
+================================  ==============  ========  ========  ====  =============  ===  ===========
+First synthesis, 9 points         placement       -0.40 ns  -0.40 ns  n/a   0.100          n/a  3.023 mm2
+First synthesis, 33 points        placement       -1.09 ns  -4.43 ns  n/a   0.100          n/a  3.120 mm2
+First placement, 17 points        placement       +0.14 ns  0.00 ns   n/a   0.099          n/a  3.057 mm2
+Floorplan redesign, before        global route    -0.53 ns  -2.69 ns  n/a   59,987 tracks  n/a  3.124 mm2
+Floorplan redesign, after         global route    +0.46 ns  0.00 ns   n/a   24,923 tracks  n/a  3.124 mm2
+================================  ==============  ========  ========  ====  =============  ===  ===========
 
-The overflow is the global placer's density overflow. Hold, routing
-overflow and DRC are judged only once a clock tree and routes exist.
+The overflow is the global placer's density overflow for runs that stopped
+at placement, and the global route's overflow in tracks for those that went
+on to it. The slack of every row is that of the placement. Hold and DRC
+are judged only once a clock tree and routes exist.
