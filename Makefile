@@ -174,13 +174,13 @@ $(BUILD)/4_route_global.odb: $(STAMPS)/route_global.hash
 # Scan chains, clock tree and routing
 # =============================================================================
 
-.PHONY: stitch cts global-route route gds views layout
+.PHONY: stitch cts route-guides route gds views layout
 
 ROUTE_TCL := flow/settings_route.tcl flow/corners.tcl $(LAYOUT_TCL)
 
 stitch:       $(BUILD)/5_stitch.odb
 cts:          $(BUILD)/6_cts.odb
-global-route: $(BUILD)/7_global_route.odb
+route-guides: $(BUILD)/7_route_guides.odb
 route:        $(BUILD)/final.def
 
 $(STAMPS)/stitch.hash: FORCE $(BUILD)/4_place.odb
@@ -197,16 +197,16 @@ $(BUILD)/6_cts.odb: $(STAMPS)/cts.hash
 	$(call matched,cts)
 	@head -3 $(BUILD)/reports/cts_timing.rpt
 
-$(STAMPS)/global_route.hash: FORCE $(BUILD)/6_cts.odb
-	$(call stamp,global_route,flow/global_route.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/6_cts.odb,)
+$(STAMPS)/route_guides.hash: FORCE $(BUILD)/6_cts.odb
+	$(call stamp,route_guides,flow/route_guides.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/6_cts.odb,)
 
-$(BUILD)/7_global_route.odb: $(STAMPS)/global_route.hash
-	$(call timed,global_route,$(LAYOUT) flow/global_route.tcl)
-	$(call matched,global_route)
-	@head -6 $(BUILD)/reports/global_route_timing.rpt
+$(BUILD)/7_route_guides.odb: $(STAMPS)/route_guides.hash
+	$(call timed,route_guides,$(LAYOUT) flow/route_guides.tcl)
+	$(call matched,route_guides)
+	@head -6 $(BUILD)/reports/route_guides_timing.rpt
 
-$(STAMPS)/route.hash: FORCE $(BUILD)/7_global_route.odb
-	$(call stamp,route,flow/route.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/7_global_route.odb,)
+$(STAMPS)/route.hash: FORCE $(BUILD)/7_route_guides.odb
+	$(call stamp,route,flow/route.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/7_route_guides.odb,)
 
 $(BUILD)/8_route.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/route.hash
 	$(call timed,route,$(LAYOUT) flow/route.tcl)
@@ -234,10 +234,13 @@ $(BUILD)/final.gds: $(STAMPS)/gds.hash
 
 placed-picture: $(BUILD)/placed.png
 
+# Drawn at 1 um a pixel, since the viewer leaves out cells narrower than a
+# pixel, and then scaled down to a small picture
 $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
 	$(call timed,placed_picture,env QT_QPA_PLATFORM=offscreen PICTURE_TECH_LEF=$(SKY130_TECH_LEF) \
 	    PICTURE_CELL_LEF=$(SKY130_CELL_LEF) PICTURE_SRAM_LEF=$(SRAM_LEF) PICTURE_DEF=$(BUILD)/placed.def \
-	    PICTURE_RESOLUTION=3 PICTURE_FILE=$@ openroad -no_init -exit flow/picture.tcl)
+	    PICTURE_RESOLUTION=1 PICTURE_FILE=$(BUILD)/placed_full.png openroad -no_init -exit flow/picture.tcl)
+	convert $(BUILD)/placed_full.png -resize 900x -colors 64 $@
 
 $(BUILD)/final.png: $(STAMPS)/gds.hash flow/picture.tcl
 	$(call timed,picture,env QT_QPA_PLATFORM=offscreen PICTURE_TECH_LEF=$(SKY130_TECH_LEF) \
@@ -353,3 +356,76 @@ bench:
 # Every landing: model, bench and mutants, the flow through placement with
 # its checks, equivalence of the placed netlist, and the early sign-off.
 ci: model-test bench place check-floorplan check-floorplan-bad equivalence early synth-ihp
+
+# =============================================================================
+# Scan shift and four-state simulations
+# =============================================================================
+
+.PHONY: scan-sim scan-sim-bad xsim xsim-bad
+
+VERIFY        ?= build/verify
+SCAN_DATABASE ?= $(BUILD)/5_stitch.odb
+SCAN_CHAINS   ?= $(BUILD)/scan_chains.tsv
+SIM_LIMIT     ?= 300
+
+CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
+               $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/sky130_fd_sc_hd.v
+
+# $(call run_bench,FOLDER,TOP,SOURCES) runs a bench into FOLDER/sim.log and
+# leaves its exit status and seconds in FOLDER/status, 124 on a time-out
+define run_bench
+	@mkdir -p $(1)
+	@rm -f $(1)/status $(1)/sim.log
+	@printf '%s\n' $(3) > $(1)/sources.f
+	@start=$$(date +%s); status=0; \
+	 timeout $(SIM_LIMIT) $(call sim_run,$(2),$(1)/sources.f) > $(1)/sim.log 2>&1 || status=$$?; \
+	 echo "$$status $$(( $$(date +%s) - start ))" > $(1)/status
+endef
+
+# Stitched netlist and chain probes
+$(VERIFY)/scan/stitched.v: $(SCAN_DATABASE) tests/write_netlist.tcl
+	@mkdir -p $(dir $@)
+	NETLIST_DATABASE=$< NETLIST_FILE=$@ $(LAYOUT) tests/write_netlist.tcl > $(VERIFY)/scan/write_netlist.log 2>&1
+
+$(VERIFY)/scan/good/scan_chains.svh: $(SCAN_CHAINS) tests/scan_chains.py
+	@mkdir -p $(dir $@)
+	python3 tests/scan_chains.py --chains $< --out $@
+
+$(VERIFY)/scan/bad/scan_chains.svh: $(SCAN_CHAINS) tests/scan_chains.py tests/cases/scan_chains_bad.tsv
+	@mkdir -p $(dir $@)
+	python3 tests/scan_chains.py --chains $< --edits tests/cases/scan_chains_bad.tsv --out $@
+
+SCAN_SOURCES = $(CELL_MODELS) $(SRAM_MODEL_QUIET) $(VERIFY)/scan/stitched.v tests/scan_shift_tb.sv
+
+scan-sim: $(VERIFY)/scan/stitched.v $(VERIFY)/scan/good/scan_chains.svh $(SRAM_MODEL_QUIET)
+	$(call run_bench,$(VERIFY)/scan/good,scan_shift_tb,+incdir+$(VERIFY)/scan/good $(SCAN_SOURCES))
+	@bash tests/verdict.sh scan-sim SCAN $(VERIFY)/scan/good
+
+# The bad description has two flip-flops of chain 6 swapped and one of
+# chain 1 dropped, and each must be reported.
+scan-sim-bad: $(VERIFY)/scan/stitched.v $(VERIFY)/scan/bad/scan_chains.svh $(SRAM_MODEL_QUIET)
+	$(call run_bench,$(VERIFY)/scan/bad,scan_shift_tb,+incdir+$(VERIFY)/scan/bad $(SCAN_SOURCES))
+	@bash tests/verdict.sh scan-sim-bad SCAN $(VERIFY)/scan/bad \
+	    --expect 'SCAN ERROR flop: chain 6 position 400 ' --expect 'SCAN ERROR length: chain 1 '
+
+# The RTL, then the synthesized netlist
+XSIM_NETLIST ?= $(NETLIST)
+XSIM_MODELS   = $(CELL_MODELS) $(SRAM_MODEL_QUIET)
+
+xsim: $(SRAM_MODEL_QUIET) $(XSIM_NETLIST)
+	$(call run_bench,$(VERIFY)/xsim/rtl,xsim_tb,$(RTL_SKY130) $(XSIM_MODELS) tests/xsim_tb.sv)
+	$(call run_bench,$(VERIFY)/xsim/netlist,xsim_tb,$(XSIM_MODELS) $(XSIM_NETLIST) tests/xsim_tb.sv)
+	@bash tests/verdict.sh xsim XSIM $(VERIFY)/xsim/rtl $(VERIFY)/xsim/netlist
+
+# A copy of the RTL without the resets of the register port's request level
+# and of the pixel side's VS flag
+XSIM_BAD_RTL = $(patsubst rtl/%,$(VERIFY)/xsim/bad/rtl/%,$(RTL_SKY130))
+
+xsim-bad: $(SRAM_MODEL_QUIET)
+	@rm -rf $(VERIFY)/xsim/bad
+	@mkdir -p $(VERIFY)/xsim/bad
+	@cp -r rtl $(VERIFY)/xsim/bad/
+	@patch -p1 -s -d $(VERIFY)/xsim/bad < tests/cases/xsim_no_reset.patch
+	$(call run_bench,$(VERIFY)/xsim/bad,xsim_tb,$(XSIM_BAD_RTL) $(XSIM_MODELS) tests/xsim_tb.sv)
+	@bash tests/verdict.sh xsim-bad XSIM $(VERIFY)/xsim/bad \
+	    --expect 'XSIM ERROR: reg_ack is [xXzZ]' --expect 'XSIM ERROR: vout_hs is [xXzZ]'

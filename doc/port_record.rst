@@ -1,0 +1,57 @@
+.. ===========================================================================
+.. port_record.rst : memory and clock cells of both kits
+.. ===========================================================================
+
+===========
+Port record
+===========
+
+1. Design
+=========
+
+One RTL serves both kits. Only the SRAM wrapper and the clock-gate wrapper
+differ, one file of each for each kit (``rtl/sky130/`` and ``rtl/ihp/``).
+The sky130hd build is the product and the IHP SG13G2 build is a synthesized
+reference netlist.
+
+2. Memory and clock cells
+=========================
+
+Every kit-specific cell of the design is listed below, with the wrapper
+that holds it.
+
+=====================  ===========  ==================================  ==================================
+Wrapper                Instances    sky130hd                            IHP SG13G2
+=====================  ===========  ==================================  ==================================
+irc_sram_512x32        8            sky130_sram_2kbyte_1rw1r_32x512_8   RM_IHPSG13_2P_512x32_c2_bm_bist
+irc_clock_gate         6            sky130_fd_sc_hd__sdlclkp_4          sg13g2_slgcp_1
+=====================  ===========  ==================================  ==================================
+
+The two SRAMs are used alike. Only port 0 (sky130) or port A (IHP) is used,
+and the other port is tied off. The sky130 macro returns read data after
+the falling edge of its clock and the IHP macro after the rising edge, and
+both are captured by the wrapper's register on the next rising edge, so the
+pipeline sees the same timing. The IHP macro's bit mask is the byte mask
+widened to bits, and its BIST inputs are tied inactive with A_DLY and B_DLY
+at 1.
+
+3. Synthesis results
+====================
+
+Both kits were synthesized from the same RTL at PRED_POINTS 33 with the
+same constraints, at each kit's slow corner. The areas include the eight
+SRAMs. The slack is synthesis's own estimate with wires, and for sky130
+also the placed figure.
+
+===============  ==============  ========  ==============  ================================
+Kit              Slow corner     Cells     Area            Worst setup slack
+===============  ==============  ========  ==============  ================================
+sky130hd         ss_100C_1v60    28,007    2,593,127 um2   +0.15 ns (estimate), +0.21 ns
+                                                           placed
+IHP SG13G2       slow_1p08V_125C 39,898    1,816,384 um2   +0.23 ns (estimate)
+===============  ==============  ========  ==============  ================================
+
+The SRAMs take 2,276,308 um2 on sky130 and 1,205,201 um2 on IHP. The IHP
+netlist holds only sg13g2 cells and the eight macros, with no unmapped
+cell. The figures come from the runs ``make synth``, ``make place`` and
+``make synth-ihp`` at PRED_POINTS 33 (build folder ``build/p33``).
