@@ -55,8 +55,9 @@ next DE rise, and the first access of the next line still comes 4 clocks
 after the last access of the previous one. It is covered by the bench run
 ``hblank_min`` and the RTL assertion of row R9.
 
-The floorplan was changed after the first global route, as the next table
-shows.
+The floorplan was changed after the first global route, and the tables
+moved from the register file into their units after the second, as the
+next table shows.
 
 ====  ========  ==================================================  ==================================================  =====================================
 Row   Severity  Failing case                                        Fix                                                 Covered by
@@ -67,4 +68,12 @@ L1    high      At 0.355 mm2 of cells the horizontal channels are   Margins cut 
                 with the tables and their readers spread over       compensator fenced into the free slot; register     check-route``; record "Floorplan
                 every channel.                                      port at the east channel. Overflow is 24,923, so    redesign"
                                                                     the case stays open.
+L2    high      The register file sends its 3,195 table bits to     Tables moved into the predictor and the             bench ``tables`` and ``regs`` (write
+                the predictor and the compensator as full vectors   compensator, written through one registered port    timing, read-back and latency at most
+                (3,371 nets), its read-back selects a 33-entry      and read back through a registered entry of each,   8 cycles); bench ``windows`` and
+                table with a 6-bit entry and color 3 of three       in the same two clocks; read-back indices clamped   ``vblank_min`` (window latency at most
+                colors, so the equivalence check of its read data   into range. Window data selected into one register  12); ``make equivalence``; ``make
+                ends without a verdict, and the eight-way window    per macro group, one clock later. Accumulator       route-global`` and ``make
+                select gathers 256 nets across the macro field.     macros round one channel crossing. Overflow is      check-route``; record "Table
+                                                                    17,956, so the routing case stays open.             locality"
 ====  ========  ==================================================  ==================================================  =====================================

@@ -18,20 +18,22 @@ leaves on the east edge below the keep-out. The register port lies on the
 south edge at the foot of the east channel, and the test port at the foot of
 the west channel.
 
-The free slot beside the keep-out is the table area. It holds the register
-file, the current predictor and the pixel side of the compensator, which
-read the register file's tables every clock. The accumulator and the
-register port stand in the east channel below it, and the grid side of the
-compensator and the relaxation in the upper channel.
+The free slot beside the keep-out is the table area. It holds the current
+predictor and the pixel side of the compensator, each with its own tables.
+The four accumulator macros stand round the crossing of the west and lower
+channels, and the accumulator is placed mostly in the west channel between
+them. The register file and the register port stand in the east channel,
+and the grid side of the compensator and the relaxation in the upper and
+east channels, beside the grid macros.
 
 The floorplan is made by the layout's floorplan stage from the synthesized
 netlist, so the outline follows the measured cell area. The figures below
-are those of the run recorded in "Floorplan redesign" (runs), at
+are those of the run recorded in "Table locality" (runs), at
 PRED_POINTS = 33.
 
-The layout at the first placement is shown below. The grey area is the
-table area, and the dark square in its corner the keep-out. The picture is
-written by ``make placed-picture`` and copied here.
+The placed layout is shown below. The grey area is the table area, and the
+dark square in its corner the keep-out. The picture is written by
+``make placed-picture`` and copied here.
 
 .. image:: floorplan_placed.png
 
@@ -55,11 +57,11 @@ are given in the next table.
 =================================  ==================
 Quantity                           Value
 =================================  ==================
-Cell area                          355,467 um2
+Cell area                          355,998 um2
 Macro area (8 x 683.1 x 416.54)    2,276,308 um2
 Keep-out area                      40,000 um2
-Core                               2,234.68 x 1,398.08 um
-Aspect ratio                       1.598
+Core                               2,235.60 x 1,398.08 um
+Aspect ratio                       1.599
 Starting utilization               44.0%
 =================================  ==================
 
@@ -86,16 +88,21 @@ Slot   Instance        Orientation  Data pins face       Control pins face
 NW     u_grid_0        MY           upper channel        west channel
 NC     u_grid_1        R0           upper channel        west channel
 MW     u_acc_a_hi      MY           lower channel        west channel
-MC     u_grid_2        MX           upper channel        west channel
+MC     u_acc_b_hi      R0           lower channel        west channel
 ME     u_grid_3        MX           upper channel        east channel
 SW     u_acc_a_lo      R180         lower channel        west channel
 SC     u_acc_b_lo      MX           lower channel        west channel
-SE     u_acc_b_hi      MX           lower channel        east channel
+SE     u_grid_2        MX           lower channel        east channel
 =====  ==============  ===========  ===================  ===================
 
 The north-east slot holds no macro, but the keep-out and the table area of
-section 5. No port-0 pin faces the block edge. Six macros turn their control pins to
-the west channel, and only u_grid_3 and u_acc_b_hi to the east channel.
+section 5. No port-0 pin faces the block edge. Six macros turn their control
+pins to the west channel, and only u_grid_3 and u_grid_2 to the east channel.
+
+The four accumulator macros face one another across the lower channel on
+either side of the west channel, so that the accumulator's reads and writes
+of both banks stay west of the centre column's middle. The grid macros take
+the other slots, three of them beside the east channel.
 
 Each macro row is placed with its top edge 0.8 um above a multiple of
 6.9 um, the global-route grid of 15 met2 tracks, where SRAM columns have
@@ -122,7 +129,7 @@ edges.
 
 Between the outer rows, 1,394.60 - 421.70 - 2 x 416.54 = 139.82 um of
 height remain for the two horizontal channels, and between the outer
-columns 1,547.90 - 3.68 - 2 x 683.10 = 178.02 um of width remain for the two
+columns 1,548.82 - 3.68 - 2 x 683.10 = 178.94 um of width remain for the two
 vertical channels. The middle row takes 0.43 of the height for the lower
 channel, rounded to the route grid, and the centre column takes 0.34 of the
 width for the west channel, rounded to a site:
@@ -130,7 +137,7 @@ width for the west channel, rounded to a site:
 .. code-block:: text
 
    middle row top = bottom row top + 6.9 x round((416.54 + 0.43 x 139.82) / 6.9)
-   centre column  = west column + 683.1 + 0.34 x 178.02, rounded to a site
+   centre column  = west column + 683.1 + 0.34 x 178.94, rounded to a site
 
 The resulting widths are given in the next table. The floorplan check
 derives the same figures from the placed core and fails on any channel
@@ -140,26 +147,27 @@ below its own.
 Space                     Width       Holds
 ========================  ==========  ==========================================
 Lower channel             59.56 um    capture and pin registers of the
-                                      accumulator banks, part of the accumulator
-Upper channel             80.26 um    video input, grid capture registers,
-                                      relaxation, grid side of the compensator
+                                      accumulator banks, accumulator window
+                                      register
+Upper channel             80.26 um    video input, grid capture registers, grid
+                                      window register, part of the accumulator
 West channel              60.72 um    control pins of six macros, their drivers
-                                      and pin registers, test port
-East channel              117.30 um   accumulator, register port, the way into
-                                      the table area from the south
+                                      and pin registers, accumulator, test port
+East channel              118.22 um   register file, register port, relaxation,
+                                      grid side of the compensator
 Bottom margin             5.16 um     tie routes
 Top margin                3.48 um     tie routes
 West and east margins     3.68 um     tie routes
 ========================  ==========  ==========================================
 
-The shares follow from the traffic into the table area. Every net between
-the table area and the rest of the block crosses one of its two mouths, the
-upper channel at the west edge of the free slot or the east channel at its
-foot, and about 500 nets do so. The east channel therefore gets every
-micron that the west channel can give up. The west channel keeps 60 um,
-because control pins face it from both sides, and 60 um is the least gap
-left between SRAMs on sky130. The upper channel is the wider horizontal channel,
-since it is the other mouth and also carries the video stream.
+The shares were set when the register file's tables were read across the
+mouths of the table area, so the east channel got every micron that the
+west channel could give up. The west channel keeps 60 um, because control
+pins face it from both sides, and 60 um is the least gap left between SRAMs
+on sky130. The upper channel is the wider horizontal channel, since it
+carries the video stream. With the tables inside their units the mouths are
+no longer the limit (section 10), and a lower channel of 66.46 um with an
+upper channel of 73.36 um routed no better, so the shares are kept.
 
 Every macro has a halo of 2 um. Soft blockages cover the four crossings of
 the channels, so that the placer leaves their mouths to the global routes.
@@ -175,27 +183,30 @@ macro's capture registers stand at their pins.
 ===============================  =========================================
 Box                              Corners (um)
 ===============================  =========================================
-East channel, north part         (1,430.60, 897.80) to (1,547.90, 1,398.08)
-Free slot and upper channel      (1,547.90, 911.80) to (2,234.68, 1,398.08)
+East channel, north part         (1,430.60, 897.80) to (1,548.82, 1,398.08)
+Free slot and upper channel      (1,548.82, 911.80) to (2,235.60, 1,398.08)
 ===============================  =========================================
 
 The placement stage fences into it these cells, found by name: every cell of
-``u_regs`` and ``u_predictor``, and the compensator's output-side registers
-(``gain*``, ``scaled*``, ``compensated*``, ``video_*``, ``vout_*`` and
-``unity*``) with the cells of their input cones inside ``u_compensator``.
-Synthesis keeps the path of its unit in the name of every cell for this
-purpose. The fence holds 20,241 cells of 264,720 um2, 75.1% of the area less
-the keep-out. Cells that placement adds inside the area (port buffers,
-repair buffers and tie cells) join the fence before each legalization,
-because a region is closed to all other cells.
+``u_predictor``, and the compensator's output-side registers (``gain*``,
+which takes in the gain tables, ``readback*``, ``scaled*``,
+``compensated*``, ``video_*``, ``vout_*`` and ``unity*``) with the cells of
+their input cones inside ``u_compensator``. Synthesis keeps the path of its
+unit in the name of every cell for this purpose. The fence holds 21,167
+cells of 252,406 um2, 71.5% of the area less the keep-out. Cells that
+placement adds inside the area (port buffers, repair buffers and tie cells)
+join the fence before each legalization, because a region is closed to all
+other cells.
 
-The register file holds 3,195 table bits, whose outputs go as full vectors
-to the predictor and the compensator. In the first placement the tables,
-the predictor and the compensator were spread over every channel around the
-centre macro, and most of the wire ran along the channels. With the
-tables beside the multiplexers that read them, the area is entered only by
-the video stream, the gain index, the row sums, the frame registers and the
-register port's traffic.
+The predictor holds its 891 table bits and the compensator its 2,304 gain
+bits beside the multiplexers that read them. The area is entered by the
+video stream, the gain index, the row sums, the frame registers and the
+table port of the register file, which carries one write and two read-backs
+of at most 12 bits. The register file stays outside, because its two
+memory-window registers belong beside the capture registers of the grid and
+accumulator macros. The read-back register of the gain tables must be
+fenced with them, or its multiplexer is held at the edge of the area with
+2,304 inputs.
 
 6. Pins
 =======
@@ -211,13 +222,13 @@ pix_clk, pix_rst_n, vin_*       west    upper channel, reaching down beside
                                         than the pins need (889.66 to 978.06 um)
 vout_*                          east    upper channel to 3.4 um below the
                                         keep-out (897.80 to 1,194.68 um)
-reg_*                           south   east channel (1,430.60 to 1,547.90 um)
+reg_*                           south   east channel (1,430.60 to 1,548.82 um)
 test_mode, scan_en, scan_*      south   west channel (686.78 to 747.50 um)
 ==============================  ======  ==========================================
 
-The register port stands at the foot of the east channel, which leads
-straight up to the register file. No pin lies on the north edge or beside
-the keep-out.
+The register port stands at the foot of the east channel, where the
+register file is placed. No pin lies on the north edge or beside the
+keep-out.
 
 7. Keep-out
 ===========
@@ -266,9 +277,11 @@ The placed design is routed globally on met1 to met4, with 20% of every
 layer's capacity kept back for detailed routing, before the clock tree is
 built. The clock nets are routed as plain nets. The router's summary with
 the overflow of each layer, its list of congested gcells and the timing on
-the routes are kept in the reports. At the redesign the route overflows by
-24,923 tracks, against 59,987 before it, as recorded in "Floorplan
-redesign" (runs).
+the routes are kept in the reports. The route overflows by 17,956 tracks,
+against 24,923 before the tables moved into their units, as recorded in
+"Table locality" (runs). The overflow lies in the horizontal channels
+between the west and east channels and over the centre column, whose two
+channels hold about 340 horizontal tracks after the reserve.
 
 11. Build
 =========

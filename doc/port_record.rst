@@ -46,12 +46,13 @@ also the placed figure.
 ===============  ==============  ========  ==============  ================================
 Kit              Slow corner     Cells     Area            Worst setup slack
 ===============  ==============  ========  ==============  ================================
-sky130hd         ss_100C_1v60    28,007    2,593,127 um2   +0.15 ns (estimate), +0.21 ns
+sky130hd         ss_100C_1v60    29,796    2,592,989 um2   +0.24 ns (estimate), +0.11 ns
                                                            placed
-IHP SG13G2       slow_1p08V_125C 39,898    1,816,384 um2   +0.23 ns (estimate)
+IHP SG13G2       slow_1p08V_125C 40,186    1,820,586 um2   +0.48 ns (estimate)
 ===============  ==============  ========  ==============  ================================
 
 The SRAMs take 2,276,308 um2 on sky130 and 1,205,201 um2 on IHP. The IHP
 netlist holds only sg13g2 cells and the eight macros, with no unmapped
 cell. The figures come from the runs ``make synth``, ``make place`` and
-``make synth-ihp`` at PRED_POINTS 33 (build folder ``build/p33``).
+``make synth-ihp`` at PRED_POINTS 33 of the run recorded in "Table
+locality" (runs).

@@ -35,12 +35,14 @@ irc_timing          input registers, pixel, line and band counts, frame
                     boundary, geometry check
 irc_mem_sched       slot counter, every macro port request, register-port
                     memory reads
-irc_predictor       six table interpolations a clock, row sum per ladder
+irc_predictor       predictor tables, six table interpolations a clock,
+                    row sum per ladder
 irc_accumulator     S and D read-modify-write, node drop, park and fetch
 irc_relaxation      one sweep per band over the parked drops and old grid
-irc_compensator     grid window, bilinear interpolation, gain lookup, six
-                    gain multiplies, rounding, clamp, video delay line
-irc_regs            pixel-side registers and tables
+irc_compensator     gain tables, grid window, bilinear interpolation, gain
+                    lookup, six gain multiplies, rounding, clamp, video
+                    delay line
+irc_regs            pixel-side registers, table write and read-back
 irc_reg_port        reg_clk side of the register handshake
 irc_sram_512x32     SRAM wrapper, one file per kit
 irc_clock_gate      test-enabled clock gate, one file per kit

@@ -208,9 +208,10 @@ foreach x [list [expr {$west_x + $macro_width}] [expr {$centre_x + $macro_width}
 # =============================================================================
 
 # The free slot beside the keep-out and the east end of the upper channel
-# below it form one region. The placement stage fences into it the register
-# file and the logic that reads its tables. A strip along the data pins of
-# the macro below stays outside, for the capture registers of that macro.
+# below it form one region. The placement stage fences into it the predictor
+# and the compensator's pixel side, each with its tables. A strip along the
+# data pins of the macro below stays outside, for the capture registers of
+# that macro.
 set table_area_boxes [list \
     [list [expr {$centre_x + $macro_width}] $middle_top $east_x $core_height] \
     [list $east_x [expr {$middle_top + $capture_strip}] $core_width $core_height]]
@@ -238,8 +239,8 @@ set_io_pin_constraint -pin_names [get_ports $east_ports] \
 set_io_pin_constraint -pin_names [get_ports $test_ports] \
     -region bottom:[expr {$west_x + $macro_width}]-$centre_x
 
-# The register port stands at the foot of the east channel, which leads
-# straight up to the register file beside the keep-out.
+# The register port stands at the foot of the east channel, where the
+# register file is placed.
 set_io_pin_constraint -pin_names [get_ports $register_ports] \
     -region bottom:[expr {$centre_x + $macro_width}]-$east_x
 place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \

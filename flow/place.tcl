@@ -16,14 +16,15 @@ set block [ord::get_db_block]
 # Table area
 # =============================================================================
 
-# The register file and the units that read its tables are fenced into the
-# table area, where each table register stands beside the multiplexers that
-# read it. The grid side of the compensator stays outside, near the grid
-# macros, and hands in only the gain index.
+# The predictor and the compensator's pixel side, each with its tables, are
+# fenced into the table area. The grid side of the compensator stays outside,
+# near the grid macros, and hands in only the gain index. The register file
+# stays outside too, because its memory-window registers belong beside the
+# macros' capture registers.
 # Without the unit's path in every cell name only the registers would be
 # fenced, and their logic would be pushed out of the region.
-if {![llength [get_cells -quiet {u_regs._* u_predictor._*}]]} {
-    error "place: the cells of u_regs and u_predictor carry no unit path"
+if {![llength [get_cells -quiet {u_predictor._* u_compensator._*}]]} {
+    error "place: the cells of u_predictor and u_compensator carry no unit path"
 }
 
 set members [dict create]

@@ -67,16 +67,17 @@ set capture_strip         14.0
 
 # Slot, instance and orientation of each macro, west to east and north to
 # south. Port 0 of every macro faces a horizontal channel, and its control
-# pins a vertical one.
+# pins a vertical one. The four accumulator macros stand round the crossing
+# of the west and lower channels.
 set macro_slots {
     NW u_grid_0   MY
     NC u_grid_1   R0
     MW u_acc_a_hi MY
-    MC u_grid_2   MX
+    MC u_acc_b_hi R0
     ME u_grid_3   MX
     SW u_acc_a_lo R180
     SC u_acc_b_lo MX
-    SE u_acc_b_hi MX
+    SE u_grid_2   MX
 }
 
 # Pins by edge
@@ -122,12 +123,13 @@ set max_routing_layer     met4
 set max_wire_length       800
 set port_buffer_master    sky130_fd_sc_hd__buf_4
 
-# Cells fenced into the table area beside the keep-out: the register file,
-# the predictor, and the registers of the compensator's pixel side, which
+# Cells fenced into the table area beside the keep-out: the predictor, and
+# the registers of the compensator's pixel side with its gain tables, which
 # take the cells of their input cones along
-set table_area_cells      {u_regs.* u_predictor.*}
-set pixel_side_registers  {u_compensator.gain* u_compensator.scaled* u_compensator.compensated*
-                           u_compensator.video_* u_compensator.vout_* u_compensator.unity*}
+set table_area_cells      {u_predictor.*}
+set pixel_side_registers  {u_compensator.gain* u_compensator.readback* u_compensator.scaled*
+                           u_compensator.compensated* u_compensator.video_* u_compensator.vout_*
+                           u_compensator.unity*}
 
 # =============================================================================
 # Global route

@@ -1,5 +1,5 @@
 // ===========================================================================
-// irc_compensator.sv : grid interpolation, gains and video delay line
+// irc_compensator.sv : grid interpolation, gain tables and video delay line
 // ===========================================================================
 
 module irc_compensator (
@@ -17,9 +17,13 @@ module irc_compensator (
 
   input  logic         frame_grid_valid,
   input  logic         frame_enable,
-  input  logic [767:0] gain_r,
-  input  logic [767:0] gain_g,
-  input  logic [767:0] gain_b,
+
+  input  logic         table_write,
+  input  logic         table_gain,
+  input  logic [1:0]   table_color,
+  input  logic [5:0]   table_entry,
+  input  logic [11:0]  table_data,
+  output logic [11:0]  readback,
 
   input  logic [31:0]  grid_rdata0,
   input  logic [31:0]  grid_rdata1,
@@ -39,6 +43,8 @@ module irc_compensator (
   output logic         vout_vs,
   output logic [59:0]  vout_data
 );
+
+  localparam logic [11:0] GAIN_UNITY = 12'd2048;
 
   // ===========================================================================
   // Video delay line
@@ -253,6 +259,47 @@ module irc_compensator (
   end
 
   // ===========================================================================
+  // Gain tables
+  // ===========================================================================
+
+  // Entries in register order: red, green, blue
+  logic [2:0][63:0][11:0] gain_table;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_table <= {3 * 64 {GAIN_UNITY}};
+    end else if (table_write && table_gain) begin
+      for (int color = 0; color < 3; color++) begin
+        for (int entry = 0; entry < 64; entry++) begin
+          if (table_color == 2'(color) && table_entry == 6'(entry)) begin
+            gain_table[color][entry] <= table_data;
+          end
+        end
+      end
+    end
+  end
+
+  // Read-back of the addressed entry, color 3 reading blue. The register
+  // file returns 0 for color 3.
+  logic [63:0][11:0] color_gains;
+
+  always_comb begin
+    case (table_color)
+      2'd0:    color_gains = gain_table[0];
+      2'd1:    color_gains = gain_table[1];
+      default: color_gains = gain_table[2];
+    endcase
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readback <= '0;
+    end else begin
+      readback <= color_gains[table_entry];
+    end
+  end
+
+  // ===========================================================================
   // Horizontal interpolation, index and gain per pixel
   // ===========================================================================
 
@@ -275,16 +322,11 @@ module irc_compensator (
     end
   end
 
-  logic [1:0][3:0]        column_weight;
-  logic signed [19:0]     drop_term [2];
-  logic [1:0][17:0]       drop;
-  logic [1:0][5:0]        gain_index;
-  logic [2:0][63:0][11:0] gain_table;
-  logic [5:0][11:0]       gain;
-
-  assign gain_table[0] = gain_b;
-  assign gain_table[1] = gain_g;
-  assign gain_table[2] = gain_r;
+  logic [1:0][3:0]    column_weight;
+  logic signed [19:0] drop_term [2];
+  logic [1:0][17:0]   drop;
+  logic [1:0][5:0]    gain_index;
+  logic [5:0][11:0]   gain;
 
   always_comb begin
     column_weight[0] = interior[3] ? {column_phase[3], 2'b01} : 4'd0;
@@ -306,7 +348,7 @@ module irc_compensator (
         gain_index[p] <= 6'((16'(drop[p][17:9]) * 16'd205) >> 10);
       end
       for (int s = 0; s < 6; s++) begin
-        gain[s] <= unity[5] ? 12'd2048 : gain_table[s % 3][gain_index[s / 3]];
+        gain[s] <= unity[5] ? GAIN_UNITY : gain_table[2 - s % 3][gain_index[s / 3]];
       end
     end
   end

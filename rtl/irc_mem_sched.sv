@@ -37,13 +37,11 @@ module irc_mem_sched (
   input  logic [2:0]       win_sel,
   input  logic [8:0]       win_addr,
   output logic             win_done,
-  output logic [31:0]      win_data,
 
   output logic [7:0]       macro_req_en,
   output logic [7:0]       macro_req_write,
   output logic [7:0][3:0]  macro_req_mask,
   output logic [7:0][8:0]  macro_req_addr,
-  input  logic [7:0][31:0] macro_rdata,
   input  logic [7:0]       macro_pin_en,
   output logic             acc_a_gate_enable,
   output logic             acc_b_gate_enable,
@@ -282,7 +280,6 @@ module irc_mem_sched (
   end
 
   assign win_done = window_stage[2];
-  assign win_data = macro_rdata[win_sel];
 
   // ===========================================================================
   // Wrapper requests

@@ -12,9 +12,12 @@ module irc_predictor #(
   input  logic [59:0]              s2_data,
   input  logic [10:0]              s2_count,
 
-  input  logic [PRED_POINTS*9-1:0] pred_r,
-  input  logic [PRED_POINTS*9-1:0] pred_g,
-  input  logic [PRED_POINTS*9-1:0] pred_b,
+  input  logic                     table_write,
+  input  logic                     table_gain,
+  input  logic [1:0]               table_color,
+  input  logic [5:0]               table_entry,
+  input  logic [8:0]               table_data,
+  output logic [8:0]               readback,
 
   output logic [13:0]              row_sum
 );
@@ -23,16 +26,61 @@ module irc_predictor #(
   localparam int FRACTION_BITS = 10 - INDEX_BITS;
   localparam int PRODUCT_BITS  = 10 + FRACTION_BITS;
 
+  // ===========================================================================
+  // Tables
+  // ===========================================================================
+
+  // Points in register order: red, green, blue
+  logic [2:0][PRED_POINTS-1:0][8:0] points;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      points <= '0;
+    end else if (table_write && !table_gain) begin
+      for (int color = 0; color < 3; color++) begin
+        for (int entry = 0; entry < PRED_POINTS; entry++) begin
+          if (table_color == 2'(color) && table_entry == 6'(entry)) begin
+            points[color][entry] <= table_data;
+          end
+        end
+      end
+    end
+  end
+
+  // Read-back of the addressed point. Color 3 reads blue and every entry
+  // past the table its last point, so that no select leaves the array. The
+  // register file returns 0 for those addresses.
+  logic [PRED_POINTS-1:0][8:0] color_points;
+  logic [INDEX_BITS-1:0]       entry_low;
+  logic                        entry_last;
+
+  always_comb begin
+    case (table_color)
+      2'd0:    color_points = points[0];
+      2'd1:    color_points = points[1];
+      default: color_points = points[2];
+    endcase
+  end
+
+  assign entry_low  = table_entry[INDEX_BITS-1:0];
+  assign entry_last = (table_entry >> INDEX_BITS) != 6'd0;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      readback <= '0;
+    end else begin
+      readback <= entry_last ? color_points[PRED_POINTS-1] : color_points[entry_low];
+    end
+  end
+
   // Segment ends per color, in the order of the pair word: blue, green, red
   logic [2:0][PRED_POINTS-2:0][8:0] lower_points;
   logic [2:0][PRED_POINTS-2:0][8:0] upper_points;
 
-  assign lower_points[0] = pred_b[(PRED_POINTS-1)*9-1:0];
-  assign lower_points[1] = pred_g[(PRED_POINTS-1)*9-1:0];
-  assign lower_points[2] = pred_r[(PRED_POINTS-1)*9-1:0];
-  assign upper_points[0] = pred_b[PRED_POINTS*9-1:9];
-  assign upper_points[1] = pred_g[PRED_POINTS*9-1:9];
-  assign upper_points[2] = pred_r[PRED_POINTS*9-1:9];
+  for (genvar color = 0; color < 3; color++) begin : g_segment
+    assign lower_points[color] = points[2-color][PRED_POINTS-2:0];
+    assign upper_points[color] = points[2-color][PRED_POINTS-1:1];
+  end
 
   // ===========================================================================
   // Pair tags

@@ -1,5 +1,5 @@
 // ===========================================================================
-// irc_regs.sv : pixel-side registers, tables and memory-window reads
+// irc_regs.sv : pixel-side registers, table port and memory-window reads
 // ===========================================================================
 
 module irc_regs #(
@@ -25,22 +25,23 @@ module irc_regs #(
   output logic [2:0]               win_sel,
   output logic [8:0]               win_addr,
   input  logic                     win_done,
-  input  logic [31:0]              win_data,
+  input  logic [7:0][31:0]         macro_rdata,
 
   output logic [15:0]              scale,
   output logic [8:0]               feed,
   output logic [8:0]               coupling,
   output logic                     enable,
-  output logic [PRED_POINTS*9-1:0] pred_r,
-  output logic [PRED_POINTS*9-1:0] pred_g,
-  output logic [PRED_POINTS*9-1:0] pred_b,
-  output logic [64*12-1:0]         gain_r,
-  output logic [64*12-1:0]         gain_g,
-  output logic [64*12-1:0]         gain_b
+
+  output logic                     table_write,
+  output logic                     table_gain,
+  output logic [1:0]               table_color,
+  output logic [5:0]               table_entry,
+  output logic [11:0]              table_data,
+  input  logic [8:0]               predictor_readback,
+  input  logic [11:0]              gain_readback
 );
 
   localparam logic [31:0] ID_VALUE         = 32'h5943_0001;
-  localparam logic [11:0] GAIN_UNITY       = 12'd2048;
   localparam logic [2:0]  ADDRESS_ID       = 3'd0;
   localparam logic [2:0]  ADDRESS_CONTROL  = 3'd1;
   localparam logic [2:0]  ADDRESS_STATUS   = 3'd2;
@@ -59,6 +60,7 @@ module irc_regs #(
   logic        start;
   logic        perform;
   logic        perform_read;
+  logic        window_finish;
   logic        finish;
   logic        command_write;
   logic [15:0] command_address;
@@ -71,7 +73,7 @@ module irc_regs #(
     .q     (request_seen)
   );
 
-  assign start = request_seen & ~perform & ~perform_read & ~win_req & ~hs_ack;
+  assign start = request_seen & ~perform & ~perform_read & ~win_req & ~window_finish & ~hs_ack;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -94,8 +96,6 @@ module irc_regs #(
   // =========================================================================
 
   logic [2:0] scalar_index;
-  logic [1:0] table_color;
-  logic [5:0] table_entry;
   logic       scalar_hit;
   logic       predictor_hit;
   logic       gain_hit;
@@ -162,48 +162,33 @@ module irc_regs #(
   end
 
   // =========================================================================
-  // Tables
+  // Table port
   // =========================================================================
 
-  logic [2:0][PRED_POINTS-1:0][8:0] predictor_table;
-  logic [2:0][63:0][11:0]           gain_table;
+  // The tables stand beside their lookups in the predictor and the
+  // compensator. Every line of the port leaves a register, because it
+  // crosses the macro field, so a write lands as the acknowledge rises.
+  assign table_gain = command_address[9];
+  assign table_data = command_data[11:0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      predictor_table <= '0;
-    end else if (write_access && predictor_hit) begin
-      predictor_table[table_color][table_entry] <= command_data[8:0];
+      table_write <= 1'b0;
+    end else begin
+      table_write <= write_access & (predictor_hit | gain_hit);
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gain_table <= {3 * 64 {GAIN_UNITY}};
-    end else if (write_access && gain_hit) begin
-      gain_table[table_color][table_entry] <= command_data[11:0];
-    end
-  end
-
-  assign pred_r = predictor_table[0];
-  assign pred_g = predictor_table[1];
-  assign pred_b = predictor_table[2];
-  assign gain_r = gain_table[0];
-  assign gain_g = gain_table[1];
-  assign gain_b = gain_table[2];
-
   // =========================================================================
-  // Read path and acknowledge
+  // Register read path
   // =========================================================================
 
-  logic [31:0]      scalar_value;
-  logic [31:0]      scalar_word;
-  logic [2:0][8:0]  predictor_entry;
-  logic [2:0][11:0] gain_entry;
-  logic             read_scalar;
-  logic             read_predictor;
-  logic             read_gain;
-  logic [1:0]       read_color;
-  logic [31:0]      read_value;
+  logic [31:0] scalar_value;
+  logic [31:0] scalar_word;
+  logic        read_scalar;
+  logic        read_predictor;
+  logic        read_gain;
+  logic [31:0] read_value;
 
   always_comb begin
     scalar_word = '0;
@@ -219,19 +204,16 @@ module irc_regs #(
     endcase
   end
 
-  // A register read takes two clocks: the tables' 64-entry selects are
-  // registered for all three colors before the final select, which keeps the
-  // address fan-out and the wide multiplexers out of one cycle.
+  // A register read takes two clocks. In the first the predictor and the
+  // compensator register the addressed entry of their tables, and the
+  // scalar word is registered here. The second selects among them.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      perform_read    <= 1'b0;
-      scalar_value    <= '0;
-      predictor_entry <= '0;
-      gain_entry      <= '0;
-      read_scalar     <= 1'b0;
-      read_predictor  <= 1'b0;
-      read_gain       <= 1'b0;
-      read_color      <= '0;
+      perform_read   <= 1'b0;
+      scalar_value   <= '0;
+      read_scalar    <= 1'b0;
+      read_predictor <= 1'b0;
+      read_gain      <= 1'b0;
     end else begin
       perform_read <= perform & ~window_read;
       if (perform) begin
@@ -239,11 +221,6 @@ module irc_regs #(
         read_scalar    <= scalar_hit;
         read_predictor <= predictor_hit;
         read_gain      <= gain_hit;
-        read_color     <= table_color;
-        for (int color = 0; color < 3; color++) begin
-          predictor_entry[color] <= predictor_table[color][table_entry];
-          gain_entry[color]      <= gain_table[color][table_entry];
-        end
       end
     end
   end
@@ -254,14 +231,43 @@ module irc_regs #(
       read_value = scalar_value;
     end
     if (read_predictor) begin
-      read_value[8:0] = predictor_entry[read_color];
+      read_value[8:0] = predictor_readback;
     end
     if (read_gain) begin
-      read_value[11:0] = gain_entry[read_color];
+      read_value[11:0] = gain_readback;
     end
   end
 
-  assign finish = perform_read | (win_req & win_done);
+  // =========================================================================
+  // Memory-window data
+  // =========================================================================
+
+  // The grid macros and the accumulator macros are each selected into a
+  // register of their own, which is placed beside that group's capture
+  // registers, so only two words cross the macro field. The word is
+  // therefore taken one clock after the done pulse.
+  logic [31:0] grid_window;
+  logic [31:0] accumulator_window;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      grid_window        <= '0;
+      accumulator_window <= '0;
+      window_finish      <= 1'b0;
+    end else begin
+      window_finish <= win_req & win_done;
+      if (win_req && win_done) begin
+        grid_window        <= macro_rdata[{1'b0, win_sel[1:0]}];
+        accumulator_window <= macro_rdata[{1'b1, win_sel[1:0]}];
+      end
+    end
+  end
+
+  // =========================================================================
+  // Acknowledge
+  // =========================================================================
+
+  assign finish = perform_read | window_finish;
 
   // The acknowledge rises only while the request is still seen, so an access
   // whose request a register-port reset withdrew ends without one.
@@ -278,7 +284,13 @@ module irc_regs #(
   // Not reset, so the reg_clk side can still take it across a pixel reset
   always_ff @(posedge clk) begin
     if (finish) begin
-      hs_rdata <= win_req ? win_data : read_value;
+      if (!window_finish) begin
+        hs_rdata <= read_value;
+      end else if (win_sel[2]) begin
+        hs_rdata <= accumulator_window;
+      end else begin
+        hs_rdata <= grid_window;
+      end
     end
   end
 

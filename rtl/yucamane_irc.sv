@@ -70,12 +70,13 @@ module yucamane_irc #(
   logic [8:0]               feed;
   logic [8:0]               coupling;
   logic                     enable;
-  logic [PRED_POINTS*9-1:0] pred_r;
-  logic [PRED_POINTS*9-1:0] pred_g;
-  logic [PRED_POINTS*9-1:0] pred_b;
-  logic [64*12-1:0]         gain_r;
-  logic [64*12-1:0]         gain_g;
-  logic [64*12-1:0]         gain_b;
+  logic                     table_write;
+  logic                     table_gain;
+  logic [1:0]               table_color;
+  logic [5:0]               table_entry;
+  logic [11:0]              table_data;
+  logic [8:0]               predictor_readback;
+  logic [11:0]              gain_readback;
 
   logic [4:0]               err_set;
   logic                     synced;
@@ -83,7 +84,7 @@ module yucamane_irc #(
   logic [2:0]               win_sel;
   logic [8:0]               win_addr;
   logic                     win_done;
-  logic [31:0]              win_data;
+  logic [7:0][31:0]         macro_rdata;
 
   irc_reg_port u_reg_port (
     .clk       (reg_clk),
@@ -132,34 +133,35 @@ module yucamane_irc #(
   irc_regs #(
     .PRED_POINTS (PRED_POINTS)
   ) u_regs (
-    .clk        (pix_clk),
-    .rst_n      (pix_reset_n),
-    .hs_req     (hs_req),
-    .hs_we      (hs_we),
-    .hs_addr    (hs_addr),
-    .hs_wdata   (hs_wdata),
-    .hs_ack     (hs_ack),
-    .hs_rdata   (hs_rdata),
-    .err_set    (err_set),
-    .synced     (synced),
-    .prev_valid (frame_prev_valid),
-    .grid_valid (frame_grid_valid),
-    .bank       (frame_bank),
-    .win_req    (win_req),
-    .win_sel    (win_sel),
-    .win_addr   (win_addr),
-    .win_done   (win_done),
-    .win_data   (win_data),
-    .scale      (scale),
-    .feed       (feed),
-    .coupling   (coupling),
-    .enable     (enable),
-    .pred_r     (pred_r),
-    .pred_g     (pred_g),
-    .pred_b     (pred_b),
-    .gain_r     (gain_r),
-    .gain_g     (gain_g),
-    .gain_b     (gain_b)
+    .clk                (pix_clk),
+    .rst_n              (pix_reset_n),
+    .hs_req             (hs_req),
+    .hs_we              (hs_we),
+    .hs_addr            (hs_addr),
+    .hs_wdata           (hs_wdata),
+    .hs_ack             (hs_ack),
+    .hs_rdata           (hs_rdata),
+    .err_set            (err_set),
+    .synced             (synced),
+    .prev_valid         (frame_prev_valid),
+    .grid_valid         (frame_grid_valid),
+    .bank               (frame_bank),
+    .win_req            (win_req),
+    .win_sel            (win_sel),
+    .win_addr           (win_addr),
+    .win_done           (win_done),
+    .macro_rdata        (macro_rdata),
+    .scale              (scale),
+    .feed               (feed),
+    .coupling           (coupling),
+    .enable             (enable),
+    .table_write        (table_write),
+    .table_gain         (table_gain),
+    .table_color        (table_color),
+    .table_entry        (table_entry),
+    .table_data         (table_data),
+    .predictor_readback (predictor_readback),
+    .gain_readback      (gain_readback)
   );
 
   irc_timing u_timing (
@@ -219,7 +221,6 @@ module yucamane_irc #(
   logic [7:0]       macro_req_write;
   logic [7:0][3:0]  macro_req_mask;
   logic [7:0][8:0]  macro_req_addr;
-  logic [7:0][31:0] macro_rdata;
   logic [7:0]       macro_pin_en;
   logic             acc_a_gate_enable;
   logic             acc_b_gate_enable;
@@ -256,12 +257,10 @@ module yucamane_irc #(
     .win_sel           (win_sel),
     .win_addr          (win_addr),
     .win_done          (win_done),
-    .win_data          (win_data),
     .macro_req_en      (macro_req_en),
     .macro_req_write   (macro_req_write),
     .macro_req_mask    (macro_req_mask),
     .macro_req_addr    (macro_req_addr),
-    .macro_rdata       (macro_rdata),
     .macro_pin_en      (macro_pin_en),
     .acc_a_gate_enable (acc_a_gate_enable),
     .acc_b_gate_enable (acc_b_gate_enable),
@@ -281,15 +280,18 @@ module yucamane_irc #(
   irc_predictor #(
     .PRED_POINTS (PRED_POINTS)
   ) u_predictor (
-    .clk      (pix_clk),
-    .rst_n    (pix_reset_n),
-    .s2_de    (s2_de),
-    .s2_data  (s2_data),
-    .s2_count (s2_count),
-    .pred_r   (pred_r),
-    .pred_g   (pred_g),
-    .pred_b   (pred_b),
-    .row_sum  (row_sum)
+    .clk         (pix_clk),
+    .rst_n       (pix_reset_n),
+    .s2_de       (s2_de),
+    .s2_data     (s2_data),
+    .s2_count    (s2_count),
+    .table_write (table_write),
+    .table_gain  (table_gain),
+    .table_color (table_color),
+    .table_entry (table_entry),
+    .table_data  (table_data[8:0]),
+    .readback    (predictor_readback),
+    .row_sum     (row_sum)
   );
 
   irc_accumulator u_accumulator (
@@ -344,9 +346,12 @@ module yucamane_irc #(
     .s2_pass          (s2_pass),
     .frame_grid_valid (frame_grid_valid),
     .frame_enable     (frame_enable),
-    .gain_r           (gain_r),
-    .gain_g           (gain_g),
-    .gain_b           (gain_b),
+    .table_write      (table_write),
+    .table_gain       (table_gain),
+    .table_color      (table_color),
+    .table_entry      (table_entry),
+    .table_data       (table_data),
+    .readback         (gain_readback),
     .grid_rdata0      (macro_rdata[0]),
     .grid_rdata1      (macro_rdata[1]),
     .grid_rdata2      (macro_rdata[2]),

@@ -17,6 +17,7 @@ First synthesis, 33 points        placement       -1.09 ns  -4.43 ns  n/a   0.10
 First placement, 17 points        placement       +0.14 ns  0.00 ns   n/a   0.099          n/a  3.057 mm2
 Floorplan redesign, before        global route    -0.53 ns  -2.69 ns  n/a   59,987 tracks  n/a  3.124 mm2
 Floorplan redesign, after         global route    +0.46 ns  0.00 ns   n/a   24,923 tracks  n/a  3.124 mm2
+Table locality                    global route    +0.11 ns  0.00 ns   n/a   17,956 tracks  n/a  3.126 mm2
 ================================  ==============  ========  ========  ====  =============  ===  ===========
 
 The overflow is the global placer's density overflow for runs that stopped
