@@ -351,7 +351,7 @@ model-test:
 	python3 -m pytest -q model
 
 bench:
-	signoff run signoff/yucamane_irc.toml --only lock,design,bench,mutants --out build/signoff/bench
+	signoff run signoff/yucamane_irc.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # Every landing: model, bench and mutants, the flow through placement with
 # its checks, equivalence of the placed netlist, and the early sign-off.

@@ -46,7 +46,6 @@
       "+test=vblank_min +seed=4 +verilator+rand+reset+2",
       "+test=windows +seed=5 +verilator+rand+reset+2",
       "+test=geometry +seed=6 +verilator+rand+reset+2",
-      "+test=hblank_min +seed=7 +verilator+rand+reset+2",
       "+test=tables +seed=8 +verilator+rand+reset+2",
       "+test=regs +seed=9 +verilator+rand+reset+2"
     ]

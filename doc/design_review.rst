@@ -39,7 +39,7 @@ R7    medium    SRAM address and mask pins allow 40 ps of slew,     Per-macro ad
                                                                     their reason; SDC limit that the drivers meet.
 R8    medium    met5 supply straps put pin shapes inside the        met5 straps and pins stop at the keep-out edge.     floorplan check in CI; sign-off grid
                 north-east keep-out.                                                                                    and ir checks
-R9    medium    A drop pipeline deeper than four windows puts the   Each park write lands three windows after its       bench ``hblank_min`` with the RTL
+R9    medium    A drop pipeline deeper than four windows puts the   Each park write lands three windows after its       bench ``vblank_min`` with the RTL
                 park writes of ladders 316 to 319 into the next     read; each line's schedule runs on its own count.   assertion that no macro port is used
                 line's slots.                                                                                           twice in one clock
 ====  ========  ==================================================  ==================================================  =====================================
@@ -53,7 +53,8 @@ past the next DE rise at the minimum blanking (count 1296). The schedule
 therefore runs on each line's own count instead of being restarted by the
 next DE rise, and the first access of the next line still comes 4 clocks
 after the last access of the previous one. It is covered by the bench run
-``hblank_min`` and the RTL assertion of row R9.
+``vblank_min``, which runs the minimum horizontal blanking across node rows,
+and the RTL assertion of row R9.
 
 The floorplan was changed after the first global route, and the tables
 moved from the register file into their units after the second, as the

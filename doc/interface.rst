@@ -186,9 +186,15 @@ acknowledge synchronizer restarts at 0, never takes a stale acknowledge for
 a new one. After a pixel reset the reg_clk side needs up to 3 ``reg_clk``
 cycles (75 ns) to finish a transfer whose acknowledge it had already
 sampled and to lower its request, so that the pixel side never repeats an
-access while the reg_clk side captures its read data. Both resets are
-released through two-flop synchronizers, so the logic leaves reset 2 or 3
-cycles of its own clock after the port rises.
+access while the reg_clk side captures its read data.
+
+Both resets are released through two-flop synchronizers. When a reset port
+rises away from a rising edge of its clock, the logic behind it stays in
+reset through the second rising edge after the port rises and runs from the
+third on, which is the first edge at which the pixel side samples ``vin_*``.
+A port that rises close to an edge can add one cycle. With ``test_mode``
+high the reset ports act on the logic directly (specification, section
+7.3), so it runs from the first rising edge after the port rises.
 
 3.2 Transfer in flight at a register-port reset
 -----------------------------------------------

@@ -76,6 +76,7 @@ module yucamane_irc_tb;
   // Video checks
   bit          check_on = 0;
   bit          model_on = 0;
+  int          pix_live = 0;
   longint      pix_edge = 0;
   real         pix_rise_time = 0.0;
   int          error_count = 0;
@@ -199,6 +200,8 @@ module yucamane_irc_tb;
   int          line_clock = 0;
   bit          line_release = 0;
   bit          vs_mute = 0;
+  bit [3:0]    vs_script = 0;
+  int          vs_script_edges = 0;
   int          safe_color = -1;
   bit [9:0]    safe_code = 0;
   event        line_event;
@@ -267,6 +270,11 @@ module yucamane_irc_tb;
       if (de) data = make_pair(current_line, line_clock);
       line_clock++;
     end else if (plan.size() == 0) ->idle_event;
+    if (vs_script_edges > 0) begin
+      vs = vs_script[0];
+      vs_script = vs_script >> 1;
+      vs_script_edges--;
+    end
     vin_de <= de;
     vin_hs <= hs;
     vin_vs <= vs;
@@ -299,9 +307,16 @@ module yucamane_irc_tb;
     push_line(active + blank, active, active + 2, active + 10, -1, -1, frame, row, pattern);
   endfunction
 
-  // A frame at the minimum timing, VS rising as the last line ends
-  function void push_min_frame(int frame, int pattern, int rows = ACTIVE_LINES, int vblank = 4);
-    for (int y = 0; y < rows - 1; y++) push_min_line(frame, y, pattern);
+  // A frame at the minimum timing, VS rising as the last line ends. With
+  // vary set, one line in six away from the node rows gets 17 to 19 clocks
+  // of blanking instead of 16.
+  function void push_min_frame(int frame, int pattern, int rows = ACTIVE_LINES, int vblank = 4, bit vary = 0);
+    for (int y = 0; y < rows - 1; y++) begin
+      int blank;
+      blank = MIN_HBLANK;
+      if (vary && y % 40 != 19 && y % 40 != 20 && y % 40 != 21 && random_range(0, 5) == 0) blank = random_range(17, 19);
+      push_min_line(frame, y, pattern, blank);
+    end
     push_line(MIN_LINE, ACTIVE_CLOCKS, 1282, 1290, ACTIVE_CLOCKS, MIN_LINE, frame, rows - 1, pattern);
     for (int i = 0; i < vblank; i++)
       push_line(MIN_LINE, 0, 1282, 1290, i == 0 ? 0 : -1, i == 0 ? 400 : -1, -1, -1, pattern);
@@ -445,13 +460,19 @@ module yucamane_irc_tb;
     last_vout_de = vout_de === 1'b1;
   endfunction
 
+  // The block samples its inputs from the third rising edge after the pixel
+  // reset port rises, or from the first in test mode, where the port acts
+  // directly.
   always @(posedge pix_clk) begin
     int slot;
     pix_edge++;
     if (check_on) check_video();
 
+    if (pix_rst_n !== 1'b1) pix_live = 0;
+    else if (pix_live < 3) pix_live++;
+
     slot = int'(pix_edge & 15);
-    if (model_on && pix_rst_n === 1'b1) begin
+    if (model_on && pix_rst_n === 1'b1 && pix_live >= (test_mode === 1'b1 ? 1 : 3)) begin
       expect_t expected;
       expected = model.step(vin_de, vin_hs, vin_vs, vin_data, pix_rise_time);
       ring_de[slot] = expected.de;
@@ -736,13 +757,25 @@ module yucamane_irc_tb;
     last_reset_time = $realtime;
   endtask
 
+  // Delays a reset release until it is at least 0.5 ns from every rising
+  // edge of pix_clk, where the first edge that the block samples is exact
+  task automatic clear_of_edges();
+    real since;
+    since = $realtime - pix_rise_time;
+    if (since < 0.5) #(0.5 - since);
+    else if (period - since < 0.5) #(period - since + 0.5);
+  endtask
+
   // Asserts the chosen resets for the given time. VS is held low until 12
   // clocks after a pixel reset ends, so that no VS event falls on the release.
   task automatic reset_block(bit pix, bit regs, real length);
     if (pix) assert_pix_reset();
     if (regs) assert_reg_reset();
     #(length);
-    if (pix) pix_rst_n = 1;
+    if (pix) begin
+      clear_of_edges();
+      pix_rst_n = 1;
+    end
     if (regs) reg_rst_n = 1;
     last_reset_time = $realtime;
     if (pix) fork
@@ -791,6 +824,7 @@ module yucamane_irc_tb;
       case (kind)
         0: value = (40 + (13 * i * 16) / (points - 1) + 29 * color + ((i * i * 7) % 23)) % 512;
         1: value = random_range(0, 511);
+        3: value = random_range(0, 3);
         default: value = i == 0 ? 0 : i == points - 1 ? 511 : (i % 5 == 2 ? 511 : i % 5 == 3 ? 0 : random_range(0, 511));
       endcase
       reg_write(PRED_BASE + 16'(64 * color + i), 32'(value));
@@ -850,11 +884,16 @@ module yucamane_irc_tb;
         if (!used_only || word_used(m, w)) read_window(m, w);
   endtask
 
-  // Random window reads until the video stops
+  // Random window reads until the video stops or traffic_stop is set. The
+  // gap may be changed while they run.
+  int traffic_gap;
+  bit traffic_stop = 0;
+
   task automatic window_traffic(int gap_max);
-    while (line_busy || plan.size() != 0) begin
+    traffic_gap = gap_max;
+    while (!traffic_stop && (line_busy || plan.size() != 0)) begin
       read_window(random_range(0, 7), random_range(0, 511) % (random_range(0, 3) == 0 ? 512 : 320));
-      if (gap_max > 0) wait_reg(random_range(0, gap_max));
+      if (traffic_gap > 0) wait_reg(random_range(0, traffic_gap));
     end
   endtask
 
@@ -947,7 +986,6 @@ module yucamane_irc_tb;
       "vblank_min": run_vblank_min();
       "windows":    run_windows();
       "geometry":   run_geometry();
-      "hblank_min": run_hblank_min();
       "tables":     run_tables();
       "regs":       run_regs();
       default:      fail({"unknown run ", test_name});

@@ -14,6 +14,7 @@
     real         t_req;
     real         t_ack;
     #(pix_reset_length);
+    clear_of_edges();
     pix_rst_n = 1;
     reg_rst_n = 1;
     last_reset_time = $realtime;
@@ -86,59 +87,77 @@
   endtask
 
   // =========================================================================
-  // vblank_min: minimum blanking, VS right after the 960th line
+  // vblank_min: minimum blanking, the drops of a full frame, a pixel reset
   // =========================================================================
 
+  // Frame 0 has 16 to 19 clocks of horizontal blanking, 16 around each node
+  // row, and window reads in nearly every cycle that the port allows. Frame
+  // 1 runs small currents at a SCALE near its maximum, so that its drops span
+  // their range and a drop one code off shows in the grid read back during
+  // frame 2. Frame 2 is compensated from that grid until a pixel reset 80
+  // rows into it.
   task automatic run_vblank_min();
     start_run();
-    configure_random(256);
+    for (int c = 0; c < 3; c++) write_pred_table(c, 3);
+    for (int c = 0; c < 3; c++) write_gain_table(c, 1);
+    run_scale = random_range(16'hC000, 16'hFFFF);
+    run_coupling = random_range(0, 128);
+    reg_write(REG_SCALE, 32'(run_scale));
+    reg_write(REG_FEED, 32'd0);
+    reg_write(REG_COUPLING, 32'(run_coupling));
+    reg_write(REG_CONTROL, 32'd1);
+    $display("SCALE %0d, FEED 0, COUPLING %0d", run_scale, run_coupling);
+
     push_vsync(2);
-    push_min_frame(0, 1);
+    push_min_frame(0, 1, ACTIVE_LINES, 4, 1);
     push_min_frame(1, 1);
-    push_min_frame(2, 1, 40, 4);
+    push_min_frame(2, 1, 140, 4);
     fork
-      window_traffic(64);
+      window_traffic(2);
       begin
         wait_row(1, 10);
         reg_check(REG_STATUS);
+        wait_row(1, 30);
+        traffic_gap = 64;
 
-        // Bands 20 to 23 as the band-23 pass of frame 1 left them
+        // Scalars for frame 2, written before frame 1 relaxes band 0, which
+        // must still use the values of its own boundary
+        wait_row(1, 45);
+        reg_write(REG_SCALE, 32'(random_range(230, 420)));
+        reg_write(REG_FEED, 32'd300);
+        reg_write(REG_COUPLING, 32'd400);
+
         wait_row(2, 0);
-        reg_check(REG_STATUS);
-        for (int m = 0; m < 4; m++)
-          for (int w = 400; w < 480; w++) read_window(m, w);
+        traffic_stop = 1;
       end
     join
+    traffic_stop = 0;
+    reg_check(REG_STATUS);
+
+    // Bands 20 to 23 as the band-23 pass of frame 1 left them, and every
+    // other word that the pipeline writes
+    for (int m = 0; m < 4; m++)
+      for (int w = 400; w < 480; w++) read_window(m, w);
+    for (int m = 0; m < 8; m++)
+      for (int w = 0; w < (m < 4 ? 400 : LADDERS); w++) read_window(m, w);
+    if (model.good_frames != 2) fail($sformatf("%0d good frames in the model, expected 2", model.good_frames));
+
+    // A pixel reset with a write in flight, and the next frame as after reset
+    wait_row(2, 80);
+    if (!line_busy || model.row > 130) fail("bench: frame 2 ended before its pixel reset");
+    reg_check(REG_STATUS);
+    reset_trial(1, 1, 3, REG_SCALE, REG_FEED, REG_COUPLING);
+    plan.delete();
+    reg_check(REG_STATUS);
+    reg_write(REG_CONTROL, 1);
+    for (int c = 0; c < 3; c++) reg_write(GAIN_BASE + 16'(64 * c), 32'(1500 + 500 * c));
+    push_line(3 * MIN_LINE, 0, 2, 10, -1, -1, -1, -1, 1);
+    push_vsync(2);
+    push_min_frame(0, 1, 40, 4);
+    wait_row(0, 20);
+    reg_check(REG_STATUS);
     wait_video_idle();
     reg_check(REG_STATUS);
-    if (model.good_frames != 2) fail($sformatf("%0d good frames in the model, expected 2", model.good_frames));
-  endtask
-
-  // =========================================================================
-  // hblank_min: minimum horizontal blanking with window reads throughout
-  // =========================================================================
-
-  task automatic run_hblank_min();
-    start_run();
-    configure_random(0, 0);
-    push_vsync(2);
-    for (int f = 0; f < 2; f++) begin
-      int rows;
-      rows = f == 0 ? ACTIVE_LINES : 30;
-      for (int y = 0; y < rows - 1; y++) begin
-        int blank;
-        blank = MIN_HBLANK;
-        if (y % 40 != 19 && y % 40 != 20 && y % 40 != 21 && random_range(0, 5) == 0) blank = random_range(17, 19);
-        push_min_line(f, y, 1, blank);
-      end
-      push_line(MIN_LINE, ACTIVE_CLOCKS, 1282, 1290, ACTIVE_CLOCKS, MIN_LINE, f, rows - 1, 1);
-      for (int i = 0; i < 4; i++) push_line(MIN_LINE, 0, 1282, 1290, -1, -1, -1, -1, 1);
-    end
-    window_traffic(2);
-    wait_pix(200);
-    read_all_windows(1);
-    reg_check(REG_STATUS);
-    if (model.good_frames != 1) fail($sformatf("%0d good frames in the model, expected 1", model.good_frames));
   endtask
 
   // =========================================================================
@@ -580,58 +599,72 @@
     end
   endtask
 
+  // A pixel reset with no video, and VS driven around its release. The port
+  // rises between edges, so the block samples its inputs from the third
+  // rising edge on, or from the first in test mode. VS is high at the second
+  // and third edges, or at the first alone in test mode, so that a start one
+  // edge early or late shows at vout_vs.
+  task automatic release_probe(bit bypass);
+    test_mode = bypass;
+    wait_pix(40);
+    assert_pix_reset();
+    #(pix_reset_length);
+    clear_of_edges();
+    pix_rst_n = 1;
+    last_reset_time = $realtime;
+    if (bypass) vin_vs = 1;
+    else begin
+      vs_script = 4'b0011;
+      vs_script_edges = 3;
+    end
+    wait_pix(30);
+    vs_mute = 0;
+    reg_check(REG_STATUS);
+    if (!model.synced) fail("bench: no VS event in the model after the release");
+    test_mode = 0;
+  endtask
+
   task automatic run_resets();
-    logic [31:0] data;
     for (int kind = 0; kind < 3; kind++)
       for (int i = 0; i < 3; i++) outcomes[kind][i] = 0;
     start_run(1);
     configure_random();
-    push_vsync(2);
-    push_min_frame(0, 1);
-    push_min_frame(1, 1, 80, 0);
 
-    // Register-port resets in frame 0, which is uncompensated, so gain entries
-    // can be changed freely; frame 1 uses entry 0 alone.
-    wait_row(0, 20);
-    for (int write = 0; write < 2; write++)
-      for (int delay = 0; delay < 19; delay++) begin
-        int i;
-        i = 1 + (trials % 63);
-        reset_trial(0, write[0], delay, GAIN_BASE + 16'(i), GAIN_BASE + 16'(64 + i), GAIN_BASE + 16'(128 + i));
-      end
-
-    // A pixel reset with a write in flight, 30 rows into frame 1
-    wait_row(1, 30);
-    reg_check(REG_STATUS);
-    reset_trial(1, 1, 3, REG_SCALE, REG_FEED, REG_COUPLING);
-    plan.delete();
-    reg_check(REG_STATUS);
-    reg_write(REG_CONTROL, 1);
-    for (int c = 0; c < 3; c++) reg_write(GAIN_BASE + 16'(64 * c), 32'(1500 + 500 * c));
-    push_line(3 * MIN_LINE, 0, 2, 10, -1, -1, -1, -1, 1);
-    push_vsync(2);
-    push_min_frame(0, 1, 40, 4);
-    wait_row(0, 20);
-    reg_check(REG_STATUS);
-    wait_video_idle();
-
-    // Pixel resets alone and both together, with short frames running
+    // Every trial runs in functional mode and again in test mode, with short
+    // frames in the video. None of them is compensated, so the register-port
+    // trials may change gain entries freely.
     feeding = 1;
     fork
       feed_short_frames();
       begin
-        for (int kind = 1; kind < 3; kind++)
+        wait_row(0, 1);
+        for (int mode = 0; mode < 2; mode++) begin
+          test_mode = mode[0];
           for (int write = 0; write < 2; write++)
             for (int delay = 0; delay < 19; delay++) begin
-              set_quietly(REG_SCALE, 32'(random_range(1, 65535)));
-              set_quietly(REG_COUPLING, 32'(random_range(1, 511)));
-              reset_trial(kind, write[0], delay, REG_SCALE, REG_FEED, REG_COUPLING);
+              int i;
+              i = 1 + (trials % 63);
+              reset_trial(0, write[0], delay, GAIN_BASE + 16'(i), GAIN_BASE + 16'(64 + i), GAIN_BASE + 16'(128 + i));
             end
+          for (int kind = 1; kind < 3; kind++)
+            for (int write = 0; write < 2; write++)
+              for (int delay = 0; delay < 19; delay++) begin
+                set_quietly(REG_SCALE, 32'(random_range(1, 65535)));
+                set_quietly(REG_COUPLING, 32'(random_range(1, 511)));
+                reset_trial(kind, write[0], delay, REG_SCALE, REG_FEED, REG_COUPLING);
+              end
+        end
+        test_mode = 0;
         feeding = 0;
       end
     join
     wait_video_idle();
     reg_check(REG_STATUS);
+
+    // First sampling edge after the pixel reset port rises
+    release_probe(0);
+    release_probe(1);
+
     for (int kind = 0; kind < 3; kind++)
       $display("%s resets: %0d writes left the old value, %0d landed, %0d left the reset value",
                kind == 0 ? "register-port" : kind == 1 ? "pixel" : "both", outcomes[kind][0], outcomes[kind][1], outcomes[kind][2]);
