@@ -242,7 +242,10 @@ $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
 	    PICTURE_RESOLUTION=1 PICTURE_FILE=$(BUILD)/placed_full.png openroad -no_init -exit flow/picture.tcl)
 	convert $(BUILD)/placed_full.png -resize 900x -colors 64 $@
 
-$(BUILD)/final.png: $(STAMPS)/gds.hash flow/picture.tcl
+$(STAMPS)/picture.hash: FORCE $(BUILD)/final.def
+	$(call stamp,picture,flow/picture.tcl $(BUILD)/final.def $(SRAM_LEF),)
+
+$(BUILD)/final.png: $(STAMPS)/picture.hash
 	$(call timed,picture,env QT_QPA_PLATFORM=offscreen PICTURE_TECH_LEF=$(SKY130_TECH_LEF) \
 	    PICTURE_CELL_LEF=$(SKY130_CELL_LEF) PICTURE_SRAM_LEF=$(SRAM_LEF) PICTURE_DEF=$(BUILD)/final.def \
 	    PICTURE_RESOLUTION=2 PICTURE_FILE=$@ openroad -no_init -exit flow/picture.tcl)
@@ -283,9 +286,9 @@ $(HANDOFF)/yucamane_irc.v: $(BUILD)/final.v
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/yucamane_irc.sdc: $(SDC)
+$(HANDOFF)/yucamane_irc.sdc: $(STAMPS)/handoff.hash
 	@mkdir -p $(HANDOFF)
-	cp $< $@
+	cp $(SDC) $@
 
 layout: route gds views
 
@@ -355,7 +358,16 @@ bench:
 
 # Every landing: model, bench and mutants, the flow through placement with
 # its checks, equivalence of the placed netlist, and the early sign-off.
-ci: model-test bench place check-floorplan check-floorplan-bad equivalence early synth-ihp
+ci: model-test bench place check-floorplan check-floorplan-bad equivalence early synth-ihp \
+    xsim xsim-bad
+
+# Sign-off of every level from the sources: the layout to GDS and its views,
+# the project's own checks, then the sign-off command on the sky130 block and
+# on the IHP reference netlist.
+.PHONY: signoff
+signoff: layout check-floorplan check-floorplan-bad scan-sim scan-sim-bad xsim xsim-bad synth-ihp
+	signoff run signoff/yucamane_irc.toml
+	signoff run signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size --out build/signoff/ihp
 
 # =============================================================================
 # Scan shift and four-state simulations

@@ -127,12 +127,17 @@ set_output_delay {*}$reg_reference -min 0.0              $register_outputs
 # Test interface, pix_clk
 # =============================================================================
 
+# The tester's budget holds in shift. In the other modes the chains carry no
+# data and scan_out follows a working flip-flop, so the ports only get a
+# nominal 1 ns.
+set scan_budget 1.0
 if {$mode eq "shift"} {
-    set_input_delay  {*}$pix_reference -max 20.0 [get_ports scan_in[*]]
-    set_input_delay  {*}$pix_reference -min 0.0  [get_ports scan_in[*]]
-    set_output_delay {*}$pix_reference -max 20.0 [get_ports scan_out[*]]
-    set_output_delay {*}$pix_reference -min 0.0  [get_ports scan_out[*]]
+    set scan_budget 20.0
 }
+set_input_delay  {*}$pix_reference -max $scan_budget [get_ports scan_in[*]]
+set_input_delay  {*}$pix_reference -min 0.0          [get_ports scan_in[*]]
+set_output_delay {*}$pix_reference -max $scan_budget [get_ports scan_out[*]]
+set_output_delay {*}$pix_reference -min 0.0          [get_ports scan_out[*]]
 
 # In layout scan_en is timed from the pixel clock's edge, so that its buffer
 # tree reaches every scan multiplexer within one period.

@@ -41,4 +41,61 @@ pdngen
 
 odb::dbObstruction_destroy $met5_blockage
 
+# Supply vias at signal pins
+# The pins are placed before the grid, so where a met4 strap meets the rail
+# at the core edge its via stack can lie under an edge pin, or closer to it
+# than the layer's spacing. Each such stack is removed whole, with its
+# patches; the strap keeps its vias to every other rail.
+proc overlaps {a b {gap 0}} {
+    expr {[$a xMax] + $gap > [$b xMin] && [$a xMin] - $gap < [$b xMax] &&
+          [$a yMax] + $gap > [$b yMin] && [$a yMin] - $gap < [$b yMax]}
+}
+
+set pin_shapes {}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    foreach bpin [$bterm getBPins] {
+        lappend pin_shapes {*}[$bpin getBoxes]
+    }
+}
+
+set stack_shapes {}
+foreach net [$block getNets] {
+    if {![$net isSpecial]} continue
+    foreach swire [$net getSWires] {
+        foreach shape [$swire getWires] {
+            if {[$shape isVia] || [$shape getWireShapeType] eq "DRCFILL"} {
+                lappend stack_shapes $shape
+            }
+        }
+    }
+}
+
+set under_pins {}
+foreach shape $stack_shapes {
+    set layers [expr {[$shape isVia] ? [$shape getViaBoxes] : [list $shape]}]
+    foreach piece $layers {
+        set layer [$piece getTechLayer]
+        foreach pin $pin_shapes {
+            if {[$pin getTechLayer] eq $layer && [overlaps $pin $piece [$layer getSpacing]]} {
+                lappend under_pins $shape
+            }
+        }
+    }
+}
+
+set removed {}
+foreach shape $stack_shapes {
+    foreach found $under_pins {
+        if {[overlaps $shape $found]} {
+            lappend removed $shape
+            break
+        }
+    }
+}
+foreach shape $removed {
+    odb::dbSBox_destroy $shape
+}
+puts "power: [llength $removed] supply via and patch shapes removed at signal pins"
+
 save_stage 2_power

@@ -9,18 +9,23 @@ Runs
 Each run that decided something is listed below, with its record. Slack is
 setup at ss on estimated wires, and area is the core.
 
-================================  ==============  ========  ========  ====  =============  ===  ===========
-Record                            Stage reached   WNS       TNS       Hold  Overflow       DRC  Area
-================================  ==============  ========  ========  ====  =============  ===  ===========
-First synthesis, 9 points         placement       -0.40 ns  -0.40 ns  n/a   0.100          n/a  3.023 mm2
-First synthesis, 33 points        placement       -1.09 ns  -4.43 ns  n/a   0.100          n/a  3.120 mm2
-First placement, 17 points        placement       +0.14 ns  0.00 ns   n/a   0.099          n/a  3.057 mm2
-Floorplan redesign, before        global route    -0.53 ns  -2.69 ns  n/a   59,987 tracks  n/a  3.124 mm2
-Floorplan redesign, after         global route    +0.46 ns  0.00 ns   n/a   24,923 tracks  n/a  3.124 mm2
-Table locality                    global route    +0.11 ns  0.00 ns   n/a   17,956 tracks  n/a  3.126 mm2
-================================  ==============  ========  ========  ====  =============  ===  ===========
+================================  =============  ========  ========  ========  =============  ===  =========
+Record                            Stage reached  WNS       TNS       Hold      Overflow       DRC  Area
+================================  =============  ========  ========  ========  =============  ===  =========
+First synthesis, 9 points         placement      -0.40 ns  -0.40 ns  n/a       0.100          n/a  3.023 mm2
+First synthesis, 33 points        placement      -1.09 ns  -4.43 ns  n/a       0.100          n/a  3.120 mm2
+First placement, 17 points        placement      +0.14 ns  0.00 ns   n/a       0.099          n/a  3.057 mm2
+Floorplan redesign, before        global route   -0.53 ns  -2.69 ns  n/a       59,987 tracks  n/a  3.124 mm2
+Floorplan redesign, after         global route   +0.46 ns  0.00 ns   n/a       24,923 tracks  n/a  3.124 mm2
+Table locality                    global route   +0.11 ns  0.00 ns   n/a       17,956 tracks  n/a  3.126 mm2
+Scan chains and clock tree        clock tree     +0.77 ns  0.00 ns   +0.07 ns  n/a            n/a  3.126 mm2
+First route, floorplan            global route   +0.77 ns  0.00 ns   +0.07 ns  21,197 tracks  n/a  3.126 mm2
+First route, trial core of 22%    sign-off       +0.92 ns  0.00 ns   +0.13 ns  128 tracks     0    3.935 mm2
+================================  =============  ========  ========  ========  =============  ===  =========
 
 The overflow is the global placer's density overflow for runs that stopped
 at placement, and the global route's overflow in tracks for those that went
-on to it. The slack of every row is that of the placement. Hold and DRC
-are judged only once a clock tree and routes exist.
+on to it. The slack of every row is that of the placement, but for the
+last three: after the clock tree and its repair on estimated wires, and for
+the trial core sign-off's own. Hold and DRC are judged only once a clock
+tree and routes exist, and the trial core is the only routed layout so far.

@@ -1,0 +1,102 @@
+# =============================================================================
+# settings_route.tcl : settings of the stages after placement
+# =============================================================================
+
+set fast_liberty    $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+set typical_liberty $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+# The SRAM has a typical view only, which every corner reads.
+set corner_liberty [dict create \
+    ss_100C_1v60 $slow_liberty \
+    tt_025C_1v80 $typical_liberty \
+    ff_n40C_1v95 $fast_liberty]
+set slow_corner    ss_100C_1v60
+set typical_corner tt_025C_1v80
+set fast_corner    ff_n40C_1v95
+
+# =============================================================================
+# Scan chains
+# =============================================================================
+
+set scan_chain_count       8
+set scan_flop_masters      {sky130_fd_sc_hd__sdf* sky130_fd_sc_hd__sedf*}
+set scan_in_port           scan_in
+set scan_out_port          scan_out
+set lockup_master          sky130_fd_sc_hd__dlxtn_1
+set scan_port_buffer       sky130_fd_sc_hd__buf_4
+
+# First stages of the synchronizers, each kept right ahead of its second
+# stage in a chain
+set sync_first_stages      {*_sync.stage1*}
+
+# Chains run up one half of their strip and back down the other, in bands
+# of eight rows.
+set scan_band_height       21.76
+
+# scan_en tree
+set scan_enable_fanout     24
+set scan_enable_leaf       sky130_fd_sc_hd__buf_4
+set scan_enable_branch     sky130_fd_sc_hd__buf_8
+
+# =============================================================================
+# Clock tree
+# =============================================================================
+
+set clock_buffers          {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16}
+set clock_root_buffer      sky130_fd_sc_hd__clkbuf_16
+set clock_max_skew         0.15
+set clock_max_slew         0.20
+set clock_cluster_size     20
+set clock_cluster_diameter 60
+
+# SRAM clock pins within this much of their capture registers
+set sram_clock_tolerance   0.15
+set sram_balance_steps     4
+set clock_delay_buffer     sky130_fd_sc_hd__clkbuf_4
+
+# Mean reg_clk latency within this much of pix_clk's, for scan shift
+set clock_latency_tolerance 0.15
+set clock_balance_steps    8
+set clock_delay_cell       sky130_fd_sc_hd__clkdlybuf4s50_2
+
+# Repair after the tree
+set setup_margin           0.0
+set hold_margin            0.05
+
+# =============================================================================
+# Routing
+# =============================================================================
+
+set signal_layers          met1-met4
+set clock_layers           met3-met4
+set diode_master           sky130_fd_sc_hd__diode_2
+set antenna_margin         30
+set filler_masters         {sky130_fd_sc_hd__fill_1 sky130_fd_sc_hd__fill_2
+                            sky130_fd_sc_hd__fill_4 sky130_fd_sc_hd__fill_8}
+
+# Share of the slew and load limits kept in hand on global routes, in percent
+set route_slew_margin      20
+set route_cap_margin       20
+
+# Detailed routing starts from global routes within this setup slack
+set route_least_slack      -0.30
+
+# Global-route capacity left free on each layer, as in the floorplan's
+# judgement of routability
+set layer_adjustments {
+    met1 0.20
+    met2 0.20
+    met3 0.20
+    met4 0.20
+}
+
+# =============================================================================
+# Extraction
+# =============================================================================
+
+# Maximum RC at the slow corner and minimum at the fast one
+set rules_dir $::env(PDK_ROOT)/sky130A/libs.tech/openlane
+set extraction_rules [dict create \
+    ss_100C_1v60 $rules_dir/rules.openrcx.sky130A.max.calibre \
+    tt_025C_1v80 $rules_dir/rules.openrcx.sky130A.nom.calibre \
+    ff_n40C_1v95 $rules_dir/rules.openrcx.sky130A.min.calibre]
