@@ -439,7 +439,8 @@ floorplan document. Its rules are these.
   utilization, standard-cell area over the core less the macros and the
   keep-out, is 44%.
 - The core height holds three macro rows (3 x 416.54 um), two horizontal
-  channels and two edge margins of 10 um.
+  channels and two edge margins, each as wide as the tie routes of the
+  SRAM pins that face the block edge need (at least 3.4 um).
 - The eight macros fill a 3 x 3 grid with the north-east slot empty. Port
   0's control pins face the channels.
 - A 200 um square keep-out at the north-east corner holds no cell, pin or
