@@ -21,6 +21,7 @@ Table locality                    global route   +0.11 ns  0.00 ns   n/a       1
 Scan chains and clock tree        clock tree     +0.77 ns  0.00 ns   +0.07 ns  n/a            n/a  3.126 mm2
 First route, floorplan            global route   +0.77 ns  0.00 ns   +0.07 ns  21,197 tracks  n/a  3.126 mm2
 First route, trial core of 22%    sign-off       +0.92 ns  0.00 ns   +0.13 ns  128 tracks     0    3.935 mm2
+Turned macros, variant (a)        global route   +0.37 ns  0.00 ns   n/a       48,244 tracks  n/a  3.126 mm2
 ================================  =============  ========  ========  ========  =============  ===  =========
 
 The overflow is the global placer's density overflow for runs that stopped
