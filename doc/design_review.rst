@@ -56,9 +56,10 @@ after the last access of the previous one. It is covered by the bench run
 ``vblank_min``, which runs the minimum horizontal blanking across node rows,
 and the RTL assertion of row R9.
 
-The floorplan was changed after the first global route, and the tables
-moved from the register file into their units after the second, as the
-next table shows.
+The floorplan was changed after the first global route, the tables moved
+from the register file into their units after the second, and the macro
+slots changed again after the first detailed route, as the next table
+shows.
 
 ====  ========  ==================================================  ==================================================  =====================================
 Row   Severity  Failing case                                        Fix                                                 Covered by
@@ -77,4 +78,12 @@ L2    high      The register file sends its 3,195 table bits to     Tables moved
                 ends without a verdict, and the eight-way window    per macro group, one clock later. Accumulator       route-global`` and ``make
                 select gathers 256 nets across the macro field.     macros round one channel crossing. Overflow is      check-route``; record "Table
                                                                     17,956, so the routing case stays open.             locality"
+L3    high      With the accumulator macros paired by bank, the     Pairs by word half, facing across the lower         ``make route`` (0 router violations,
+                bank select and shared write data of each word      channel in the centre and east columns with one     route_check.rpt); ``make
+                half join macros 670 um apart, about 190 nets run   mirror, so bit i of one bank lies opposite bit i    check-floorplan``; record
+                along the lower channel, and after the clock tree   of the other; west channel cut to 24.84 um for the  "Consolidated east channel"
+                the global route overflows by 21,197 tracks and a   control pins, east channel widened to 154.10 um,
+                detailed route stalls at 20,930 violations.         where the accumulator sits between the pairs; grid
+                                                                    macros in the west column and NC. The detailed
+                                                                    route closes with no violation.
 ====  ========  ==================================================  ==================================================  =====================================

@@ -20,15 +20,17 @@ the west channel.
 
 The free slot beside the keep-out is the table area. It holds the current
 predictor and the pixel side of the compensator, each with its own tables.
-The four accumulator macros stand round the crossing of the west and lower
-channels, and the accumulator is placed mostly in the west channel between
-them. The register file and the register port stand in the east channel,
-and the grid side of the compensator and the relaxation in the upper and
-east channels, beside the grid macros.
+The four accumulator macros face the lower channel on both sides of the east
+channel, and the accumulator is placed in the east channel between them.
+The west channel is only wide enough for the control pins that face it, so
+the east channel takes the rest of the width. The grid macros hold the west
+column and the north-centre slot, and the grid side of the compensator and
+the relaxation stand in the upper channel where the grid macros' data pins
+meet. The register file and the register port stand in the east channel.
 
 The floorplan is made by the layout's floorplan stage from the synthesized
 netlist, so the outline follows the measured cell area. The figures below
-are those of the run recorded in "Table locality" (runs), at
+are those of the run recorded in "Consolidated east channel" (runs), at
 PRED_POINTS = 33.
 
 The placed layout is shown below. The grey area is the table area, and the
@@ -86,23 +88,28 @@ and orientations are listed in the next table.
 Slot   Instance        Orientation  Data pins face       Control pins face
 =====  ==============  ===========  ===================  ===================
 NW     u_grid_0        MY           upper channel        west channel
-NC     u_grid_1        R0           upper channel        west channel
-MW     u_acc_a_hi      MY           lower channel        west channel
-MC     u_acc_b_hi      R0           lower channel        west channel
-ME     u_grid_3        MX           upper channel        east channel
-SW     u_acc_a_lo      R180         lower channel        west channel
-SC     u_acc_b_lo      MX           lower channel        west channel
-SE     u_grid_2        MX           lower channel        east channel
+NC     u_grid_1        MY           upper channel        east channel
+MW     u_grid_2        R180         upper channel        west channel
+MC     u_acc_a_lo      MY           lower channel        east channel
+ME     u_acc_a_hi      R0           lower channel        east channel
+SW     u_grid_3        R180         lower channel        west channel
+SC     u_acc_b_lo      R180         lower channel        east channel
+SE     u_acc_b_hi      MX           lower channel        east channel
 =====  ==============  ===========  ===================  ===================
 
 The north-east slot holds no macro, but the keep-out and the table area of
-section 5. No port-0 pin faces the block edge. Six macros turn their control
-pins to the west channel, and only u_grid_3 and u_grid_2 to the east channel.
+section 5. No port-0 pin faces the block edge. The west column turns its
+control pins to the west channel, and the other five macros to the east
+channel.
 
-The four accumulator macros face one another across the lower channel on
-either side of the west channel, so that the accumulator's reads and writes
-of both banks stay west of the centre column's middle. The grid macros take
-the other slots, three of them beside the east channel.
+The accumulator macros stand in two pairs across the lower channel, the low
+words of both banks in the centre column and the high words in the east
+column. Within a pair the two macros have the same mirror, so bit i of bank
+A's word lies opposite bit i of bank B's, and the bank select and the shared
+write data run across the channel, not along it. Both pairs turn their data
+pins towards the east channel, where the accumulator combines the two
+halves. The grid macros take the west column and the north-centre slot, and
+three of them face the upper channel.
 
 Each macro row is placed with its top edge 0.8 um above a multiple of
 6.9 um, the global-route grid of 15 met2 tracks, where SRAM columns have
@@ -130,14 +137,14 @@ edges.
 Between the outer rows, 1,394.60 - 421.70 - 2 x 416.54 = 139.82 um of
 height remain for the two horizontal channels, and between the outer
 columns 1,548.82 - 3.68 - 2 x 683.10 = 178.94 um of width remain for the two
-vertical channels. The middle row takes 0.43 of the height for the lower
-channel, rounded to the route grid, and the centre column takes 0.34 of the
+vertical channels. The middle row takes 0.36 of the height for the lower
+channel, rounded to the route grid, and the centre column takes 0.14 of the
 width for the west channel, rounded to a site:
 
 .. code-block:: text
 
-   middle row top = bottom row top + 6.9 x round((416.54 + 0.43 x 139.82) / 6.9)
-   centre column  = west column + 683.1 + 0.34 x 178.94, rounded to a site
+   middle row top = bottom row top + 6.9 x round((416.54 + 0.36 x 139.82) / 6.9)
+   centre column  = west column + 683.1 + 0.14 x 178.94, rounded to a site
 
 The resulting widths are given in the next table. The floorplan check
 derives the same figures from the placed core and fails on any channel
@@ -146,28 +153,29 @@ below its own.
 ========================  ==========  ==========================================
 Space                     Width       Holds
 ========================  ==========  ==========================================
-Lower channel             59.56 um    capture and pin registers of the
-                                      accumulator banks, accumulator window
-                                      register
-Upper channel             80.26 um    video input, grid capture registers, grid
-                                      window register, part of the accumulator
-West channel              60.72 um    control pins of six macros, their drivers
-                                      and pin registers, accumulator, test port
-East channel              118.22 um   register file, register port, relaxation,
-                                      grid side of the compensator
+Lower channel             52.66 um    capture and pin registers of the
+                                      accumulator pairs and of u_grid_3, the
+                                      low-word side of the accumulator
+Upper channel             87.16 um    video input, grid capture registers, grid
+                                      side of the compensator, relaxation
+West channel              24.84 um    control pins of the west column, their
+                                      drivers, test port
+East channel              154.10 um   accumulator, register file, register
+                                      port, memory schedule
 Bottom margin             5.16 um     tie routes
 Top margin                3.48 um     tie routes
 West and east margins     3.68 um     tie routes
 ========================  ==========  ==========================================
 
-The shares were set when the register file's tables were read across the
-mouths of the table area, so the east channel got every micron that the
-west channel could give up. The west channel keeps 60 um, because control
-pins face it from both sides, and 60 um is the least gap left between SRAMs
-on sky130. The upper channel is the wider horizontal channel, since it
-carries the video stream. With the tables inside their units the mouths are
-no longer the limit (section 10), and a lower channel of 66.46 um with an
-upper channel of 73.36 um routed no better, so the shares are kept.
+The shares follow the traffic that the global and detailed routes showed.
+The west channel carries only the control pins of the west column and the
+grid data of u_grid_3 on their way to the upper channel, so 24.84 um is
+kept, the least that leaves sites for the address drivers. The rest of the
+width makes the east channel a region of 154 um, where the accumulator sits
+between its two macro pairs instead of being spread along a channel. The
+upper channel carries the video stream and the data of three grid macros,
+and takes the larger share of the height. Every figure here comes from the
+trials recorded in "Consolidated east channel" (runs).
 
 Every macro has a halo of 2 um. Soft blockages cover the four crossings of
 the channels, so that the placer leaves their mouths to the global routes.
@@ -177,14 +185,14 @@ the channels, so that the placer leaves their mouths to the global routes.
 
 The table area is a placement region of two boxes, given in the next table.
 It is the free slot beside the keep-out with the end of the upper channel
-below it, less a strip of 14 um along the data pins of u_grid_3, where that
-macro's capture registers stand at their pins.
+below it, less a strip of 14 um along the top edge of u_acc_a_hi, which is
+left for the tie cells of that macro's second port.
 
 ===============================  =========================================
 Box                              Corners (um)
 ===============================  =========================================
-East channel, north part         (1,430.60, 897.80) to (1,548.82, 1,398.08)
-Free slot and upper channel      (1,548.82, 911.80) to (2,235.60, 1,398.08)
+East channel, north part         (1,394.72, 890.90) to (1,548.82, 1,398.08)
+Free slot and upper channel      (1,548.82, 904.90) to (2,235.60, 1,398.08)
 ===============================  =========================================
 
 The placement stage fences into it these cells, found by name: every cell of
@@ -193,7 +201,7 @@ which takes in the gain tables, ``readback*``, ``scaled*``,
 ``compensated*``, ``video_*``, ``vout_*`` and ``unity*``) with the cells of
 their input cones inside ``u_compensator``. Synthesis keeps the path of its
 unit in the name of every cell for this purpose. The fence holds 21,167
-cells of 252,406 um2, 71.5% of the area less the keep-out. Cells that
+cells of 252,406 um2, 67.0% of the area less the keep-out. Cells that
 placement adds inside the area (port buffers, repair buffers and tie cells)
 join the fence before each legalization, because a region is closed to all
 other cells.
@@ -218,12 +226,12 @@ edge, one track apart at least. Their ranges are given in the next table.
 Ports                           Edge    Range
 ==============================  ======  ==========================================
 pix_clk, pix_rst_n, vin_*       west    upper channel, reaching down beside
-                                        u_acc_a_hi where the channel is shorter
+                                        u_grid_2 where the channel is shorter
                                         than the pins need (889.66 to 978.06 um)
 vout_*                          east    upper channel to 3.4 um below the
-                                        keep-out (897.80 to 1,194.68 um)
-reg_*                           south   east channel (1,430.60 to 1,548.82 um)
-test_mode, scan_en, scan_*      south   west channel (686.78 to 747.50 um)
+                                        keep-out (890.90 to 1,194.68 um)
+reg_*                           south   east channel (1,394.72 to 1,548.82 um)
+test_mode, scan_en, scan_*      south   west channel (686.78 to 711.62 um)
 ==============================  ======  ==========================================
 
 The register port stands at the foot of the east channel, where the
@@ -277,11 +285,11 @@ The placed design is routed globally on met1 to met4, with 20% of every
 layer's capacity kept back for detailed routing, before the clock tree is
 built. The clock nets are routed as plain nets. The router's summary with
 the overflow of each layer, its list of congested gcells and the timing on
-the routes are kept in the reports. The route overflows by 17,956 tracks,
-against 24,923 before the tables moved into their units, as recorded in
-"Table locality" (runs). The overflow lies in the horizontal channels
-between the west and east channels and over the centre column, whose two
-channels hold about 340 horizontal tracks after the reserve.
+the routes are kept in the reports. The route overflows by 10,313 tracks,
+against 17,956 with the accumulator macros paired by bank, as recorded in
+"Consolidated east channel" (runs). The overflow lies in the two channels of
+the centre column. After the clock tree the routing stages keep back 5% and
+the detailed router closes the rest, as section 3 of that record shows.
 
 11. Build
 =========

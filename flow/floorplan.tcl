@@ -210,8 +210,8 @@ foreach x [list [expr {$west_x + $macro_width}] [expr {$centre_x + $macro_width}
 # The free slot beside the keep-out and the east end of the upper channel
 # below it form one region. The placement stage fences into it the predictor
 # and the compensator's pixel side, each with its tables. A strip along the
-# data pins of the macro below stays outside, for the capture registers of
-# that macro.
+# top edge of the macro below stays outside, for the tie cells of that
+# macro's second port.
 set table_area_boxes [list \
     [list [expr {$centre_x + $macro_width}] $middle_top $east_x $core_height] \
     [list $east_x [expr {$middle_top + $capture_strip}] $core_width $core_height]]

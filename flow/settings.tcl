@@ -51,9 +51,11 @@ set edge_margin           3.4
 
 # Share of the height between the outer macro rows that goes to the lower
 # channel, and of the width between the outer columns that goes to the west
-# channel
-set lower_channel_share   0.43
-set west_channel_share    0.34
+# channel. The west channel carries only the control pins of its two columns,
+# and the rest of the width goes to the east channel, where the accumulator
+# works between its two macro pairs.
+set lower_channel_share   0.36
+set west_channel_share    0.14
 
 # Macro rows sit with their top edge this far above a multiple of the
 # global-route grid (15 met2 tracks), where SRAM columns routed clean.
@@ -61,23 +63,26 @@ set macro_grid            6.9
 set macro_top_offset      0.8
 set macro_halo            2.0
 
-# Height of the strip along the data pins of the macro below the table area,
-# which is left out of that region for the macro's capture registers
+# Height of the strip along the top edge of the macro below the table area,
+# which is left out of that region for the tie cells of its second port
 set capture_strip         14.0
 
 # Slot, instance and orientation of each macro, west to east and north to
 # south. Port 0 of every macro faces a horizontal channel, and its control
-# pins a vertical one. The four accumulator macros stand round the crossing
-# of the west and lower channels.
+# pins a vertical one. The accumulator macros face the lower channel in pairs
+# of one bank each, low words in the centre column and high words in the
+# east, so that the bank select and the write data stay within a pair. The
+# grid macros hold the west column and the north-centre slot, round the
+# upper channel.
 set macro_slots {
     NW u_grid_0   MY
-    NC u_grid_1   R0
-    MW u_acc_a_hi MY
-    MC u_acc_b_hi R0
-    ME u_grid_3   MX
-    SW u_acc_a_lo R180
-    SC u_acc_b_lo MX
-    SE u_grid_2   MX
+    NC u_grid_1   MY
+    MW u_grid_2   R180
+    MC u_acc_a_lo MY
+    ME u_acc_a_hi R0
+    SW u_grid_3   R180
+    SC u_acc_b_lo R180
+    SE u_acc_b_hi MX
 }
 
 # Pins by edge
