@@ -174,14 +174,15 @@ $(BUILD)/4_route_global.odb: $(STAMPS)/route_global.hash
 # Scan chains, clock tree and routing
 # =============================================================================
 
-.PHONY: stitch cts route-guides route gds views layout
+.PHONY: stitch cts route-guides route eco gds views layout
 
 ROUTE_TCL := flow/settings_route.tcl flow/corners.tcl $(LAYOUT_TCL)
 
 stitch:       $(BUILD)/5_stitch.odb
 cts:          $(BUILD)/6_cts.odb
 route-guides: $(BUILD)/7_route_guides.odb
-route:        $(BUILD)/final.def
+route:        $(BUILD)/8_route.odb
+eco:          $(BUILD)/final.def
 
 $(STAMPS)/stitch.hash: FORCE $(BUILD)/4_place.odb
 	$(call stamp,stitch,flow/stitch.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/4_place.odb,)
@@ -208,10 +209,19 @@ $(BUILD)/7_route_guides.odb: $(STAMPS)/route_guides.hash
 $(STAMPS)/route.hash: FORCE $(BUILD)/7_route_guides.odb
 	$(call stamp,route,flow/route.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/7_route_guides.odb,)
 
-$(BUILD)/8_route.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/route.hash
+$(BUILD)/8_route.odb: $(STAMPS)/route.hash
 	$(call timed,route,$(LAYOUT) flow/route.tcl)
 	$(call matched,route)
-	@head -6 $(BUILD)/reports/route_timing.rpt
+	@head -7 $(BUILD)/reports/route_timing.rpt
+
+# Repair of the routed database on extracted parasitics, as an ECO round
+$(STAMPS)/eco.hash: FORCE $(BUILD)/8_route.odb
+	$(call stamp,eco,flow/eco.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/8_route.odb,)
+
+$(BUILD)/9_eco.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/eco.hash
+	$(call timed,eco,$(LAYOUT) flow/eco.tcl)
+	$(call matched,eco)
+	@head -8 $(BUILD)/reports/eco_timing.rpt
 
 # =============================================================================
 # GDS and picture
@@ -261,8 +271,8 @@ CORNER_LIBS := $(foreach corner,$(CORNERS),$(HANDOFF)/yucamane_irc_$(corner).lib
 views: $(HANDOFF)/yucamane_irc.gds $(HANDOFF)/yucamane_irc.lef $(CORNER_LIBS) \
        $(HANDOFF)/yucamane_irc.v $(HANDOFF)/yucamane_irc.sdc
 
-$(STAMPS)/handoff.hash: FORCE $(BUILD)/8_route.odb
-	$(call stamp,handoff,flow/views.tcl flow/abstract.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/8_route.odb,)
+$(STAMPS)/handoff.hash: FORCE $(BUILD)/9_eco.odb
+	$(call stamp,handoff,flow/views.tcl flow/abstract.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/9_eco.odb,)
 
 # The timing views are written from the constraints without their port
 # drivers, each corner in a session of its own and in functional mode.
@@ -290,7 +300,7 @@ $(HANDOFF)/yucamane_irc.sdc: $(STAMPS)/handoff.hash
 	@mkdir -p $(HANDOFF)
 	cp $(SDC) $@
 
-layout: route gds views
+layout: eco gds views
 
 # =============================================================================
 # Checks

@@ -6,7 +6,7 @@ source flow/settings.tcl
 source flow/common.tcl
 
 read_views
-read_db $build/8_route.odb
+read_db $build/9_eco.odb
 
 # Every layer is blocked over the block, since signals fill met1 to met4 and
 # the supply straps met5, and the pins stay open.

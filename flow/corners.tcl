@@ -104,3 +104,14 @@ proc report_clock_slew {file} {
     close $report
     return $worst_register
 }
+
+# Parasitics of the routed metal, extracted with each corner's rules into
+# PREFIX_CORNER.spef and read for that corner
+proc extract_corners {prefix} {
+    global extraction_rules
+    dict for {corner rules} $extraction_rules {
+        extract_parasitics -ext_model_file $rules
+        write_spef ${prefix}_$corner.spef
+        read_spef -corner $corner ${prefix}_$corner.spef
+    }
+}

@@ -1,5 +1,5 @@
 # =============================================================================
-# route.tcl : detailed routes, fill, final database, DEF and netlist
+# route.tcl : detailed routes and their record
 # =============================================================================
 
 source flow/settings.tcl
@@ -25,21 +25,10 @@ if {$start_slack < $route_least_slack} {
 
 # Antennas that the routes still break are cured with metal bridges alone,
 # because the router's own diodes loaded nets that had no slew to spare.
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 -bridge_antennas
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 -bridge_antennas \
+    -droute_time_limit $route_time_limit
 
-# =============================================================================
-# Fill and supplies
-# =============================================================================
-
-filler_placement $filler_masters
-global_connect
-check_placement
-
-# The database and the DEF are written ahead of extraction, which drops the
-# router's patches.
 save_stage 8_route
-write_def $build/final.def
-write_verilog -remove_cells $filler_masters $build/final.v
 
 # =============================================================================
 # Record
@@ -51,23 +40,13 @@ set violations [regexp -all -line {^violation type:} [read $check]]
 close $check
 set antennas [check_antennas -report_file $build/reports/route_antennas.rpt]
 
-extract_parasitics -ext_model_file [dict get $extraction_rules $typical_corner]
-write_spef $build/final_nominal.spef
-read_spef $build/final_nominal.spef
-
+extract_corners $build/route
 set report [open $build/reports/route_timing.rpt w]
 puts $report [format "%-32s %8.3f" "setup slack on global routes" $start_slack]
-puts $report [format "%-32s %8.3f" "setup slack" [worst_slack -max]]
+puts $report [format "%-32s %8.3f" "setup slack" [worst_slack -max -scene $slow_corner]]
 puts $report [format "%-32s %8.3f" "setup TNS" [total_negative_slack -max]]
-puts $report [format "%-32s %8.3f" "hold slack" [worst_slack -min]]
 puts $report [format "%-32s %8s" "router violations" $violations]
+puts $report [format "%-32s %8.3f" "hold slack" [worst_slack -min -scene $fast_corner]]
 puts $report [format "%-32s %8s" "antenna violations" $antennas]
 close $report
-set timing $build/reports/route_timing.rpt
-report_check_types -max_slew -max_capacitance -max_fanout -violators  >> $timing
-report_checks -path_delay max -scene $slow_corner -sort_by_slack -group_path_count 10 \
-    -endpoint_path_count 1 -format end                                >> $timing
-report_checks -path_delay min -scene $fast_corner -sort_by_slack -group_path_count 10 \
-    -endpoint_path_count 1 -format end                                >> $timing
-report_design_area                                                     > $build/reports/route_area.rpt
-report_sram_clocks $build/reports/route_sram_clocks.rpt $slow_corner
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $build/reports/route_timing.rpt

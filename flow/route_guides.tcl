@@ -19,8 +19,10 @@ foreach {layer adjustment} $layer_adjustments {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
-# An overflow stops the stage, since no -allow_congestion is given.
-global_route -congestion_report_file $build/reports/route_guides_congestion.rpt -verbose
+# The route is kept where it overflows, since the detailed router closes
+# what is left in the centre column's channels. The overflow is recorded.
+tee -file $build/reports/route_guides_global.rpt [list global_route -allow_congestion -verbose \
+    -congestion_report_file $build/reports/route_guides_congestion.rpt]
 
 # =============================================================================
 # Repair on global routes

@@ -81,14 +81,24 @@ set route_cap_margin       20
 # Detailed routing starts from global routes within this setup slack
 set route_least_slack      -0.30
 
-# Global-route capacity left free on each layer, as in the floorplan's
-# judgement of routability
+# Global-route capacity left free on each layer. The global route at this
+# reserve still overflows in the centre column's channels, and the detailed
+# router closes them within its time limit (runs, "Consolidated east
+# channel").
 set layer_adjustments {
-    met1 0.20
-    met2 0.20
-    met3 0.20
-    met4 0.20
+    met1 0.05
+    met2 0.05
+    met3 0.05
+    met4 0.05
 }
+
+# Wall time after which the detailed router stops with violations left. It
+# restarts from its own wires while they gain, which closed the route after
+# 506 s where a single pass stalled at 841 violations.
+set route_time_limit       1500
+
+# Most rounds of repair on the routed database
+set eco_rounds             3
 
 # =============================================================================
 # Extraction

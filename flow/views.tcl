@@ -18,7 +18,7 @@ read_lef $cell_lef
 read_lef $sram_lef
 read_liberty [dict get $corner_liberty $corner]
 read_liberty $sram_liberty
-read_db $build/8_route.odb
+read_db $build/9_eco.odb
 
 # Parasitics
 extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
