@@ -31,7 +31,9 @@ with_output_to_variable before_limits {
 # Detours of the detailed routes leave slew misses on a few long nets, which
 # design repair mends on the extracted parasitics. Buffers that it adds can
 # land on detours of their own, so rounds go on while any limit is missed,
-# up to eco_rounds.
+# up to eco_rounds. Repair keeps no margin here: with 20% in hand the first
+# round added half as many cells again, and their routes through the west
+# channel missed the slew limit and broke antenna rules.
 proc limit_misses {} {
     with_output_to_variable text {
         report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -41,7 +43,7 @@ proc limit_misses {} {
 
 proc repair_round {round} {
     global build block max_wire_length setup_margin hold_margin tie_master
-    global route_time_limit route_slew_margin route_cap_margin
+    global route_time_limit
 
     # Every cell in place before the repair is locked through legalization,
     # so that only new and resized cells move.
@@ -52,8 +54,7 @@ proc repair_round {round} {
     }
 
     global_route -start_incremental
-    repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin \
-        -cap_margin $route_cap_margin
+    repair_design -max_wire_length $max_wire_length
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
 
@@ -108,6 +109,31 @@ while {$rounds < $eco_rounds && ($rounds == 0 || $misses > 0)} {
     set misses [limit_misses]
 }
 
+# Long wires that the rounds route again to new buffers can break the antenna
+# rules where the router's bridges do not reach. Diodes are added beside
+# those inputs, with the other cells locked, and the router closes again.
+set antenna_nets [check_antennas]
+if {$antenna_nets > 0} {
+    set placed [dict create]
+    foreach inst [$block getInsts] {
+        dict set placed [$inst getName] [$inst getPlacementStatus]
+        if {![$inst isFixed]} {
+            $inst setPlacementStatus LOCKED
+        }
+    }
+    repair_antennas $diode_master -ratio_margin $antenna_margin
+    set_placement_padding -masters $tie_master -left 1 -right 1
+    join_regions
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[dict exists $placed [$inst getName]]} {
+            $inst setPlacementStatus [dict get $placed [$inst getName]]
+        }
+    }
+    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -bridge_antennas \
+        -droute_time_limit $route_time_limit
+}
+
 # =============================================================================
 # Fill and supplies
 # =============================================================================
@@ -143,6 +169,7 @@ puts $report [format "%-32s %8.3f" "hold slack" [worst_slack -min -scene $fast_c
 puts $report [format "%-32s %8s" "router violations" $violations]
 puts $report [format "%-32s %8s" "antenna violations" $antennas]
 puts $report [format "%-32s %8s" "repair rounds" $rounds]
+puts $report [format "%-32s %8s" "antenna nets after rounds" $antenna_nets]
 puts $report [format "%-32s %8s" "cells changed" $changed]
 puts $report "\nLimits before repair\n$before_limits\nLimits after repair"
 close $report
