@@ -46,7 +46,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC     := $(SDC)
 
 .PHONY: all sram-views synth synth-ihp floorplan power scan place route-global placed-picture \
-        equivalence early check-floorplan check-floorplan-bad check-route clean-flow FORCE
+        equivalence early check-floorplan check-floorplan-final check-floorplan-bad check-route clean-flow FORCE
 
 all: place check-floorplan
 
@@ -174,7 +174,7 @@ $(BUILD)/4_route_global.odb: $(STAMPS)/route_global.hash
 # Scan chains, clock tree and routing
 # =============================================================================
 
-.PHONY: stitch cts route-guides route eco gds views layout
+.PHONY: stitch cts route-guides route eco gds views layout layout-picture
 
 ROUTE_TCL := flow/settings_route.tcl flow/corners.tcl $(LAYOUT_TCL)
 
@@ -252,6 +252,12 @@ $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
 	    PICTURE_RESOLUTION=1 PICTURE_FILE=$(BUILD)/placed_full.png openroad -no_init -exit flow/picture.tcl)
 	convert $(BUILD)/placed_full.png -resize 900x -colors 64 $@
 
+# The small picture of the routed block that the README shows
+layout-picture: doc/layout.png
+
+doc/layout.png: $(BUILD)/final.png
+	convert $< -resize 600x -colors 64 $@
+
 $(STAMPS)/picture.hash: FORCE $(BUILD)/final.def
 	$(call stamp,picture,flow/picture.tcl $(BUILD)/final.def $(SRAM_LEF),)
 
@@ -311,6 +317,10 @@ CHECK_FLOORPLAN = python3 flow/check_floorplan.py --settings flow/settings.tcl \
 
 check-floorplan: $(BUILD)/placed.def
 	$(CHECK_FLOORPLAN) --def $(BUILD)/placed.def
+
+# The final layout, whose starting utilization is that of its placed cells
+check-floorplan-final: $(BUILD)/final.def $(BUILD)/placed.def
+	$(CHECK_FLOORPLAN) --def $(BUILD)/final.def --start $(BUILD)/placed.def
 
 # The bad case holds one fault of each kind, and each must be reported.
 check-floorplan-bad: $(SRAM_LEF)
@@ -375,7 +385,7 @@ ci: model-test bench place check-floorplan check-floorplan-bad equivalence early
 # the project's own checks, then the sign-off command on the sky130 block and
 # on the IHP reference netlist.
 .PHONY: signoff
-signoff: layout check-floorplan check-floorplan-bad scan-sim scan-sim-bad xsim xsim-bad synth-ihp
+signoff: layout check-floorplan check-floorplan-final check-floorplan-bad scan-sim scan-sim-bad xsim xsim-bad synth-ihp
 	signoff run signoff/yucamane_irc.toml
 	signoff run signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size --out build/signoff/ihp
 
@@ -386,7 +396,7 @@ signoff: layout check-floorplan check-floorplan-bad scan-sim scan-sim-bad xsim x
 .PHONY: scan-sim scan-sim-bad xsim xsim-bad
 
 VERIFY        ?= build/verify
-SCAN_DATABASE ?= $(BUILD)/5_stitch.odb
+SCAN_DATABASE ?= $(BUILD)/9_eco.odb
 SCAN_CHAINS   ?= $(BUILD)/scan_chains.tsv
 SIM_LIMIT     ?= 300
 

@@ -174,7 +174,7 @@ def macro_columns(settings, core_width, macro_width):
 # Checks
 # =============================================================================
 
-def check(design, settings, sizes):
+def check(design, settings, sizes, start=None):
     failures = []
     die = design["die"]
     width, height = die[2] - die[0], die[3] - die[1]
@@ -185,10 +185,12 @@ def check(design, settings, sizes):
     slots = settings["macro_slots"]
     slot_of = {slots[i + 1]: (slots[i], slots[i + 2]) for i in range(0, len(slots), 3)}
 
-    # Starting utilization
+    # Starting utilization, from the placed cells where a final layout is checked
     cell_area = 0.0
     macro_area = 0.0
-    for component in design["components"]:
+    if start is not None and start["die"] != design["die"]:
+        failures.append(f"utilization: the die {design['die']} differs from the placed die {start['die']}")
+    for component in (start or design)["components"]:
         master = component["master"]
         if master not in sizes:
             failures.append(f"utilization: no LEF size for {master}")
@@ -317,6 +319,8 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True, type=pathlib.Path)
     parser.add_argument("--settings", required=True, type=pathlib.Path)
     parser.add_argument("--lef", required=True, nargs="+")
+    parser.add_argument("--start", type=pathlib.Path,
+                        help="placed DEF whose cells give the starting utilization of a later layout")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -327,7 +331,12 @@ def main():
     if not design["components"] or not design["pins"]:
         sys.exit(f"check_floorplan: {args.def_file} has no placed components or pins")
 
-    failures = check(design, settings, sizes)
+    start = None
+    if args.start:
+        start = read_def(args.start)
+        if not start["components"]:
+            sys.exit(f"check_floorplan: {args.start} has no placed components")
+    failures = check(design, settings, sizes, start)
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"floorplan check: {len(failures)} failures in {args.def_file}")
