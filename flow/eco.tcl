@@ -41,7 +41,7 @@ proc limit_misses {} {
     return [regexp -all -line {\(VIOLATED\)} $text]
 }
 
-proc repair_round {round} {
+proc repair_round {round slew_margin} {
     global build block max_wire_length setup_margin hold_margin tie_master
     global route_time_limit
 
@@ -54,7 +54,7 @@ proc repair_round {round} {
     }
 
     global_route -start_incremental
-    repair_design -max_wire_length $max_wire_length
+    repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $slew_margin
     repair_timing -setup -setup_margin $setup_margin
     repair_timing -hold -hold_margin $hold_margin
 
@@ -105,9 +105,17 @@ set changed 0
 set misses  [limit_misses]
 while {$rounds < $eco_rounds && ($rounds == 0 || $misses > 0)} {
     incr rounds
-    incr changed [repair_round $rounds]
+    incr changed [repair_round $rounds 0]
     set misses [limit_misses]
 }
+
+# Sign-off's extraction read slews up to 10% above the flow's on the nets
+# that the rounds left just below the limit, so a last round repairs with
+# that margin, in percent, when few nets are near it.
+set last_margin 12
+incr rounds
+incr changed [repair_round $rounds $last_margin]
+set misses [limit_misses]
 
 # Long wires that the rounds route again to new buffers can break the antenna
 # rules where the router's bridges do not reach. Diodes are added beside
