@@ -13,6 +13,7 @@ load_corners $build/8_route.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
+
 # =============================================================================
 # Timing on the routed metal
 # =============================================================================
@@ -41,9 +42,24 @@ proc limit_misses {} {
     return [regexp -all -line {\(VIOLATED\)} $text]
 }
 
+# A call that ends with violations left is followed by another, which goes
+# on from its wires, since one round's call had stopped with a short. Each
+# call has 600 s, because an ECO touches few nets.
+proc close_route {} {
+    global build
+    for {set call 0} {$call < 3} {incr call} {
+        detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -bridge_antennas \
+            -droute_time_limit 600
+        drt::check_drc -output_file $build/reports/eco_check.rpt
+        set check [open $build/reports/eco_check.rpt]
+        set violations [regexp -all -line {^violation type:} [read $check]]
+        close $check
+        if {$violations == 0} break
+    }
+}
+
 proc repair_round {round slew_margin} {
     global build block max_wire_length setup_margin hold_margin tie_master
-    global route_time_limit
 
     # Every cell in place before the repair is locked through legalization,
     # so that only new and resized cells move.
@@ -94,8 +110,7 @@ proc repair_round {round slew_margin} {
     puts "eco: round $round, $changed cells changed, [dict size $rerouted] nets routed again"
     global_route -end_incremental
 
-    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -bridge_antennas \
-        -droute_time_limit $route_time_limit
+    close_route
     extract_corners $build/eco_round
     return $changed
 }
@@ -109,10 +124,19 @@ while {$rounds < $eco_rounds && ($rounds == 0 || $misses > 0)} {
     set misses [limit_misses]
 }
 
-# Sign-off's extraction read slews up to 10% above the flow's on the nets
-# that the rounds left just below the limit, so a last round repairs with
-# that margin, in percent, when few nets are near it.
-set last_margin 12
+# The technology LEF gives the cut layers no resistance, so extraction takes
+# every via as a short and read slews up to 12% below sign-off's on a few
+# long nets. Once the rounds above have settled, each via gets the kit's
+# resistance, in ohms, and a last round with a small margin, in percent,
+# repairs the nets that this brings near the limit. Given to every round,
+# the resistance made one round's route end with a short that no further
+# call of the router cleared.
+set via_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+dict for {layer ohms} $via_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
+extract_corners $build/eco_round
+set last_margin 3
 incr rounds
 incr changed [repair_round $rounds $last_margin]
 set misses [limit_misses]
@@ -138,8 +162,7 @@ if {$antenna_nets > 0} {
             $inst setPlacementStatus [dict get $placed [$inst getName]]
         }
     }
-    detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -bridge_antennas \
-        -droute_time_limit $route_time_limit
+    close_route
 }
 
 # =============================================================================
