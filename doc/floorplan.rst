@@ -297,7 +297,9 @@ the detailed router closes the rest, as section 3 of that record shows.
 ``make floorplan`` makes the outline, the macros, the keep-out, the table
 area, the taps, the pins and the drivers, ``make place`` goes on through
 the power grid, the scan swap and placement, and ``make check-floorplan``
-holds the placed design to sections 2 to 7. ``make route-global`` routes the
+holds the placed design to sections 2 to 7, and ``make
+check-floorplan-final`` the routed DEF, with the starting utilization of
+its placed cells. ``make route-global`` routes the
 placement globally, and ``make check-route`` fails while any layer
 overflows or the router's summary can't be read. ``make placed-picture``
 draws the placement. Each stage runs again only when the contents of its

@@ -22,11 +22,22 @@ Scan chains and clock tree        clock tree     +0.77 ns  0.00 ns   +0.07 ns  n
 First route, floorplan            global route   +0.77 ns  0.00 ns   +0.07 ns  21,197 tracks  n/a  3.126 mm2
 First route, trial core of 22%    sign-off       +0.92 ns  0.00 ns   +0.13 ns  128 tracks     0    3.935 mm2
 Turned macros, variant (a)        global route   +0.37 ns  0.00 ns   n/a       48,244 tracks  n/a  3.126 mm2
+Consolidated east channel         routed         +0.80 ns  0.00 ns   +0.13 ns  10,313 tracks  0    3.126 mm2
+First whole sign-off, run 1       sign-off       +0.08 ns  0.00 ns   +0.08 ns  n/a            0    3.126 mm2
+First whole sign-off, run 2       sign-off       +0.86 ns  0.00 ns   +0.08 ns  n/a            0    3.126 mm2
+First whole sign-off, run 3       sign-off       +0.86 ns  0.00 ns   +0.08 ns  n/a            0    3.126 mm2
 ================================  =============  ========  ========  ========  =============  ===  =========
 
 The overflow is the global placer's density overflow for runs that stopped
-at placement, and the global route's overflow in tracks for those that went
-on to it. The slack of every row is that of the placement, but for the
-last three: after the clock tree and its repair on estimated wires, and for
-the trial core sign-off's own. Hold and DRC are judged only once a clock
-tree and routes exist, and the trial core is the only routed layout so far.
+at placement, and the global route's overflow in tracks at placement for
+those that went on to it. The slack of a row is that of the placement up
+to "Turned macros", but for the clock-tree rows (after the tree and its
+repair on estimated wires) and the trial core (sign-off's own). For
+"Consolidated east channel" it is the detailed route's on extracted
+parasitics, setup at ss and hold at ff, and for the sign-off rows
+sign-off's own. DRC is the detailed router's count, and for the sign-off
+rows the kit's deck, which found nothing.
+
+``runs/signoff.csv`` holds the main figures of run 3 of "First whole
+sign-off", written by ``signoff run signoff/yucamane_irc.toml --record``,
+against which later whole runs are compared.
