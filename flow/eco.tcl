@@ -127,8 +127,9 @@ while {$rounds < $eco_rounds && ($rounds == 0 || $misses > 0)} {
 # The technology LEF gives the cut layers no resistance, so extraction takes
 # every via as a short and read slews up to 12% below sign-off's on a few
 # long nets. Once the rounds above have settled, each via gets the kit's
-# resistance, in ohms, and a last round with a small margin, in percent,
-# repairs the nets that this brings near the limit. Given to every round,
+# resistance, in ohms, and a last round with a margin, in percent, repairs
+# the nets that this brings near the limit. Sign-off's extraction still read
+# the load of the worst net 11% above this one, so the margin is 15%. Given to every round,
 # the resistance made one round's route end with a short that no further
 # call of the router cleared.
 set via_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
@@ -136,7 +137,7 @@ dict for {layer ohms} $via_resistance {
     [[ord::get_db_tech] findLayer $layer] setResistance $ohms
 }
 extract_corners $build/eco_round
-set last_margin 3
+set last_margin 15
 incr rounds
 incr changed [repair_round $rounds $last_margin]
 set misses [limit_misses]

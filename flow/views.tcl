@@ -20,7 +20,12 @@ read_liberty [dict get $corner_liberty $corner]
 read_liberty $sram_liberty
 read_db $build/9_eco.odb
 
-# Parasitics
+# Parasitics, with the kit's resistance of each via in ohms, which the
+# technology LEF leaves out
+set via_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
+dict for {layer ohms} $via_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+}
 extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
 write_spef $handoff/${top}_$corner.spef
 read_spef $handoff/${top}_$corner.spef
