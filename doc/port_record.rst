@@ -43,17 +43,17 @@ same constraints, at each kit's slow corner. The areas include the eight
 SRAMs. The slack is synthesis's own estimate with wires, and for sky130
 also the placed figure and sign-off's figure on the routed layout.
 
-===============  ==============  ========  ==============  ================================
-Kit              Slow corner     Cells     Area            Worst setup slack
-===============  ==============  ========  ==============  ================================
-sky130hd         ss_100C_1v60    29,796    2,592,989 um2   +0.24 ns (estimate), +0.66 ns
-                                                           placed, +0.86 ns routed
-IHP SG13G2       slow_1p08V_125C 40,186    1,820,586 um2   +0.48 ns (estimate)
-===============  ==============  ========  ==============  ================================
+===============  ===============  ========  ==============  ================================
+Kit              Slow corner      Cells     Area            Worst setup slack
+===============  ===============  ========  ==============  ================================
+sky130hd         ss_100C_1v60     29,796    2,592,989 um2   +0.24 ns (estimate), +0.66 ns
+                                                            placed, +0.87 ns routed
+IHP SG13G2       slow_1p08V_125C  40,186    1,820,586 um2   +0.48 ns (estimate)
+===============  ===============  ========  ==============  ================================
 
 The SRAMs take 2,276,308 um2 on sky130 and 1,205,201 um2 on IHP. The IHP
 netlist holds only sg13g2 cells and the eight macros, with no unmapped
 cell. The figures come from the runs ``make synth``, ``make place`` and
 ``make synth-ihp`` at PRED_POINTS 33 of the run recorded in "Table
 locality" (runs), the placed slack from "Consolidated east channel" and the
-routed slack from run 3 of "First whole sign-off".
+routed slack from run 4 of "First whole sign-off".
