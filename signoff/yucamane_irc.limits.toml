@@ -72,3 +72,9 @@ min = 156.8
 [[goal]]
 figure = "bench_max_latency_clocks"
 max = 10
+
+# Outline fixed at RTL freeze: die of 2,235.60 x 1,398.08 um
+[[goal]]
+figure = "die_area_um2"
+min = 3125000
+max = 3126000
