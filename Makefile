@@ -353,7 +353,7 @@ clean-flow:
 # Tests
 # =============================================================================
 
-.PHONY: model-test bench ci sim
+.PHONY: model-test bench early-ihp ci sim slots slots-bad
 
 # One run of the testbench by hand (TEST=NAME, SEED=N). The kit's SRAM model
 # prints every access, so the run takes a quiet copy from the build folder.
@@ -373,27 +373,78 @@ sim: $(SRAM_MODEL_QUIET)
 model-test:
 	python3 -m pytest -q model
 
+# Every run of the testbench with the schedule check bound into the RTL, to
+# build/verify/schedule. The design's own bench may not reach inside the
+# block, so the check has a source list of its own and no netlist run.
+SCHEDULE       ?= build/verify/schedule
+SCHEDULE_RUNS  := workload:1 resets:3 vblank_min:4 windows:5 geometry:6 tables:8 regs:9
+SCHEDULE_LIMIT ?= 300
+
+# $(call schedule_runs,FOLDER,LIST,RUNS) runs each NAME:SEED of RUNS from the
+# source list LIST into FOLDER/NAME, as run_bench leaves a run
+define schedule_runs
+	@for run in $(3); do \
+	     name=$${run%%:*}; seed=$${run##*:}; folder=$(1)/$$name; \
+	     mkdir -p $$folder; rm -f $$folder/status $$folder/sim.log; \
+	     start=$$(date +%s); status=0; \
+	     timeout $(SCHEDULE_LIMIT) $(SIM) -f $(2) --top yucamane_irc_tb --seed $$seed \
+	         +test=$$name +seed=$$seed +period_ns=12.755 > $$folder/sim.log 2>&1 || status=$$?; \
+	     echo "$$status $$(( $$(date +%s) - start ))" > $$folder/status; \
+	 done
+endef
+
+$(SCHEDULE)/files.f: tb/files.f tb/irc_schedule_check.sv $(SRAM_MODEL_QUIET)
+	@mkdir -p $(dir $@)
+	sed -e 's|.*sky130_sram_macros/verilog/.*|$(SRAM_MODEL_QUIET)|' tb/files.f > $@
+	echo tb/irc_schedule_check.sv >> $@
+
+slots: $(SCHEDULE)/files.f
+	$(call schedule_runs,$(SCHEDULE)/rtl,$(SCHEDULE)/files.f,$(SCHEDULE_RUNS))
+	@bash tests/verdict.sh slots BENCH --require '^SLOTS checking' \
+	    $(foreach run,$(SCHEDULE_RUNS),$(SCHEDULE)/rtl/$(firstword $(subst :, ,$(run))))
+
+# A copy of the RTL whose u_acc_a_lo select is held high, as in the mutant
+# that survives the bench alone
+slots-bad: $(SCHEDULE)/files.f
+	@rm -rf $(SCHEDULE)/bad
+	@mkdir -p $(SCHEDULE)/bad
+	@cp -r rtl $(SCHEDULE)/bad/
+	@patch -p1 -s -d $(SCHEDULE)/bad < tests/cases/select_stuck.patch
+	@sed -e 's|^rtl/|$(SCHEDULE)/bad/rtl/|' $(SCHEDULE)/files.f > $(SCHEDULE)/bad/files.f
+	$(call schedule_runs,$(SCHEDULE)/bad,$(SCHEDULE)/bad/files.f,workload:1)
+	@bash tests/verdict.sh slots-bad BENCH $(SCHEDULE)/bad/workload \
+	    --expect 'SLOT ERROR: u_acc_a_lo select 1 in slot 1' \
+	    --expect 'SLOT ERROR: u_acc_a_lo select 1 with the pixel side in reset'
+
 bench:
 	signoff run signoff/yucamane_irc.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
+# The IHP reference is never placed, so its early sign-off reads the
+# synthesized netlist
+early-ihp: $(NETLIST_IHP)
+	signoff run signoff/yucamane_irc_ihp.toml --early $(NETLIST_IHP) --out build/signoff/ihp_early
+
 # Every landing: model, bench and mutants, the flow through placement with
-# its checks, equivalence of the placed netlist, and the early sign-off.
-ci: model-test bench place check-floorplan check-floorplan-bad equivalence early synth-ihp \
-    xsim xsim-bad
+# its checks, equivalence of the placed netlist, and the early sign-off of
+# both kits.
+ci: model-test bench place check-floorplan check-floorplan-bad equivalence early synth-ihp early-ihp \
+    xsim xsim-bad slots-bad
 
 # Sign-off of every level from the sources: the layout to GDS and its views,
-# the project's own checks, then the sign-off command on the sky130 block and
-# on the IHP reference netlist.
+# the project's own checks, the sign-off command on the sky130 block and on
+# the IHP reference netlist, and last the slot-schedule check, an open miss.
 .PHONY: signoff
-signoff: layout check-floorplan check-floorplan-final check-floorplan-bad scan-sim scan-sim-bad xsim xsim-bad synth-ihp
+signoff: layout check-floorplan check-floorplan-final check-floorplan-bad scan-sim scan-sim-bad xsim xsim-bad \
+         xsim-final xsim-final-bad synth-ihp
 	signoff run signoff/yucamane_irc.toml
 	signoff run signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size --out build/signoff/ihp
+	$(MAKE) slots
 
 # =============================================================================
 # Scan shift and four-state simulations
 # =============================================================================
 
-.PHONY: scan-sim scan-sim-bad xsim xsim-bad
+.PHONY: scan-sim scan-sim-bad xsim xsim-bad xsim-final xsim-final-bad
 
 VERIFY        ?= build/verify
 SCAN_DATABASE ?= $(BUILD)/9_eco.odb
@@ -460,4 +511,24 @@ xsim-bad: $(SRAM_MODEL_QUIET)
 	@patch -p1 -s -d $(VERIFY)/xsim/bad < tests/cases/xsim_no_reset.patch
 	$(call run_bench,$(VERIFY)/xsim/bad,xsim_tb,$(XSIM_BAD_RTL) $(XSIM_MODELS) tests/xsim_tb.sv)
 	@bash tests/verdict.sh xsim-bad XSIM $(VERIFY)/xsim/bad \
+	    --expect 'XSIM ERROR: reg_ack is [xXzZ]' --expect 'XSIM ERROR: vout_hs is [xXzZ]'
+
+# The final routed netlist. Its scan outputs are left unchecked, because in
+# functional mode each carries the last flip-flop of its chain, which holds
+# datapath data that is unknown until the datapath has written it.
+XSIM_FINAL ?= $(BUILD)/final.v
+
+xsim-final: $(SRAM_MODEL_QUIET) $(XSIM_FINAL)
+	$(call run_bench,$(VERIFY)/xsim/final,xsim_tb,$(XSIM_MODELS) $(XSIM_FINAL) tests/xsim_tb.sv +unchecked_scan_out)
+	@bash tests/verdict.sh xsim-final XSIM $(VERIFY)/xsim/final
+
+# A copy of the final netlist with the same two registers as the bad RTL
+# left unreset
+xsim-final-bad: $(SRAM_MODEL_QUIET) $(XSIM_FINAL)
+	@mkdir -p $(VERIFY)/xsim/final_bad
+	python3 tests/cut_resets.py --netlist $(XSIM_FINAL) --registers tests/cases/xsim_final_no_reset.txt \
+	    --out $(VERIFY)/xsim/final_bad/final.v
+	$(call run_bench,$(VERIFY)/xsim/final_bad,xsim_tb,$(XSIM_MODELS) $(VERIFY)/xsim/final_bad/final.v \
+	    tests/xsim_tb.sv +unchecked_scan_out)
+	@bash tests/verdict.sh xsim-final-bad XSIM $(VERIFY)/xsim/final_bad \
 	    --expect 'XSIM ERROR: reg_ack is [xXzZ]' --expect 'XSIM ERROR: vout_hs is [xXzZ]'

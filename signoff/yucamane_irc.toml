@@ -36,6 +36,21 @@ reason = "the SRAM's Liberty limits these pins to 0.04 ns, which no sky130 cell 
 name   = ["u_*.u_macro/addr1*"]
 reason = "port 1 is tied off, so these pins hold a constant from tie cells across the edge margin and never switch"
 
+# The testbench with the check of every macro's select against the slot
+# schedule, bound into the SRAM model and the top. The design's bench may not
+# reach inside the block, so the check runs as a bench of its own, in the
+# runs whose frames have no line after the 960th ("Yucamane-IRC top-level
+# testbench", section 8).
+[[extra_bench]]
+top      = "yucamane_irc_tb"
+files    = ["tb/irc_tb_pkg.sv", "tb/yucamane_irc_tb.sv", "tb/irc_schedule_check.sv"]
+inc      = ["tb"]
+plusargs = ["+test=workload",
+            "+test=resets +seed=3 +verilator+rand+reset+2",
+            "+test=vblank_min +seed=4 +verilator+rand+reset+2",
+            "+test=windows +seed=5 +verilator+rand+reset+2",
+            "+test=tables +seed=8 +verilator+rand+reset+2"]
+
 # Scan ports outside shift, where the chains carry no data
 [[timing.port]]
 name = "scan_in*"

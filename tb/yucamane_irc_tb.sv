@@ -126,7 +126,7 @@ module yucamane_irc_tb;
   longint      busy_edge = 0;
   int          windows_checked = 0;
   int          windows_unknown = 0;
-  bit [31:0]   snapshot [8][512];
+  logic [31:0] snapshot [8][512];
   bit          snapshot_valid [8][512];
 
   // =========================================================================

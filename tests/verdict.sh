@@ -10,13 +10,16 @@ word=$2
 shift 2
 
 # Run folders, each with the simulator's log and "STATUS SECONDS" in status.
-# A bad case names with --expect each line that its log must hold.
+# A bad case names with --expect each line that its log must hold, and a
+# good case with --require each line that shows a check took part.
 folders=()
 patterns=()
+required=()
 while (( $# )); do
     case $1 in
-        --expect) patterns+=("$2"); shift 2 ;;
-        *)        folders+=("$1"); shift ;;
+        --expect)  patterns+=("$2"); shift 2 ;;
+        --require) required+=("$2"); shift 2 ;;
+        *)         folders+=("$1"); shift ;;
     esac
 done
 bad=$(( ${#patterns[@]} > 0 ))
@@ -52,14 +55,21 @@ for folder in "${folders[@]}"; do
                 exit 1
             fi
         done
-        summary+=("$(grep -c "^$word ERROR" "$folder/sim.log") errors reported")
+        summary+=("$(grep -c -E "^($word ERROR|ERROR)" "$folder/sim.log" || true) errors reported")
     else
         if (( ! passed )); then
             grep -E "^($word ERROR|ERROR|.*error)" "$folder/sim.log" | head -20 || true
             echo "$name: FAIL, exit status $status after $seconds s ($folder/sim.log)"
             exit 1
         fi
+        for pattern in "${required[@]}"; do
+            if ! grep -q -- "$pattern" "$folder/sim.log"; then
+                echo "$name: FAIL, no line '$pattern' in $folder/sim.log"
+                exit 1
+            fi
+        done
         line=$(sed -n "s/^$word PASS: //p" "$folder/sim.log")
+        line=${line:-passed in $seconds s}
         if (( ${#folders[@]} > 1 )); then
             line="$(basename "$folder"): $line"
         fi

@@ -110,9 +110,15 @@ module xsim_tb;
   int reg_edges;
   int output_pixels;
 
+  // In the final netlist each scan output is the last flip-flop of its
+  // chain, which in functional mode holds data such as unwritten SRAM words,
+  // so a run of that netlist leaves scan_out unchecked.
+  bit scan_checked;
+
   initial begin
     $timeformat(-9, 3, " ns", 0);
     foreach (CHECKED[index]) unknown_count[CHECKED[index]] = 0;
+    scan_checked = !$test$plusargs("unchecked_scan_out");
   end
 
   // The first few of each output are printed
@@ -131,7 +137,7 @@ module xsim_tb;
       if ($isunknown(vout_vs)) unknown("vout_vs", 64'(vout_vs), "pix_clk");
       if (vout_de === 1'b0 && $isunknown(vout_data)) unknown("vout_data", 64'(vout_data), "pix_clk");
       if (vout_de === 1'b1) output_pixels += 2;
-      if (reg_out_of_reset && $isunknown(scan_out)) unknown("scan_out", 64'(scan_out), "pix_clk");
+      if (scan_checked && reg_out_of_reset && $isunknown(scan_out)) unknown("scan_out", 64'(scan_out), "pix_clk");
     end
   end
 
@@ -139,7 +145,7 @@ module xsim_tb;
     if (reg_out_of_reset) begin
       reg_edges++;
       if ($isunknown(reg_ack)) unknown("reg_ack", 64'(reg_ack), "reg_clk");
-      if (pix_out_of_reset && $isunknown(scan_out)) unknown("scan_out", 64'(scan_out), "reg_clk");
+      if (scan_checked && pix_out_of_reset && $isunknown(scan_out)) unknown("scan_out", 64'(scan_out), "reg_clk");
     end
   end
 
@@ -242,7 +248,8 @@ module xsim_tb;
              pix_edges, reg_edges, output_pixels, accesses);
     unknown_errors = 0;
     foreach (CHECKED[index]) begin
-      $display("XSIM %s unknown at %0d edges", CHECKED[index], unknown_count[CHECKED[index]]);
+      if (CHECKED[index] == "scan_out" && !scan_checked) $display("XSIM scan_out not checked");
+      else $display("XSIM %s unknown at %0d edges", CHECKED[index], unknown_count[CHECKED[index]]);
       unknown_errors += unknown_count[CHECKED[index]];
     end
     if (output_pixels < ACTIVE_LINES * ACTIVE_CLOCKS * 2) begin
@@ -251,7 +258,8 @@ module xsim_tb;
       traffic_errors++;
     end
     if (unknown_errors == 0 && traffic_errors == 0) begin
-      $display("XSIM PASS: no unknown control output at %0d pix_clk and %0d reg_clk edges", pix_edges, reg_edges);
+      $display("XSIM PASS: no unknown control output at %0d pix_clk and %0d reg_clk edges%s",
+               pix_edges, reg_edges, scan_checked ? "" : ", scan_out not checked");
     end else begin
       $error("XSIM FAIL: %0d unknown control outputs, %0d traffic errors", unknown_errors, traffic_errors);
     end
