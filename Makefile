@@ -22,6 +22,7 @@ SKY130_TECH_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef
 SKY130_CELL_LEF := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef
 SRAM_LEF        := $(BUILD)/views/$(SRAM).lef
 SRAM_LIB        := $(BUILD)/views/$(SRAM)_TT_1p8V_25C.lib
+SRAM_LIB_LIMITED := $(BUILD)/views/$(SRAM)_TT_1p8V_25C_limited.lib
 
 IHP_SLOW_LIB    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 IHP_SRAM_LIB    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib
@@ -87,12 +88,12 @@ endef
 # SRAM views
 # =============================================================================
 
-sram-views: $(SRAM_LEF) $(SRAM_LIB)
+sram-views: $(SRAM_LEF) $(SRAM_LIB) $(SRAM_LIB_LIMITED)
 
 $(STAMPS)/views.hash: FORCE
 	$(call stamp,views,flow/sram_views.py $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib,)
 
-$(SRAM_LEF) $(SRAM_LIB) &: $(STAMPS)/views.hash
+$(SRAM_LEF) $(SRAM_LIB) $(SRAM_LIB_LIMITED) &: $(STAMPS)/views.hash
 	python3 flow/sram_views.py --lef $(SRAM_KIT)/lef/$(SRAM).lef \
 	    --lib $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib --out $(BUILD)/views
 
@@ -176,7 +177,8 @@ $(BUILD)/4_route_global.odb: $(STAMPS)/route_global.hash
 
 .PHONY: stitch cts route-guides route eco gds views layout layout-picture
 
-ROUTE_TCL := flow/settings_route.tcl flow/corners.tcl $(LAYOUT_TCL)
+ROUTE_TCL := flow/settings_route.tcl flow/corners.tcl $(LAYOUT_TCL) $(SRAM_LIB_LIMITED)
+OPEN_TCL  := flow/extraction.tcl flow/extract.tcl flow/antennas.tcl flow/antenna_margin.py
 
 stitch:       $(BUILD)/5_stitch.odb
 cts:          $(BUILD)/6_cts.odb
@@ -212,15 +214,17 @@ $(STAMPS)/route.hash: FORCE $(BUILD)/7_route_guides.odb
 $(BUILD)/8_route.odb: $(STAMPS)/route.hash
 	$(call timed,route,$(LAYOUT) flow/route.tcl)
 	$(call matched,route)
+	@$(ROUTE_RECORD) $(BUILD)/logs/route.log | tee $(BUILD)/reports/route_record.rpt
 	@head -7 $(BUILD)/reports/route_timing.rpt
 
 # Repair of the routed database on extracted parasitics, as an ECO round
 $(STAMPS)/eco.hash: FORCE $(BUILD)/8_route.odb
-	$(call stamp,eco,flow/eco.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/8_route.odb,)
+	$(call stamp,eco,flow/eco.tcl $(OPEN_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/8_route.odb,)
 
 $(BUILD)/9_eco.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/eco.hash
 	$(call timed,eco,$(LAYOUT) flow/eco.tcl)
 	$(call matched,eco)
+	@$(ROUTE_RECORD) $(BUILD)/logs/eco.log | tee $(BUILD)/reports/eco_route_record.rpt
 	@head -8 $(BUILD)/reports/eco_timing.rpt
 
 # =============================================================================
@@ -278,7 +282,7 @@ views: $(HANDOFF)/yucamane_irc.gds $(HANDOFF)/yucamane_irc.lef $(CORNER_LIBS) \
        $(HANDOFF)/yucamane_irc.v $(HANDOFF)/yucamane_irc.sdc
 
 $(STAMPS)/handoff.hash: FORCE $(BUILD)/9_eco.odb
-	$(call stamp,handoff,flow/views.tcl flow/abstract.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/9_eco.odb,)
+	$(call stamp,handoff,flow/views.tcl flow/abstract.tcl $(OPEN_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/9_eco.odb $(BUILD)/final.def,)
 
 # The timing views are written from the constraints without their port
 # drivers, each corner in a session of its own and in functional mode.

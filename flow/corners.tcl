@@ -5,7 +5,7 @@
 # A stage with the slow, typical and fast cells, the SRAM's typical view in
 # each corner
 proc load_corners {database} {
-    global threads tech_lef cell_lef sram_lef sram_liberty corner_liberty
+    global threads tech_lef cell_lef sram_lef sram_liberty_limited corner_liberty
     global platform_dir dont_use
     set_thread_count $threads
     define_corners {*}[dict keys $corner_liberty]
@@ -14,12 +14,12 @@ proc load_corners {database} {
     read_lef $sram_lef
     dict for {corner liberty} $corner_liberty {
         read_liberty -corner $corner $liberty
-        read_liberty -corner $corner $sram_liberty
+        read_liberty -corner $corner $sram_liberty_limited
     }
     read_db $database
     read_modes
     dict for {corner liberty} $corner_liberty {
-        define_scene shift_$corner -mode shift -liberty [list $liberty $sram_liberty]
+        define_scene shift_$corner -mode shift -liberty [list $liberty $sram_liberty_limited]
     }
     set_mode layout
     source $platform_dir/setRC.tcl

@@ -6,6 +6,7 @@ source flow/settings.tcl
 source flow/settings_route.tcl
 source flow/common.tcl
 source flow/corners.tcl
+source flow/extraction.tcl
 
 set ::clock_tree_built 1
 load_corners $build/8_route.odb
@@ -13,12 +14,11 @@ load_corners $build/8_route.odb
 set_routing_layers -signal $signal_layers -clock $clock_layers
 set block [ord::get_db_block]
 
-
 # =============================================================================
 # Timing on the routed metal
 # =============================================================================
 
-extract_corners $build/eco_before
+extract_corners_open $build/eco_before
 set before_setup [worst_slack -max -scene $slow_corner]
 set before_hold  [worst_slack -min -scene $fast_corner]
 with_output_to_variable before_limits {
@@ -29,12 +29,15 @@ with_output_to_variable before_limits {
 # Repair rounds
 # =============================================================================
 
-# Detours of the detailed routes leave slew misses on a few long nets, which
-# design repair mends on the extracted parasitics. Buffers that it adds can
-# land on detours of their own, so rounds go on while any limit is missed,
-# up to eco_rounds. Repair keeps no margin here: with 20% in hand the first
-# round added half as many cells again, and their routes through the west
-# channel missed the slew limit and broke antenna rules.
+# Slew and load limits kept in hand, in percent. The timer reads sign-off's
+# own parasitics within 1 ps of sign-off's slew, so the guard band covers
+# only the loads that a round's diodes and reroutes add after the last
+# extraction (runs, "Closure of the routed block").
+set eco_slew_margin 2
+
+# Most passes that only add antenna diodes
+set eco_antenna_passes 6
+
 proc limit_misses {} {
     with_output_to_variable text {
         report_check_types -max_slew -max_capacitance -max_fanout -violators
@@ -43,13 +46,20 @@ proc limit_misses {} {
 }
 
 # A call that ends with violations left is followed by another, which goes
-# on from its wires, since one round's call had stopped with a short. Each
-# call has 600 s, because an ECO touches few nets.
-proc close_route {} {
-    global build
+# on from its wires. The longest call so far took 392 s. The router's own
+# antenna cure is left out where only diodes were added, since it judges a
+# wire joined to its driver through a higher layer as protected, which
+# sign-off does not.
+set eco_route_limit 1800
+
+proc close_route {cure} {
+    global build route_calls eco_route_limit
+    set antenna_option [expr {$cure ? "-bridge_antennas" : "-skip_antennas"}]
     for {set call 0} {$call < 3} {incr call} {
-        detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 -bridge_antennas \
-            -droute_time_limit 600
+        puts "route limit: $eco_route_limit s"
+        detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 $antenna_option \
+            -droute_time_limit $eco_route_limit
+        incr route_calls
         drt::check_drc -output_file $build/reports/eco_check.rpt
         set check [open $build/reports/eco_check.rpt]
         set violations [regexp -all -line {^violation type:} [read $check]]
@@ -58,8 +68,93 @@ proc close_route {} {
     }
 }
 
-proc repair_round {round slew_margin} {
-    global build block max_wire_length setup_margin hold_margin tie_master
+# Long nets that miss the slew limit get a repeater halfway between their
+# driver and their far loads, which lie across a channel, so that neither
+# half needs a larger driver.
+set repeater_master sky130_fd_sc_hd__buf_4
+set repeater_reach  100.0
+
+proc repeat_long_nets {} {
+    global block repeater_master repeater_reach
+    with_output_to_variable text { report_check_types -max_slew -violators }
+    set names {}
+    foreach {line pin_name} [regexp -all -inline -line {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)$} $text] {
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        dict set names [get_full_name [get_nets -of_objects $pin]] 1
+    }
+    set added 0
+    foreach name [dict keys $names] {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { error "repeat_long_nets: no net $name in the database" }
+        set driver ""
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver $iterm } elseif {[$iterm isInputSignal]} { lappend loads $iterm }
+        }
+        if {$driver eq "" || [[[$driver getInst] getMaster] isBlock]} continue
+        lassign [$driver getAvgXY] - driver_x driver_y
+        set far {}
+        set sum_x 0
+        set sum_y 0
+        foreach iterm $loads {
+            lassign [$iterm getAvgXY] - x y
+            if {[microns [expr {abs($x - $driver_x) + abs($y - $driver_y)}]] > $repeater_reach} {
+                lappend far [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+            }
+        }
+        if {![llength $far]} continue
+        set x [microns [expr {($driver_x + $sum_x / [llength $far]) / 2}]]
+        set y [microns [expr {($driver_y + $sum_y / [llength $far]) / 2}]]
+        insert_buffer -buffer_cell $repeater_master -load_pins $far -location [list $x $y] \
+            -buffer_name long_net_repeater -net_name long_net
+        puts "eco: repeater on $name for [llength $far] loads at ([format %.1f $x], [format %.1f $y])"
+        incr added
+    }
+    return $added
+}
+
+# Antenna diodes beside the gate pins that sign-off's check finds within the
+# margin. The router's own check credits driver diffusion that is joined only
+# through a higher layer, which sign-off's does not.
+# A pin whose limit has no diffusion in it yet (400 on a metal layer) gets
+# one diode, which lifts the limit to about 2,900. A pin whose limit has
+# diffusion gets one diode for each tenth of the limit over the margin,
+# since each adds only about a sixth to it.
+proc add_diodes {pins} {
+    global block diode_master antenna_check_margin
+    set master [[ord::get_db] findMaster $diode_master]
+    set added 0
+    foreach entry $pins {
+        lassign $entry - pin_name - share limit
+        set split [string last / $pin_name]
+        set inst_name [string range $pin_name 0 [expr {$split - 1}]]
+        set inst [$block findInst $inst_name]
+        if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+        if {$inst eq "NULL"} { error "add_diodes: no instance of $pin_name in the database" }
+        set gate [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
+        if {$gate eq "NULL" || [$gate getNet] eq "NULL"} { error "add_diodes: $pin_name is not connected" }
+        lassign [$gate getAvgXY] - x y
+        set count 1
+        if {$limit > 1000} {
+            set count [expr {max(1, int(ceil(($share - 1 + $antenna_check_margin / 100.0) / 0.1)))}]
+        }
+        for {set copy 0} {$copy < $count} {incr copy} {
+            incr added
+            set diode [odb::dbInst_create $block $master antenna_diode_[incr ::diode_count]]
+            if {$diode eq "NULL"} { error "add_diodes: antenna_diode_$::diode_count exists" }
+            [$diode findITerm DIODE] connect [$gate getNet]
+            $diode setLocation $x $y
+            $diode setPlacementStatus PLACED
+        }
+    }
+    return $added
+}
+
+proc repair_round {round antenna_pins slew_margin repair} {
+    global build block max_wire_length setup_margin hold_margin tie_master diode_master
 
     # Every cell in place before the repair is locked through legalization,
     # so that only new and resized cells move.
@@ -70,9 +165,14 @@ proc repair_round {round slew_margin} {
     }
 
     global_route -start_incremental
-    repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $slew_margin
-    repair_timing -setup -setup_margin $setup_margin
-    repair_timing -hold -hold_margin $hold_margin
+    set repeaters 0
+    if {$repair} {
+        set repeaters [repeat_long_nets]
+        repair_design -max_wire_length $max_wire_length -slew_margin $slew_margin -cap_margin $slew_margin
+        repair_timing -setup -setup_margin $setup_margin
+        repair_timing -hold -hold_margin $hold_margin
+    }
+    set diodes [add_diodes $antenna_pins]
 
     foreach inst [$block getInsts] {
         if {[dict exists $placed [$inst getName]] && ![$inst isFixed]} {
@@ -90,7 +190,9 @@ proc repair_round {round slew_margin} {
     }
 
     # The wires of every net that reaches a new, resized or moved cell are
-    # taken off and routed again.
+    # taken off and routed again. A net that only gains a diode keeps its
+    # wires, and the router joins the diode to them beside the gate, because
+    # a new route would break the rules elsewhere again.
     set changed 0
     set rerouted [dict create]
     foreach inst [$block getInsts] {
@@ -98,6 +200,7 @@ proc repair_round {round slew_margin} {
         set now [list [[$inst getMaster] getName] [$inst getLocation]]
         if {[dict exists $placed $name] && [lrange [dict get $placed $name] 0 1] eq $now} continue
         incr changed
+        if {[[$inst getMaster] getName] eq $diode_master} continue
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$net isSpecial] || [dict exists $rerouted [$net getName]]} continue
@@ -107,63 +210,52 @@ proc repair_round {round slew_margin} {
             }
         }
     }
-    puts "eco: round $round, $changed cells changed, [dict size $rerouted] nets routed again"
+    puts "eco: round $round, $repeaters repeaters, $diodes diodes, $changed cells changed,\
+          [dict size $rerouted] nets routed again"
     global_route -end_incremental
 
-    close_route
-    extract_corners $build/eco_round
-    return $changed
+    close_route $repair
+    return [list $changed $repeaters $diodes]
 }
 
-set rounds  0
-set changed 0
-set misses  [limit_misses]
-while {$rounds < $eco_rounds && ($rounds == 0 || $misses > 0)} {
+# Repair rounds go on while a limit is missed or setup or hold fails, on
+# sign-off's extraction of the round before. The first round also gives
+# diodes to the gate pins that sign-off's antenna check finds within the
+# margin, and keeps 10% of each slew and load limit in hand, since the nets
+# that it routes again gain load from their neighbours' new routes.
+set round_log {}
+set diode_count 0
+set route_calls 0
+set rounds 0
+set first_slew_margin 10
+while 1 {
+    set misses  [limit_misses]
+    set setup   [worst_slack -max -scene $slow_corner]
+    set hold    [worst_slack -min -scene $fast_corner]
+    set antenna_pins [antenna_pins_open $build/eco_antennas $antenna_check_margin]
+    lappend round_log [list repair $rounds $misses [llength $antenna_pins] $setup $hold]
+    if {$misses == 0 && $setup >= 0 && $hold >= 0} break
+    if {$rounds == $eco_rounds} break
     incr rounds
-    incr changed [repair_round $rounds 0]
-    set misses [limit_misses]
+    if {$rounds == 1} {
+        lappend round_log [repair_round $rounds $antenna_pins $first_slew_margin 1]
+    } else {
+        lappend round_log [repair_round $rounds {} $eco_slew_margin 1]
+    }
+    extract_corners_open $build/eco_round
 }
 
-# The technology LEF gives the cut layers no resistance, so extraction takes
-# every via as a short and read slews up to 12% below sign-off's on a few
-# long nets. Once the rounds above have settled, each via gets the kit's
-# resistance, in ohms, and a last round with a margin, in percent, repairs
-# the nets that this brings near the limit. Sign-off's extraction still read
-# the load of the worst net 11% above this one, so the margin is 15%. Given to every round,
-# the resistance made one round's route end with a short that no further
-# call of the router cleared.
-set via_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
-dict for {layer ohms} $via_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+# Antenna passes then give diodes to the gate pins within the margin, each
+# joined to the wires that are there, until none is left.
+set antenna_passes 0
+while {[llength $antenna_pins] && $antenna_passes < $eco_antenna_passes} {
+    incr antenna_passes
+    lappend round_log [repair_round $antenna_passes $antenna_pins 0 0]
+    set antenna_pins [antenna_pins_open $build/eco_antennas $antenna_check_margin]
+    lappend round_log [list antenna $antenna_passes [llength $antenna_pins]]
 }
-extract_corners $build/eco_round
-set last_margin 15
-incr rounds
-incr changed [repair_round $rounds $last_margin]
-set misses [limit_misses]
-
-# Long wires that the rounds route again to new buffers can break the antenna
-# rules where the router's bridges do not reach. Diodes are added beside
-# those inputs, with the other cells locked, and the router closes again.
-set antenna_nets [check_antennas]
-if {$antenna_nets > 0} {
-    set placed [dict create]
-    foreach inst [$block getInsts] {
-        dict set placed [$inst getName] [$inst getPlacementStatus]
-        if {![$inst isFixed]} {
-            $inst setPlacementStatus LOCKED
-        }
-    }
-    repair_antennas $diode_master -ratio_margin $antenna_margin
-    set_placement_padding -masters $tie_master -left 1 -right 1
-    join_regions
-    detailed_placement
-    foreach inst [$block getInsts] {
-        if {[dict exists $placed [$inst getName]]} {
-            $inst setPlacementStatus [dict get $placed [$inst getName]]
-        }
-    }
-    close_route
+if {$antenna_passes} {
+    extract_corners_open $build/eco_round
 }
 
 # =============================================================================
@@ -174,8 +266,6 @@ filler_placement $filler_masters
 global_connect
 check_placement
 
-# The database and the DEF are written ahead of extraction, which drops the
-# router's patches.
 save_stage 9_eco
 write_def $build/final.def
 write_verilog -remove_cells $filler_masters $build/final.v
@@ -190,7 +280,13 @@ set violations [regexp -all -line {^violation type:} [read $check]]
 close $check
 set antennas [check_antennas -report_file $build/reports/eco_antennas.rpt]
 
-extract_corners $build/final
+extract_corners_open $build/final_parasitics
+set final_pins [antenna_pins_open $build/final_antennas $antenna_check_margin]
+set over_limit 0
+foreach entry $final_pins {
+    if {[lindex $entry 3] >= 1.0} { incr over_limit }
+}
+
 set timing $build/reports/eco_timing.rpt
 set report [open $timing w]
 puts $report [format "%-32s %8.3f" "setup slack before repair" $before_setup]
@@ -199,10 +295,16 @@ puts $report [format "%-32s %8.3f" "setup slack" [worst_slack -max -scene $slow_
 puts $report [format "%-32s %8.3f" "setup TNS" [total_negative_slack -max]]
 puts $report [format "%-32s %8.3f" "hold slack" [worst_slack -min -scene $fast_corner]]
 puts $report [format "%-32s %8s" "router violations" $violations]
-puts $report [format "%-32s %8s" "antenna violations" $antennas]
+puts $report [format "%-32s %8s" "limit misses" [limit_misses]]
+puts $report [format "%-32s %8s" "antenna pins over limit" $over_limit]
+puts $report [format "%-32s %8s" "antenna pins within margin" [llength $final_pins]]
+puts $report [format "%-32s %8s" "router's antenna violations" $antennas]
 puts $report [format "%-32s %8s" "repair rounds" $rounds]
-puts $report [format "%-32s %8s" "antenna nets after rounds" $antenna_nets]
-puts $report [format "%-32s %8s" "cells changed" $changed]
+puts $report [format "%-32s %8s" "antenna passes" $antenna_passes]
+puts $report [format "%-32s %8s" "router calls" $route_calls]
+puts $report "\nRounds (repair round, limit misses, antenna pins, setup, hold; antenna pass, pins left;\
+    then cells changed, repeaters, diodes)"
+foreach entry $round_log { puts $report "  $entry" }
 puts $report "\nLimits before repair\n$before_limits\nLimits after repair"
 close $report
 report_check_types -max_slew -max_capacitance -max_fanout -violators                  >> $timing
@@ -213,3 +315,7 @@ report_checks -path_delay min -scene $fast_corner -sort_by_slack -group_path_cou
 report_design_area                                                                     > $build/reports/eco_area.rpt
 report_sram_clocks $build/reports/eco_sram_clocks.rpt $slow_corner
 report_clock_slew $build/reports/eco_clock_slew.rpt
+
+if {$over_limit > 0} {
+    error "eco: $over_limit gate pins over an antenna limit in sign-off's check"
+}

@@ -25,6 +25,7 @@ if {$start_slack < $route_least_slack} {
 
 # Antennas that the routes still break are cured with metal bridges alone,
 # because the router's own diodes loaded nets that had no slew to spare.
+puts "route limit: $route_time_limit s"
 detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 -bridge_antennas \
     -droute_time_limit $route_time_limit
 

@@ -5,7 +5,9 @@
 set fast_liberty    $cell_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 set typical_liberty $cell_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
 
-# The SRAM has a typical view only, which every corner reads.
+# The SRAM has a typical view only, which every corner reads, with the
+# library's default slew limit named on the inputs of port 0
+set sram_liberty_limited $build/views/${sram_master}_TT_1p8V_25C_limited.lib
 set corner_liberty [dict create \
     ss_100C_1v60 $slow_liberty \
     tt_025C_1v80 $typical_liberty \
@@ -92,10 +94,12 @@ set layer_adjustments {
     met4 0.05
 }
 
-# Wall time after which the detailed router stops with violations left. It
-# restarts from its own wires while they gain, which closed the route after
-# 506 s where a single pass stalled at 841 violations.
-set route_time_limit       1500
+# Wall time after which the detailed router stops with violations left. A
+# route that does not close restarts from its own wires while they gain, and
+# in the last quarter of the limit the router skips late nets by the clock.
+# The route closes in about 500 s here, so a limit of 3600 s lets a machine
+# five times slower end the same way, by convergence.
+set route_time_limit       3600
 
 # Most rounds of repair on the routed database
 set eco_rounds             3

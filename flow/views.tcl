@@ -6,6 +6,7 @@ source flow/settings.tcl
 source flow/settings_route.tcl
 source flow/common.tcl
 source flow/corners.tcl
+source flow/extraction.tcl
 
 set corner  $::env(VIEW_CORNER)
 set handoff $build/handoff
@@ -20,15 +21,12 @@ read_liberty [dict get $corner_liberty $corner]
 read_liberty $sram_liberty
 read_db $build/9_eco.odb
 
-# Parasitics, with the kit's resistance of each via in ohms, which the
-# technology LEF leaves out
-set via_resistance {mcon 9.3 via 4.5 via2 3.41 via3 3.41 via4 0.38}
-dict for {layer ohms} $via_resistance {
-    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
-}
-extract_parasitics -ext_model_file [dict get $extraction_rules $corner]
-write_spef $handoff/${top}_$corner.spef
-read_spef $handoff/${top}_$corner.spef
+# Parasitics from sign-off's extractor, on the final DEF
+set spef $handoff/${top}_$corner.spef
+file delete $spef
+open_tool flow/extract.tcl $build/logs/views_extract_$corner.log \
+    [list EXTRACT_DEF=$build/final.def EXTRACT_CORNER=$corner EXTRACT_SPEF=$spef]
+read_spef $spef
 
 # The constraints without port drivers, which the timing model would count
 # into every arc
