@@ -29,10 +29,11 @@ with_output_to_variable before_limits {
 # Repair rounds
 # =============================================================================
 
-# Slew and load limits kept in hand, in percent. The timer reads sign-off's
-# own parasitics within 1 ps of sign-off's slew, so the guard band covers
-# only the loads that a round's diodes and reroutes add after the last
-# extraction (runs, "Closure of the routed block").
+# Slew and load limits kept in hand, in percent. On sign-off's own
+# parasitics the flow's timer read the worst slew within 0.01 ns of
+# sign-off's, and every turn below is judged on a new extraction, so the
+# guard band only keeps repaired nets off the limit itself (runs, "Closure
+# of the routed block").
 set eco_slew_margin 2
 
 # Most passes that only add antenna diodes
@@ -218,43 +219,34 @@ proc repair_round {round antenna_pins slew_margin repair} {
     return [list $changed $repeaters $diodes]
 }
 
-# Repair rounds go on while a limit is missed or setup or hold fails, on
-# sign-off's extraction of the round before. The first round also gives
-# diodes to the gate pins that sign-off's antenna check finds within the
-# margin, and keeps 10% of each slew and load limit in hand, since the nets
-# that it routes again gain load from their neighbours' new routes.
+# Each turn is judged on sign-off's extraction and antenna check of the turn
+# before. While a limit is missed or setup or hold fails, a repair round
+# runs, which also gives diodes to the gate pins that sign-off's antenna
+# check finds within the margin. Once timing and limits are met, passes add
+# only diodes, join each to the wires that are there, and leave the rest in
+# place. A pass can bring a net that had little slew to spare over its
+# limit with its diodes' load, and the next turn then repairs it.
 set round_log {}
 set diode_count 0
 set route_calls 0
 set rounds 0
-set first_slew_margin 10
+set antenna_passes 0
 while 1 {
     set misses  [limit_misses]
     set setup   [worst_slack -max -scene $slow_corner]
     set hold    [worst_slack -min -scene $fast_corner]
     set antenna_pins [antenna_pins_open $build/eco_antennas $antenna_check_margin]
-    lappend round_log [list repair $rounds $misses [llength $antenna_pins] $setup $hold]
-    if {$misses == 0 && $setup >= 0 && $hold >= 0} break
-    if {$rounds == $eco_rounds} break
-    incr rounds
-    if {$rounds == 1} {
-        lappend round_log [repair_round $rounds $antenna_pins $first_slew_margin 1]
+    lappend round_log [list check $misses [llength $antenna_pins] [format %.3f $setup] [format %.3f $hold]]
+    set timing_met [expr {$misses == 0 && $setup >= 0 && $hold >= 0}]
+    if {!$timing_met && $rounds < $eco_rounds} {
+        incr rounds
+        lappend round_log [list repair $rounds {*}[repair_round $rounds $antenna_pins $eco_slew_margin 1]]
+    } elseif {[llength $antenna_pins] && $antenna_passes < $eco_antenna_passes} {
+        incr antenna_passes
+        lappend round_log [list antenna $antenna_passes {*}[repair_round $antenna_passes $antenna_pins 0 0]]
     } else {
-        lappend round_log [repair_round $rounds {} $eco_slew_margin 1]
+        break
     }
-    extract_corners_open $build/eco_round
-}
-
-# Antenna passes then give diodes to the gate pins within the margin, each
-# joined to the wires that are there, until none is left.
-set antenna_passes 0
-while {[llength $antenna_pins] && $antenna_passes < $eco_antenna_passes} {
-    incr antenna_passes
-    lappend round_log [repair_round $antenna_passes $antenna_pins 0 0]
-    set antenna_pins [antenna_pins_open $build/eco_antennas $antenna_check_margin]
-    lappend round_log [list antenna $antenna_passes [llength $antenna_pins]]
-}
-if {$antenna_passes} {
     extract_corners_open $build/eco_round
 }
 
@@ -302,8 +294,8 @@ puts $report [format "%-32s %8s" "router's antenna violations" $antennas]
 puts $report [format "%-32s %8s" "repair rounds" $rounds]
 puts $report [format "%-32s %8s" "antenna passes" $antenna_passes]
 puts $report [format "%-32s %8s" "router calls" $route_calls]
-puts $report "\nRounds (repair round, limit misses, antenna pins, setup, hold; antenna pass, pins left;\
-    then cells changed, repeaters, diodes)"
+puts $report "\nTurns (check: limit misses, antenna pins, setup, hold; repair or antenna: number,\
+    cells changed, repeaters, diodes)"
 foreach entry $round_log { puts $report "  $entry" }
 puts $report "\nLimits before repair\n$before_limits\nLimits after repair"
 close $report
