@@ -56,6 +56,7 @@ set eco_route_limit 1800
 proc close_route {cure} {
     global build route_calls eco_route_limit
     set antenna_option [expr {$cure ? "-bridge_antennas" : "-skip_antennas"}]
+    puts "route start"
     for {set call 0} {$call < 3} {incr call} {
         puts "route limit: $eco_route_limit s"
         detailed_route -output_drc $build/reports/eco_drc.rpt -verbose 1 $antenna_option \
