@@ -87,3 +87,57 @@ L3    high      With the accumulator macros paired by bank, the     Pairs by wor
                                                                     macros in the west column and NC. The detailed
                                                                     route closes with no violation.
 ====  ========  ==================================================  ==================================================  =====================================
+
+3. Review of the changed floorplan
+==================================
+
+The floorplan of row L3 moved away from the reviewed plan, so the
+requirements, the floorplan document, the interface specification and the
+specification were reviewed again against the routed layout of commit
+a947df6, by counting wires at cuts across each channel in its final DEF and
+by timing sign-off's database on its own parasitics. The table lists the
+findings, most severe first, with what was done about each.
+
+====  ========  ==================================================  ==================================================  =====================================
+Row   Severity  Failing case                                        Fix, or reason for none                             Covered by
+====  ========  ==================================================  ==================================================  =====================================
+F1    high      Pairing by word half made 63 nets that join a din0  The ECO stage runs sign-off's antenna check on its  ``make eco`` (fails on a pin over a
+                pin of one bank to the facing pin of the other,     DEF, gives a diode to each gate pin within 10% of   limit); sign-off ``antenna``; record
+                52 of them with 40 um or more of met4 across the    its limit and fails on any pin left over one. The   "Closure of the routed block"
+                lower channel. Sign-off fails ``_0867_`` at 773     assumed gate area of 0.06 um2 per SRAM input is
+                against 400 on met4, which the flow's own check     stated in the floorplan document, section 3.
+                passes.
+F2    medium    The SRAM's Liberty gives its inputs a default       From the clock tree on, the layout reads a copy of  ``make eco`` (limit misses in
+                max_transition of 0.5 ns, which neither timer       the SRAM's Liberty that names the 0.5 ns default    eco_timing.rpt); sign-off does not
+                applied to them. At ss, 78 inputs were over it,     on din0, csb0 and web0, so that repair holds them.  check it; record "Closure of the
+                the worst din0[22] of the accumulator low pair at   Figures through the SRAM's pins rest on its         routed block"
+                0.80 ns.                                            typical view and are marked as estimates.
+F3    medium    The channels are at track capacity: the west        None in this revision, since the outline and slots  record "Closure of the routed block"
+                channel carries 33 met4 wires across y = 861 um on  are frozen. The ECO stage changes as few wires as   (cells changed and router calls of
+                27 tracks less two straps, and the centre column's  it can: it keeps the wires of nets that only gain   each round)
+                lower channel 76 met3 wires on 77 tracks.           a diode.
+F4    medium    The west channel holds the 32 capture registers of  Floorplan document, section 4.2, corrected to the   ``make check-floorplan-final``;
+                u_grid_3, 20 video input registers, the pixel       cells that the channel holds and section 10 to the  floorplan document, sections 4.2
+                reset synchronizer and seven pin registers, and     share of the overflow there. Fences were tried for  and 10
+                399 of the 4,451 overflowing tracks of the global   the east channel and broke the detailed route
+                route lie there.                                    (record "Consolidated east channel").
+F5    medium    Pin registers stand far from their macros:          None in this revision. Repair holds each such net   ``make eco`` and sign-off
+                u_grid_3.pin_addr[8] is 1,396 um of wire from its   within the slew limits, and setup at ss keeps 0.8   ``electrical`` and ``slack``
+                driver, and the csb0 nets of three grid macros are  ns. Listed as a weakness in the README.
+                1,230 to 1,328 um long.
+F6    medium    The 3.48 um top margin carries 10 video nets and    Floorplan document, section 4.1, corrected: the     floorplan document, section 4.1
+                the 5.16 um bottom margin 6 scan and test nets,     margins carry signal routes, so a chip-level halo
+                where the documents allow only tie routes.          needs routing blockages there first.
+F7    medium    The VSS rails and straps reach 0.24 um past the     None in this revision: sign-off's DRC, LVS and      sign-off ``drc``, ``lvs`` and
+                die, and the abstract has obstructions outside its  grid checks pass. Listed in the README as a         ``grid``
+                SIZE and 89 met1 supply pin shapes for each net.    weakness for the chip's integration.
+F8    low       The west channel holds one strap of each supply     None: the grid is fixed with the outline. A wider   sign-off ``grid`` and ``ir``
+                only because of where its centre falls; 58% of      west channel would have to move the strap offset
+                the possible positions give one strap alone.        with it.
+F9    low       u_grid_1's control pins face the table-area fence,  None, since its paths meet setup at ss in every     sign-off ``slack``
+                whose box starts at their x, so its pin registers   mode.
+                stand 274 to 295 um from their drivers.
+F10   low       scan_en and test_mode are held constant in both     The flow's figures are recorded: scan_en reaches    ``make scan-sim``; record "Scan chains
+                sign-off modes, so their trees are never timed      its 6,001 SCE pins 6.42 ns after the port with      and clock tree"
+                there.                                              0.732 ns of slew, within a 50 ns shift period.
+====  ========  ==================================================  ==================================================  =====================================

@@ -115,6 +115,12 @@ Each macro row is placed with its top edge 0.8 um above a multiple of
 6.9 um, the global-route grid of 15 met2 tracks, where SRAM columns have
 routed clean.
 
+The kit's LEF of the SRAM gives its inputs no antenna gate area. The layout
+and sign-off read a run-time copy that gives each input 0.06 um2, an
+assumed figure, so that long wires into the macro are judged at all. Each
+din0 net of an accumulator pair joins the facing pins of both banks, so
+its wire across the lower channel ends on two such gates.
+
 4. Channels and margins
 =======================
 
@@ -122,9 +128,13 @@ routed clean.
 -----------
 
 The macros stand at least 3.4 um from the core edge. A margin holds no rows.
-It carries only the tie routes of the port-1 pins that face the edge, at
+It was sized for the tie routes of the port-1 pins that face the edge, at
 most six nets along one side of a macro, for which 3.4 um gives seven met2
-and five met3 tracks. The supply needs no margin, because the met5 straps
+and five met3 tracks. The router also uses the margins for signal routes:
+in the final layout the top margin over u_grid_1 carries 10 video nets to
+the predictor, and the bottom margin under u_acc_b_lo six scan and test
+nets. A chip-level routing halo along these edges therefore needs routing
+blockages over the margins first. The supply needs no margin, because the met5 straps
 reach the SRAM supply pins inside the macro outline and the block has no
 ring. The bottom row is the lowest grid position with a margin of at least
 3.4 um and the top row the highest, which leaves 5.16 um below and 3.48 um
@@ -159,7 +169,9 @@ Lower channel             52.66 um    capture and pin registers of the
 Upper channel             87.16 um    video input, grid capture registers, grid
                                       side of the compensator, relaxation
 West channel              24.84 um    control pins of the west column, their
-                                      drivers, test port
+                                      drivers, capture registers of u_grid_3,
+                                      part of the video input registers,
+                                      pixel reset synchronizer, test port
 East channel              154.10 um   accumulator, register file, register
                                       port, memory schedule
 Bottom margin             5.16 um     tie routes
@@ -168,9 +180,13 @@ West and east margins     3.68 um     tie routes
 ========================  ==========  ==========================================
 
 The shares follow the traffic that the global and detailed routes showed.
-The west channel carries only the control pins of the west column and the
-grid data of u_grid_3 on their way to the upper channel, so 24.84 um is
-kept, the least that leaves sites for the address drivers. The rest of the
+The west channel was given 24.84 um for the control pins of the west
+column and the grid data of u_grid_3 on their way to the upper channel, the
+least that leaves sites for the address drivers. The placer also puts the
+32 capture registers of u_grid_3, 20 of the video input registers, 23 of
+the second video stage's registers, the pixel reset synchronizer and seven
+pin registers of u_grid_2 and u_grid_3 there, so the channel is full: 33
+met4 wires cross it beside u_grid_2, on 27 tracks less two straps. The rest of the
 width makes the east channel a region of 154 um, where the accumulator sits
 between its two macro pairs instead of being spread along a channel. The
 upper channel carries the video stream and the data of three grid macros,
@@ -278,6 +294,11 @@ the pin, and fixes. Its input comes from the wrapper's own address or mask
 register. Sign-off holds these pins to the constraints' limit of 1.0 ns in
 place of the Liberty's.
 
+The other inputs of port 0 fall under the Liberty's default limit of
+0.5 ns, which neither timer applies to an input. From the clock tree on,
+the layout reads a copy of the Liberty that names this limit on din0, csb0
+and web0, so that repair holds them to it. Sign-off does not check it.
+
 10. Global route
 ================
 
@@ -287,9 +308,17 @@ built. The clock nets are routed as plain nets. The router's summary with
 the overflow of each layer, its list of congested gcells and the timing on
 the routes are kept in the reports. The route overflows by 10,313 tracks,
 against 17,956 with the accumulator macros paired by bank, as recorded in
-"Consolidated east channel" (runs). The overflow lies in the two channels of
-the centre column. After the clock tree the routing stages keep back 5% and
-the detailed router closes the rest, as section 3 of that record shows.
+"Consolidated east channel" (runs). Most of the overflow lies in the two
+channels of the centre column. After the clock tree the routing stages keep
+back 5%, and of the 4,451 tracks that then overflow, 399 lie in the west
+channel beside u_grid_2. The detailed router closes the rest, as section 3
+of that record shows.
+
+The overflow is kept as a departure from the method of judging a floorplan
+at global route. No reserve or floorplan trial of that record reached zero,
+the outline and the slots are frozen at RTL freeze, and the detailed route
+converges to no violation from this global route, with sign-off's DRC and
+LVS clean. ``make check-route`` stays open for it.
 
 11. Build
 =========

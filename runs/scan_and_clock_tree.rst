@@ -144,6 +144,19 @@ against the limit of 150 ps, with the tree built for 0.25 ns at its
 registers. The tree is now built for 0.20 ns, and the routed trial read
 124 ps.
 
+3.6 Test-port trees
+-------------------
+
+Sign-off holds scan_en and test_mode constant in both of its modes, so it
+never times their trees. On sign-off's database of commit a947df6 and its
+ss parasitics, timed in the flow's layout mode, scan_en reached its 6,001
+SCE pins through up to 11 buffers, at worst 6.42 ns after the port with
+0.732 ns of slew, which leaves 4.93 ns of a pixel period and far more of
+the 50 ns shift period. Its branch up the west channel is one 727 um net
+into a buffer that repair shrank to clkbuf_1. test_mode reached the pixel
+reset multiplexer through 9 buffers, 2.02 ns after the port. These figures
+are recorded only, with no limit of their own.
+
 4. Not checked
 ==============
 
