@@ -27,6 +27,8 @@ First whole sign-off, run 1       sign-off       +0.08 ns  0.00 ns   +0.08 ns  n
 First whole sign-off, run 2       sign-off       +0.86 ns  0.00 ns   +0.08 ns  n/a            0    3.126 mm2
 First whole sign-off, run 3       sign-off       +0.86 ns  0.00 ns   +0.08 ns  n/a            0    3.126 mm2
 First whole sign-off, run 4       sign-off       +0.87 ns  0.00 ns   +0.08 ns  n/a            0    3.126 mm2
+Closure of the routed block, 5    sign-off       +0.84 ns  0.00 ns   +0.08 ns  10,313 tracks  0    3.126 mm2
+Closure of the routed block, 6    sign-off       +0.84 ns  0.00 ns   +0.08 ns  10,313 tracks  0    3.126 mm2
 ================================  =============  ========  ========  ========  =============  ===  =========
 
 The overflow is the global placer's density overflow for runs that stopped
@@ -39,6 +41,6 @@ parasitics, setup at ss and hold at ff, and for the sign-off rows
 sign-off's own. DRC is the detailed router's count, and for the sign-off
 rows the kit's deck, which found nothing.
 
-``runs/signoff.csv`` holds the main figures of run 4 of "First whole
-sign-off", written by ``signoff run signoff/yucamane_irc.toml --record``,
-against which later whole runs are compared.
+``runs/signoff.csv`` holds the main figures of run 5 of "Closure of the
+routed block", written by ``signoff run signoff/yucamane_irc.toml
+--record``, against which later whole runs are compared.
