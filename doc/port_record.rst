@@ -47,7 +47,7 @@ also the placed figure and sign-off's figure on the routed layout.
 Kit              Slow corner      Cells     Area            Worst setup slack
 ===============  ===============  ========  ==============  ================================
 sky130hd         ss_100C_1v60     29,796    2,592,989 um2   +0.24 ns (estimate), +0.66 ns
-                                                            placed, +0.87 ns routed
+                                                            placed, +0.84 ns routed
 IHP SG13G2       slow_1p08V_125C  40,186    1,820,586 um2   +0.48 ns (estimate)
 ===============  ===============  ========  ==============  ================================
 
@@ -56,4 +56,4 @@ netlist holds only sg13g2 cells and the eight macros, with no unmapped
 cell. The figures come from the runs ``make synth``, ``make place`` and
 ``make synth-ihp`` at PRED_POINTS 33 of the run recorded in "Table
 locality" (runs), the placed slack from "Consolidated east channel" and the
-routed slack from run 4 of "First whole sign-off".
+routed slack from run 6 of "Closure of the routed block".
