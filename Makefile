@@ -209,7 +209,7 @@ $(BUILD)/7_route_guides.odb: $(STAMPS)/route_guides.hash
 	@head -6 $(BUILD)/reports/route_guides_timing.rpt
 
 $(STAMPS)/route.hash: FORCE $(BUILD)/7_route_guides.odb
-	$(call stamp,route,flow/route.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/7_route_guides.odb,)
+	$(call stamp,route,flow/route.tcl tools/router.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/7_route_guides.odb,)
 
 $(BUILD)/8_route.odb: $(STAMPS)/route.hash
 	$(call timed,route,$(LAYOUT) flow/route.tcl)
@@ -219,7 +219,7 @@ $(BUILD)/8_route.odb: $(STAMPS)/route.hash
 
 # Repair of the routed database on extracted parasitics, as an ECO round
 $(STAMPS)/eco.hash: FORCE $(BUILD)/8_route.odb
-	$(call stamp,eco,flow/eco.tcl $(OPEN_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/8_route.odb,)
+	$(call stamp,eco,flow/eco.tcl tools/router.tcl $(OPEN_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/8_route.odb,)
 
 $(BUILD)/9_eco.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/eco.hash
 	$(call timed,eco,$(LAYOUT) flow/eco.tcl)

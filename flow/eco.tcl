@@ -7,6 +7,7 @@ source flow/settings_route.tcl
 source flow/common.tcl
 source flow/corners.tcl
 source flow/extraction.tcl
+source tools/router.tcl
 
 set ::clock_tree_built 1
 load_corners $build/8_route.odb
@@ -54,8 +55,8 @@ proc limit_misses {} {
 set eco_route_limit 1800
 
 proc close_route {cure} {
-    global build route_calls eco_route_limit
-    set antenna_option [expr {$cure ? "-bridge_antennas" : "-skip_antennas"}]
+    global build route_calls eco_route_limit router_cure_bridges router_cure_none
+    set antenna_option [expr {$cure ? $router_cure_bridges : $router_cure_none}]
     puts "route start"
     for {set call 0} {$call < 3} {incr call} {
         puts "route limit: $eco_route_limit s"

@@ -6,6 +6,7 @@ source flow/settings.tcl
 source flow/settings_route.tcl
 source flow/common.tcl
 source flow/corners.tcl
+source tools/router.tcl
 
 set ::clock_tree_built 1
 load_corners $build/7_route_guides.odb
@@ -26,7 +27,7 @@ if {$start_slack < $route_least_slack} {
 # Antennas that the routes still break are cured with metal bridges alone,
 # because the router's own diodes loaded nets that had no slew to spare.
 puts "route limit: $route_time_limit s"
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 -bridge_antennas \
+detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 $router_cure_bridges \
     -droute_time_limit $route_time_limit
 
 save_stage 8_route

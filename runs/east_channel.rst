@@ -63,11 +63,10 @@ Kept, lower share 0.43                          one call            7,115
 Kept                                            limit 1,500 s       0
 ==============================================  ==================  =========
 
-.. code-block:: text
-
-   [WARNING DRT-9910] 841 violations are left after 9 rounds; this call does not close the route.
-   [INFO DRT-9984] Why: the count falls too slowly to reach 0 (1147 to 1206 in 16 passes).
-   [INFO DRT-9903] check_drc: 0 violations.      (limit 1,500 s, done after 546 s)
+The router's log of the single call reported 841 violations left after 9
+rounds, with the count falling too slowly to reach zero (from 1,147 to 1,206
+in 16 passes). Given the limit of 1,500 s, the route ended after 546 s, and
+its own check found no violation.
 
 749 of the 841 violations of the single call lay in the lower channel of the
 centre column. With a time limit the router starts again from its own wires

@@ -42,12 +42,9 @@ the stage stops there:
 To learn whether the router could close it all the same, one detailed route
 was started from a global route with no capacity kept back (5,018 tracks of
 overflow). Its violations fell from 36,460 to 20,930 in nine rounds, and the
-router stopped on its own after 2.5 minutes:
-
-.. code-block:: text
-
-   [WARNING DRT-9910] 20930 violations are left after 9 rounds; this layout does not close.
-   [INFO DRT-9984] Why: the count falls too slowly to reach 0 (29144 to 27416 in 16 passes).
+router stopped on its own after 2.5 minutes. Its log reported 20,930
+violations left after 9 rounds, with the count falling too slowly to reach
+zero (from 29,144 to 27,416 in 16 passes).
 
 The block therefore has no routed layout, GDS or views at 44%. The cause
 and its remedy lie in the floorplan and the placement.
