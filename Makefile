@@ -274,27 +274,79 @@ $(BUILD)/final.png: $(STAMPS)/picture.hash
 # Hand-off views
 # =============================================================================
 
-HANDOFF     := $(BUILD)/handoff
-CORNERS     := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
-CORNER_LIBS := $(foreach corner,$(CORNERS),$(HANDOFF)/yucamane_irc_$(corner).lib)
+HANDOFF      := $(BUILD)/handoff
+HANDOFF_WORK := $(BUILD)/handoff_work
+CORNERS      := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
+MODES        := func shift
+VIEWS        := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
+SDC_HELPER   := /opt/signoff/sdc.tcl
 
-views: $(HANDOFF)/yucamane_irc.gds $(HANDOFF)/yucamane_irc.lef $(CORNER_LIBS) \
-       $(HANDOFF)/yucamane_irc.v $(HANDOFF)/yucamane_irc.sdc
+HANDOFF_SPEF := $(foreach corner,$(CORNERS),$(HANDOFF)/yucamane_irc_$(corner).spef)
+HANDOFF_LIB  := $(foreach view,$(VIEWS),$(HANDOFF)/yucamane_irc_$(view).lib)
+HANDOFF_SDC  := $(foreach view,$(VIEWS),$(HANDOFF)/yucamane_irc_$(view).sdc)
+REFERENCES   := $(foreach view,$(VIEWS),$(HANDOFF_WORK)/$(view).references)
+VIEW_SDC     := $(foreach view,$(VIEWS),$(HANDOFF_WORK)/$(view).views.sdc)
 
-$(STAMPS)/handoff.hash: FORCE $(BUILD)/9_eco.odb
-	$(call stamp,handoff,flow/views.tcl flow/abstract.tcl $(OPEN_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/9_eco.odb $(BUILD)/final.def,)
+# $(call view_mode,VIEW) and $(call view_corner,VIEW) of a view such as
+# func_ss_100C_1v60
+view_mode   = $(firstword $(subst _, ,$(1)))
+view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
 
-# The timing views are written from the constraints without their port
-# drivers, each corner in a session of its own and in functional mode.
-$(HANDOFF)/views.sdc: $(STAMPS)/handoff.hash
+# Sessions of the open tools that sign-off runs, one thread each
+OPENROAD := openroad -no_splash -no_init -threads 1 -exit
+
+views: $(HANDOFF)/yucamane_irc.gds $(HANDOFF)/yucamane_irc.lef $(HANDOFF)/yucamane_irc.v \
+       $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
+
+# Parasitics of each corner, for both modes
+$(STAMPS)/handoff_spef.hash: FORCE $(BUILD)/final.def $(SRAM_LEF)
+	$(call stamp,handoff_spef,flow/extract.tcl flow/extraction.tcl flow/settings.tcl flow/settings_route.tcl \
+	    $(BUILD)/final.def $(SRAM_LEF),)
+
+$(HANDOFF_SPEF): $(HANDOFF)/yucamane_irc_%.spef: $(STAMPS)/handoff_spef.hash
 	@mkdir -p $(HANDOFF)
-	grep -v '^set_driving_cell' $(SDC) > $@
+	$(call timed,extract_$*,env EXTRACT_DEF=$(BUILD)/final.def EXTRACT_CORNER=$* EXTRACT_SPEF=$@ \
+	    $(OPENROAD) flow/extract.tcl)
 
-$(CORNER_LIBS): $(HANDOFF)/yucamane_irc_%.lib: $(HANDOFF)/views.sdc
-	$(call timed,views_$*,env VIEW_CORNER=$* SIGNOFF_MODE=func $(LAYOUT) flow/views.tcl)
+# The project's constraints on the final netlist, one corner a session as in
+# sign-off, give the reference pins of the port budgets and the constraints
+# as written that the hand-off SDC must match. The sign-off helper runs in
+# the open timer, because the layout tool's delays chose another pix_clk pin.
+$(STAMPS)/handoff_sdc.hash: FORCE $(BUILD)/final.v $(HANDOFF_SPEF) $(SRAM_LIB)
+	$(call stamp,handoff_sdc,flow/written_sdc.tcl flow/settings.tcl flow/settings_route.tcl $(SDC) $(SDC_HELPER) \
+	    $(BUILD)/final.v $(HANDOFF_SPEF) $(SRAM_LEF) $(SRAM_LIB),)
+
+$(REFERENCES): $(HANDOFF_WORK)/%.references: $(STAMPS)/handoff_sdc.hash
+	@mkdir -p $(HANDOFF_WORK)
+	$(call timed,references_$*,env FLOW_NETLIST=$(BUILD)/final.v VIEW_CORNER=$(call view_corner,$*) \
+	    SIGNOFF_MODE=$(call view_mode,$*) REFERENCE_PINS=$@ WRITTEN_SDC=$(HANDOFF_WORK)/$*.project.sdc \
+	    $(OPENROAD) flow/written_sdc.tcl)
+	$(call matched,references_$*)
+
+$(STAMPS)/handoff_generator.hash: FORCE
+	$(call stamp,handoff_generator,flow/handoff_sdc.py $(SDC),)
+
+$(HANDOFF_SDC): $(HANDOFF)/yucamane_irc_%.sdc: $(HANDOFF_WORK)/%.references $(STAMPS)/handoff_generator.hash
+	python3 flow/handoff_sdc.py --sdc $(SDC) --mode $(call view_mode,$*) --corner $(call view_corner,$*) \
+	    --references $< --out $@
+
+$(VIEW_SDC): $(HANDOFF_WORK)/%.views.sdc: $(HANDOFF_WORK)/%.references $(STAMPS)/handoff_generator.hash
+	python3 flow/handoff_sdc.py --sdc $(SDC) --mode $(call view_mode,$*) --corner $(call view_corner,$*) \
+	    --references $< --out $@ --no-drivers
+
+# Timing models, each view in a session of its own
+$(STAMPS)/handoff_views.hash: FORCE $(BUILD)/9_eco.odb $(SRAM_LEF) $(SRAM_LIB)
+	$(call stamp,handoff_views,flow/views.tcl $(ROUTE_TCL) $(BUILD)/9_eco.odb $(SRAM_LEF) $(SRAM_LIB),)
+
+$(HANDOFF_LIB): $(HANDOFF)/yucamane_irc_%.lib: $(HANDOFF_WORK)/%.views.sdc $(STAMPS)/handoff_views.hash
+	$(call timed,views_$*,env VIEW_CORNER=$(call view_corner,$*) VIEW_MODE=$(call view_mode,$*) VIEW_SDC=$< \
+	    $(LAYOUT) flow/views.tcl)
 	$(call matched,views_$*)
 
-$(HANDOFF)/yucamane_irc.lef: $(STAMPS)/handoff.hash
+$(STAMPS)/abstract.hash: FORCE $(BUILD)/9_eco.odb $(SRAM_LEF)
+	$(call stamp,abstract,flow/abstract.tcl $(LAYOUT_TCL) $(BUILD)/9_eco.odb $(SRAM_LEF),)
+
+$(HANDOFF)/yucamane_irc.lef: $(STAMPS)/abstract.hash
 	@mkdir -p $(HANDOFF)
 	$(call timed,abstract,$(LAYOUT) flow/abstract.tcl)
 
@@ -305,10 +357,6 @@ $(HANDOFF)/yucamane_irc.gds: $(BUILD)/final.gds
 $(HANDOFF)/yucamane_irc.v: $(BUILD)/final.v
 	@mkdir -p $(HANDOFF)
 	cp $< $@
-
-$(HANDOFF)/yucamane_irc.sdc: $(STAMPS)/handoff.hash
-	@mkdir -p $(HANDOFF)
-	cp $(SDC) $@
 
 layout: eco gds views
 

@@ -1,14 +1,15 @@
 # =============================================================================
-# views.tcl : Liberty and SPEF of the routed block at one corner
+# views.tcl : Liberty view of one mode and corner
 # =============================================================================
 
 source flow/settings.tcl
 source flow/settings_route.tcl
 source flow/common.tcl
 source flow/corners.tcl
-source flow/extraction.tcl
 
 set corner  $::env(VIEW_CORNER)
+set mode    $::env(VIEW_MODE)
+set view    ${top}_${mode}_$corner
 set handoff $build/handoff
 
 # One corner in the session, because with several loaded a view takes the
@@ -21,26 +22,21 @@ read_liberty [dict get $corner_liberty $corner]
 read_liberty $sram_liberty
 read_db $build/9_eco.odb
 
-# Parasitics from sign-off's extractor, on the final DEF
-set spef $handoff/${top}_$corner.spef
-file delete $spef
-open_tool flow/extract.tcl $build/logs/views_extract_$corner.log \
-    [list EXTRACT_DEF=$build/final.def EXTRACT_CORNER=$corner EXTRACT_SPEF=$spef]
-read_spef $spef
+# Parasitics of the corner, extracted once for both modes
+read_spef $handoff/${top}_$corner.spef
 
-# The constraints without port drivers, which the timing model would count
-# into every arc
-set ::clock_tree_built 1
-read_sdc $handoff/views.sdc
+# The hand-off constraints of the view without port drivers, which the
+# timing model would count into every arc
+read_sdc $::env(VIEW_SDC)
 
-write_timing_model -library_name ${top}_$corner $handoff/${top}_$corner.lib
+write_timing_model -library_name $view $handoff/$view.lib
 
 # =============================================================================
 # Record
 # =============================================================================
 
-set report [open $build/reports/views_$corner.rpt w]
+set report [open $build/reports/views_${mode}_$corner.rpt w]
 puts $report [format "%-24s %8.3f" "setup slack" [worst_slack -max]]
 puts $report [format "%-24s %8.3f" "hold slack" [worst_slack -min]]
 close $report
-report_clock_slew $build/reports/views_${corner}_clock_slew.rpt
+report_clock_slew $build/reports/views_${mode}_${corner}_clock_slew.rpt
