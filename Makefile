@@ -274,6 +274,8 @@ $(BUILD)/final.png: $(STAMPS)/picture.hash
 # Hand-off views
 # =============================================================================
 
+.PHONY: check-handoff-sdc check-handoff-sdc-bad
+
 HANDOFF      := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
 CORNERS      := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
@@ -286,6 +288,7 @@ HANDOFF_LIB  := $(foreach view,$(VIEWS),$(HANDOFF)/yucamane_irc_$(view).lib)
 HANDOFF_SDC  := $(foreach view,$(VIEWS),$(HANDOFF)/yucamane_irc_$(view).sdc)
 REFERENCES   := $(foreach view,$(VIEWS),$(HANDOFF_WORK)/$(view).references)
 VIEW_SDC     := $(foreach view,$(VIEWS),$(HANDOFF_WORK)/$(view).views.sdc)
+WRITTEN_SDC  := $(foreach view,$(VIEWS),$(HANDOFF_WORK)/$(view).handoff.sdc)
 
 # $(call view_mode,VIEW) and $(call view_corner,VIEW) of a view such as
 # func_ss_100C_1v60
@@ -357,6 +360,43 @@ $(HANDOFF)/yucamane_irc.gds: $(BUILD)/final.gds
 $(HANDOFF)/yucamane_irc.v: $(BUILD)/final.v
 	@mkdir -p $(HANDOFF)
 	cp $< $@
+
+# =============================================================================
+# Hand-off checks
+# =============================================================================
+
+# Each hand-off SDC read alone in a fresh session must be written out the
+# same as the project's constraints with the sign-off helper.
+$(WRITTEN_SDC): $(HANDOFF_WORK)/%.handoff.sdc: $(HANDOFF)/yucamane_irc_%.sdc
+	$(call timed,handoff_sdc_$*,env FLOW_NETLIST=$(BUILD)/final.v FLOW_SDC=$< VIEW_CORNER=$(call view_corner,$*) \
+	    WRITTEN_SDC=$@ $(OPENROAD) flow/written_sdc.tcl)
+	$(call matched,handoff_sdc_$*)
+
+check-handoff-sdc: $(WRITTEN_SDC) $(REFERENCES)
+	python3 flow/check_handoff_sdc.py \
+	    $(foreach view,$(VIEWS),--compare $(view) $(HANDOFF_WORK)/$(view).project.sdc $(HANDOFF_WORK)/$(view).handoff.sdc)
+
+# The bad case is the func view at ss with the video output budget raised
+# and the video inputs timed from reg_clk, and both must be reported.
+HANDOFF_BAD := $(HANDOFF_WORK)/bad
+
+check-handoff-sdc-bad: $(HANDOFF)/yucamane_irc_func_ss_100C_1v60.sdc $(HANDOFF_WORK)/func_ss_100C_1v60.references
+	@rm -rf $(HANDOFF_BAD)
+	@mkdir -p $(HANDOFF_BAD)
+	@cp $< $(HANDOFF_BAD)/yucamane_irc_func_ss_100C_1v60.sdc
+	@patch -s $(HANDOFF_BAD)/yucamane_irc_func_ss_100C_1v60.sdc < tests/cases/handoff_sdc_bad.patch
+	$(call timed,handoff_sdc_bad,env FLOW_NETLIST=$(BUILD)/final.v FLOW_SDC=$(HANDOFF_BAD)/yucamane_irc_func_ss_100C_1v60.sdc \
+	    VIEW_CORNER=ss_100C_1v60 WRITTEN_SDC=$(HANDOFF_BAD)/func_ss_100C_1v60.handoff.sdc $(OPENROAD) flow/written_sdc.tcl)
+	@if python3 flow/check_handoff_sdc.py --differences $(HANDOFF_BAD)/differences.txt \
+	     --compare func_ss_100C_1v60 $(HANDOFF_WORK)/func_ss_100C_1v60.project.sdc \
+	     $(HANDOFF_BAD)/func_ss_100C_1v60.handoff.sdc > $(HANDOFF_BAD)/check.log 2>&1; then \
+	     cat $(HANDOFF_BAD)/check.log; echo "check-handoff-sdc-bad: the bad case passed"; exit 1; fi
+	@cat $(HANDOFF_BAD)/check.log
+	@for pattern in 'hand-off: set_output_delay 5\.800000 .* -max .*\[get_ports {vout_de}\]' \
+	                'hand-off: set_input_delay 5\.100000 -clock \[get_clocks {reg_clk}\] -max .*\[get_ports {vin_de}\]'; do \
+	     grep -q -- "$$pattern" $(HANDOFF_BAD)/differences.txt || \
+	     { echo "check-handoff-sdc-bad: no difference matches '$$pattern'"; exit 1; }; done
+	@echo "check-handoff-sdc-bad: both faults of the bad case were found"
 
 layout: eco gds views
 
@@ -487,7 +527,8 @@ ci: model-test bench place check-floorplan check-floorplan-bad equivalence early
 # the IHP reference netlist, and last the slot-schedule check, an open miss.
 .PHONY: signoff
 signoff: layout check-floorplan check-floorplan-final check-floorplan-bad scan-sim scan-sim-bad xsim xsim-bad \
-         xsim-final xsim-final-bad synth-ihp
+         xsim-final xsim-final-bad check-handoff-sdc check-handoff-sdc-bad \
+         synth-ihp
 	signoff run signoff/yucamane_irc.toml
 	signoff run signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size --out build/signoff/ihp
 	$(MAKE) slots
