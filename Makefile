@@ -274,7 +274,7 @@ $(BUILD)/final.png: $(STAMPS)/picture.hash
 # Hand-off views
 # =============================================================================
 
-.PHONY: check-handoff-sdc check-handoff-sdc-bad
+.PHONY: check-handoff-sdc check-handoff-sdc-bad check-scan-views
 
 HANDOFF      := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
@@ -282,10 +282,12 @@ CORNERS      := ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95
 MODES        := func shift
 VIEWS        := $(foreach mode,$(MODES),$(foreach corner,$(CORNERS),$(mode)_$(corner)))
 SDC_HELPER   := /opt/signoff/sdc.tcl
+SCAN_CHAINS  ?= $(BUILD)/scan_chains.tsv
 
 HANDOFF_SPEF := $(foreach corner,$(CORNERS),$(HANDOFF)/yucamane_irc_$(corner).spef)
 HANDOFF_LIB  := $(foreach view,$(VIEWS),$(HANDOFF)/yucamane_irc_$(view).lib)
 HANDOFF_SDC  := $(foreach view,$(VIEWS),$(HANDOFF)/yucamane_irc_$(view).sdc)
+HANDOFF_SCAN := $(HANDOFF)/yucamane_irc_scan.stil $(HANDOFF)/yucamane_irc_scan.tsv
 REFERENCES   := $(foreach view,$(VIEWS),$(HANDOFF_WORK)/$(view).references)
 VIEW_SDC     := $(foreach view,$(VIEWS),$(HANDOFF_WORK)/$(view).views.sdc)
 WRITTEN_SDC  := $(foreach view,$(VIEWS),$(HANDOFF_WORK)/$(view).handoff.sdc)
@@ -299,7 +301,7 @@ view_corner = $(patsubst $(call view_mode,$(1))_%,%,$(1))
 OPENROAD := openroad -no_splash -no_init -threads 1 -exit
 
 views: $(HANDOFF)/yucamane_irc.gds $(HANDOFF)/yucamane_irc.lef $(HANDOFF)/yucamane_irc.v \
-       $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC)
+       $(HANDOFF_SPEF) $(HANDOFF_LIB) $(HANDOFF_SDC) $(HANDOFF_SCAN)
 
 # Parasitics of each corner, for both modes
 $(STAMPS)/handoff_spef.hash: FORCE $(BUILD)/final.def $(SRAM_LEF)
@@ -345,6 +347,17 @@ $(HANDOFF_LIB): $(HANDOFF)/yucamane_irc_%.lib: $(HANDOFF_WORK)/%.views.sdc $(STA
 	$(call timed,views_$*,env VIEW_CORNER=$(call view_corner,$*) VIEW_MODE=$(call view_mode,$*) VIEW_SDC=$< \
 	    $(LAYOUT) flow/views.tcl)
 	$(call matched,views_$*)
+
+# Scan chains traced in the final netlist, which must match the stitch record
+$(STAMPS)/handoff_scan.hash: FORCE $(BUILD)/final.v $(SCAN_CHAINS) $(SRAM_LEF)
+	$(call stamp,handoff_scan,flow/scan_views.py $(BUILD)/final.v $(SCAN_CHAINS) $(SKY130_CELL_LEF) $(SRAM_LEF),)
+
+SCAN_VIEWS = python3 flow/scan_views.py --lef $(SKY130_CELL_LEF) $(SRAM_LEF)
+
+$(HANDOFF_SCAN) &: $(STAMPS)/handoff_scan.hash
+	@mkdir -p $(HANDOFF)
+	$(SCAN_VIEWS) --netlist $(BUILD)/final.v --chains $(SCAN_CHAINS) \
+	    --stil $(HANDOFF)/yucamane_irc_scan.stil --tsv $(HANDOFF)/yucamane_irc_scan.tsv
 
 $(STAMPS)/abstract.hash: FORCE $(BUILD)/9_eco.odb $(SRAM_LEF)
 	$(call stamp,abstract,flow/abstract.tcl $(LAYOUT_TCL) $(BUILD)/9_eco.odb $(SRAM_LEF),)
@@ -397,6 +410,10 @@ check-handoff-sdc-bad: $(HANDOFF)/yucamane_irc_func_ss_100C_1v60.sdc $(HANDOFF_W
 	     grep -q -- "$$pattern" $(HANDOFF_BAD)/differences.txt || \
 	     { echo "check-handoff-sdc-bad: no difference matches '$$pattern'"; exit 1; }; done
 	@echo "check-handoff-sdc-bad: both faults of the bad case were found"
+
+# Traced again on every sign-off, without writing the views
+check-scan-views: $(BUILD)/final.v $(SCAN_CHAINS) $(SRAM_LEF)
+	$(SCAN_VIEWS) --netlist $(BUILD)/final.v --chains $(SCAN_CHAINS)
 
 layout: eco gds views
 
@@ -527,7 +544,7 @@ ci: model-test bench place check-floorplan check-floorplan-bad equivalence early
 # the IHP reference netlist, and last the slot-schedule check, an open miss.
 .PHONY: signoff
 signoff: layout check-floorplan check-floorplan-final check-floorplan-bad scan-sim scan-sim-bad xsim xsim-bad \
-         xsim-final xsim-final-bad check-handoff-sdc check-handoff-sdc-bad \
+         xsim-final xsim-final-bad check-handoff-sdc check-handoff-sdc-bad check-scan-views \
          synth-ihp
 	signoff run signoff/yucamane_irc.toml
 	signoff run signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size --out build/signoff/ihp
@@ -541,7 +558,6 @@ signoff: layout check-floorplan check-floorplan-final check-floorplan-bad scan-s
 
 VERIFY        ?= build/verify
 SCAN_DATABASE ?= $(BUILD)/9_eco.odb
-SCAN_CHAINS   ?= $(BUILD)/scan_chains.tsv
 SIM_LIMIT     ?= 300
 
 CELL_MODELS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/verilog/primitives.v \
