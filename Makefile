@@ -274,7 +274,7 @@ $(BUILD)/final.png: $(STAMPS)/picture.hash
 # Hand-off views
 # =============================================================================
 
-.PHONY: check-handoff-sdc check-handoff-sdc-bad check-scan-views
+.PHONY: check-handoff-sdc check-handoff-sdc-bad check-scan-views check-scan-views-bad
 
 HANDOFF      := $(BUILD)/handoff
 HANDOFF_WORK := $(BUILD)/handoff_work
@@ -415,6 +415,23 @@ check-handoff-sdc-bad: $(HANDOFF)/yucamane_irc_func_ss_100C_1v60.sdc $(HANDOFF_W
 check-scan-views: $(BUILD)/final.v $(SCAN_CHAINS) $(SRAM_LEF)
 	$(SCAN_VIEWS) --netlist $(BUILD)/final.v --chains $(SCAN_CHAINS)
 
+# A copy of the final netlist with the scan inputs of two flip-flops of
+# chain 4 swapped and the scan enable of one of chain 7 moved to its data
+# input, and both must be reported.
+SCAN_BAD := $(HANDOFF_WORK)/scan_bad
+
+check-scan-views-bad: $(BUILD)/final.v $(SCAN_CHAINS) $(SRAM_LEF)
+	@mkdir -p $(SCAN_BAD)
+	python3 tests/swap_pins.py --netlist $(BUILD)/final.v --chains $(SCAN_CHAINS) \
+	    --edits tests/cases/scan_netlist_bad.tsv --out $(SCAN_BAD)/final.v
+	@if $(SCAN_VIEWS) --netlist $(SCAN_BAD)/final.v --chains $(SCAN_CHAINS) > $(SCAN_BAD)/check.log 2>&1; then \
+	     cat $(SCAN_BAD)/check.log; echo "check-scan-views-bad: the bad case passed"; exit 1; fi
+	@cat $(SCAN_BAD)/check.log
+	@for pattern in '^FAIL order: chain 4 .* at position 100,' '^FAIL scan_en: '; do \
+	     grep -q -- "$$pattern" $(SCAN_BAD)/check.log || \
+	     { echo "check-scan-views-bad: no failure matches '$$pattern'"; exit 1; }; done
+	@echo "check-scan-views-bad: both faults of the bad case were found"
+
 layout: eco gds views
 
 # =============================================================================
@@ -544,7 +561,7 @@ ci: model-test bench place check-floorplan check-floorplan-bad equivalence early
 # the IHP reference netlist, and last the slot-schedule check, an open miss.
 .PHONY: signoff
 signoff: layout check-floorplan check-floorplan-final check-floorplan-bad scan-sim scan-sim-bad xsim xsim-bad \
-         xsim-final xsim-final-bad check-handoff-sdc check-handoff-sdc-bad check-scan-views \
+         xsim-final xsim-final-bad check-handoff-sdc check-handoff-sdc-bad check-scan-views check-scan-views-bad \
          synth-ihp
 	signoff run signoff/yucamane_irc.toml
 	signoff run signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size --out build/signoff/ihp
