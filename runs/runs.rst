@@ -29,17 +29,19 @@ First whole sign-off, run 3       sign-off       +0.86 ns  0.00 ns   +0.08 ns  n
 First whole sign-off, run 4       sign-off       +0.87 ns  0.00 ns   +0.08 ns  n/a            0    3.126 mm2
 Closure of the routed block, 5    sign-off       +0.84 ns  0.00 ns   +0.08 ns  10,313 tracks  0    3.126 mm2
 Closure of the routed block, 6    sign-off       +0.84 ns  0.00 ns   +0.08 ns  10,313 tracks  0    3.126 mm2
+First hand-off views              views          +0.84 ns  n/a       n/a       n/a            n/a  3.126 mm2
 ================================  =============  ========  ========  ========  =============  ===  =========
 
 The overflow is the global placer's density overflow for runs that stopped
 at placement, and the global route's overflow in tracks at placement for
-those that went on to it. The slack of a row is that of the placement up
-to "Turned macros", but for the clock-tree rows (after the tree and its
-repair on estimated wires) and the trial core (sign-off's own). For
-"Consolidated east channel" it is the detailed route's on extracted
-parasitics, setup at ss and hold at ff, and for the sign-off rows
-sign-off's own. DRC is the detailed router's count, and for the sign-off
-rows the kit's deck, which found nothing.
+those that went on to it. The slack of a row is that of the placement up to
+"Turned macros", but for the clock-tree rows (after the tree and its repair
+on estimated wires) and the trial core (sign-off's own). For "Consolidated
+east channel" it is the detailed route's on extracted parasitics, setup at
+ss and hold at ff, for the sign-off rows sign-off's own, and for "First
+hand-off views" that of the func view at ss on the hand-off parasitics. DRC
+is the detailed router's count, and for the sign-off rows the kit's deck,
+which found nothing.
 
 ``runs/signoff.csv`` holds the main figures of run 5 of "Closure of the
 routed block", written by ``signoff run signoff/yucamane_irc.toml
