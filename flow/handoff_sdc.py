@@ -264,7 +264,7 @@ def read_references(path):
     references = {}
     with open(path) as handle:
         for line in handle:
-            if not line.strip():
+            if not line.strip() or line.startswith("#"):
                 continue
             fields = line.rstrip("\n").split("\t")
             if len(fields) != 2 or not fields[1]:

@@ -33,6 +33,7 @@ write_sdc -no_timestamp -digits 6 $::env(WRITTEN_SDC)
 # resolves it with this corner alone loaded
 if {[info exists ::env(REFERENCE_PINS)]} {
     set file [open $::env(REFERENCE_PINS) w]
+    puts $file "# Written by flow/written_sdc.tcl at $corner"
     foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
         set words [at_mean_arrival $clock]
         set at [lsearch -exact $words -reference_pin]

@@ -69,6 +69,7 @@ def main():
               f"{second}/{edit['other_pin']} on {first_net.strip().lstrip(chr(92))}")
 
     with open(arguments.out, "w") as handle:
+        handle.write(f"// Written by tests/swap_pins.py from {arguments.netlist} with {arguments.edits}\n")
         handle.write(text)
 
 
