@@ -229,7 +229,13 @@ proc repair_round {round antenna_pins slew_margin repair} {
 # place. A pass can bring a net that had little slew to spare over its
 # limit with its diodes' load, and the next turn then repairs it.
 set round_log {}
+# Diode names go on from those of an earlier ECO on the same block
 set diode_count 0
+foreach inst [$block getInsts] {
+    if {[regexp {^antenna_diode_(\d+)$} [$inst getName] -> number] && $number > $diode_count} {
+        set diode_count $number
+    }
+}
 set route_calls 0
 set rounds 0
 set antenna_passes 0
