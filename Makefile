@@ -435,6 +435,92 @@ check-scan-views-bad: $(BUILD)/final.v $(SCAN_CHAINS) $(SRAM_LEF)
 layout: eco gds views
 
 # =============================================================================
+# ECO 1: no accumulator access on lines after the 960th
+# =============================================================================
+
+# The RTL is frozen, so the fix is a patch in eco/eco1/ that make applies to
+# a copy of it. The copy is synthesized, the gate-level difference to the
+# frozen netlist goes into the routed block, and the ECO stage then repairs
+# and fills the block as it does the frozen one. The views are made by this
+# Makefile again, on the ECO's build folder.
+.PHONY: eco1 eco1-layout eco1-checks eco1-slots
+
+ECO1         := $(BUILD)/eco1
+ECO1_SOURCE  := $(ECO1)/source
+ECO1_SKY130  := $(patsubst %,$(ECO1_SOURCE)/%,$(RTL_SKY130))
+ECO1_NETLIST := $(ECO1)/synth/yucamane_irc.v
+SKY130_TYPICAL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
+
+$(STAMPS)/eco1_source.hash: FORCE
+	$(call stamp,eco1_source,$(RTL_SKY130) eco/eco1/rtl.patch design.json,)
+
+$(ECO1_SKY130) $(ECO1)/design.json &: $(STAMPS)/eco1_source.hash
+	@rm -rf $(ECO1_SOURCE)
+	@mkdir -p $(ECO1_SOURCE)
+	cp -r rtl $(ECO1_SOURCE)/
+	patch -p1 -s -d $(ECO1_SOURCE) < eco/eco1/rtl.patch
+	sed -e 's|"rtl/|"$(ECO1_SOURCE)/rtl/|' design.json > $(ECO1)/design.json
+
+$(STAMPS)/eco1_synth.hash: FORCE $(ECO1_SKY130) $(SRAM_LIB)
+	$(call stamp,eco1_synth,$(ECO1_SKY130) tools/synth.tcl tools/tools.mk $(SDC) $(SRAM_LIB),$(PRED_POINTS))
+
+$(ECO1_NETLIST): $(STAMPS)/eco1_synth.hash
+	@mkdir -p $(ECO1)/synth
+	$(call timed,eco1_synth,env SYNTH_OUTPUT=$(ECO1)/synth PRED_POINTS=$(PRED_POINTS) SYNTH_THREADS=$(THREADS) \
+	    SYNTH_LIBERTY="$(SKY130_SLOW_LIB) $(SRAM_LIB)" SYNTH_TECH_LEF=$(SKY130_TECH_LEF) \
+	    SYNTH_DONT_USE="$(SKY130_DONT_USE)" SYNTH_SOURCES="$(ECO1_SKY130)" SYNTH_SDC=$(SDC) $(SYNTH))
+
+# The patch: every register whose next state differs takes a cone of new
+# cells, which reuse the frozen netlist's nets wherever one is proved equal.
+$(STAMPS)/eco1_patch.hash: FORCE $(NETLIST) $(ECO1_NETLIST)
+	$(call stamp,eco1_patch,flow/eco_patch.py $(NETLIST) $(ECO1_NETLIST) $(SKY130_TYPICAL_LIB),)
+
+$(ECO1)/patch.tsv: $(STAMPS)/eco1_patch.hash
+	python3 flow/eco_patch.py --frozen $(NETLIST) --changed $(ECO1_NETLIST) --liberty $(SKY130_TYPICAL_LIB) \
+	    --prefix eco1 --out $@
+
+# The patch on the routed block, routed, as the ECO's start
+# The new register joins a scan chain, so the patch also writes the ECO's
+# stitch record.
+$(STAMPS)/eco1_apply.hash: FORCE $(BUILD)/9_eco.odb $(ECO1)/patch.tsv $(SCAN_CHAINS)
+	$(call stamp,eco1_apply,flow/eco_apply.tcl tools/router.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/9_eco.odb \
+	    $(ECO1)/patch.tsv $(SCAN_CHAINS),)
+
+$(ECO1)/8_route.odb $(ECO1)/scan_chains.tsv &: $(STAMPS)/eco1_apply.hash
+	@mkdir -p $(ECO1)/views $(ECO1)/reports
+	cp $(SRAM_LEF) $(SRAM_LIB) $(SRAM_LIB_LIMITED) $(ECO1)/views/
+	$(call timed,eco1_apply,env FLOW_BUILD=$(ECO1) ECO_START=$(BUILD)/9_eco.odb ECO_PATCH=$(ECO1)/patch.tsv \
+	    ECO_CHAINS_IN=$(SCAN_CHAINS) ECO_CHAINS_OUT=$(ECO1)/scan_chains.tsv $(LAYOUT) flow/eco_apply.tcl)
+	$(call matched,eco1_apply)
+	@$(ROUTE_RECORD) $(BUILD)/logs/eco1_apply.log | tee $(ECO1)/reports/eco_apply_route_record.rpt
+	@head -5 $(ECO1)/reports/eco_apply.rpt
+
+# Repair, antennas and fill, as in the frozen block
+$(STAMPS)/eco1_repair.hash: FORCE $(ECO1)/8_route.odb
+	$(call stamp,eco1_repair,flow/eco.tcl tools/router.tcl $(OPEN_TCL) $(ROUTE_TCL) $(SDC) $(ECO1)/8_route.odb,)
+
+$(ECO1)/9_eco.odb $(ECO1)/final.def $(ECO1)/final.v &: $(STAMPS)/eco1_repair.hash
+	$(call timed,eco1_repair,env FLOW_BUILD=$(ECO1) $(LAYOUT) flow/eco.tcl)
+	$(call matched,eco1_repair)
+	@$(ROUTE_RECORD) $(BUILD)/logs/eco1_repair.log | tee $(ECO1)/reports/eco_route_record.rpt
+	@head -8 $(ECO1)/reports/eco_timing.rpt
+
+# The ECO's own stages are held as built in the Makefile run on its folder
+ECO1_HELD  = BUILD=$(ECO1) VERIFY=$(VERIFY)/eco1 -o $(ECO1)/9_eco.odb -o $(ECO1)/final.def -o $(ECO1)/final.v \
+             -o $(ECO1)/scan_chains.tsv -o $(ECO1_NETLIST)
+
+eco1-layout: $(ECO1)/9_eco.odb $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/scan_chains.tsv $(ECO1)/design.json
+	$(MAKE) gds views $(ECO1_HELD)
+
+eco1: eco1-layout
+
+# The project's own checks on the ECO's layout, netlist and views
+eco1-checks: eco1-layout
+	$(CHECK_FLOORPLAN) --def $(ECO1)/final.def --start $(BUILD)/placed.def
+	$(MAKE) scan-sim xsim-final check-handoff-sdc check-scan-views $(ECO1_HELD)
+
+
+# =============================================================================
 # Checks
 # =============================================================================
 
@@ -479,7 +565,7 @@ clean-flow:
 # Tests
 # =============================================================================
 
-.PHONY: model-test bench early-ihp ci sim slots slots-bad
+.PHONY: model-test bench early-ihp ci sim slots slots-bad eco1-slots
 
 # One run of the testbench by hand (TEST=NAME, SEED=N). The kit's SRAM model
 # prints every access, so the run takes a quiet copy from the build folder.
@@ -542,6 +628,14 @@ slots-bad: $(SCHEDULE)/files.f
 	    --expect 'SLOT ERROR: u_acc_a_lo select 1 in slot 1' \
 	    --expect 'SLOT ERROR: u_acc_a_lo select 1 with the pixel side in reset'
 
+# The same runs on the RTL with ECO 1
+eco1-slots: $(SCHEDULE)/files.f $(ECO1_SKY130)
+	@mkdir -p $(SCHEDULE)/eco1
+	@sed -e 's|^rtl/|$(ECO1_SOURCE)/rtl/|' $(SCHEDULE)/files.f > $(SCHEDULE)/eco1/files.f
+	$(call schedule_runs,$(SCHEDULE)/eco1,$(SCHEDULE)/eco1/files.f,$(SCHEDULE_RUNS))
+	@bash tests/verdict.sh eco1-slots BENCH --require '^SLOTS checking' \
+	    $(foreach run,$(SCHEDULE_RUNS),$(SCHEDULE)/eco1/$(firstword $(subst :, ,$(run))))
+
 bench:
 	signoff run signoff/yucamane_irc.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
@@ -554,18 +648,22 @@ early-ihp: $(NETLIST_IHP)
 # its checks, equivalence of the placed netlist, and the early sign-off of
 # both kits.
 ci: model-test bench place check-floorplan check-floorplan-bad equivalence early synth-ihp early-ihp \
-    xsim xsim-bad slots-bad
+    xsim xsim-bad slots-bad eco1-slots
 
-# Sign-off of every level from the sources: the layout to GDS and its views,
-# the project's own checks, the sign-off command on the sky130 block and on
-# the IHP reference netlist, and last the slot-schedule check, an open miss.
-.PHONY: signoff
+# Sign-off of every level from the sources: the frozen layout and ECO 1 to
+# GDS and their views, the project's own checks on both, the sign-off
+# command's release run on the layout of ECO 1, the IHP reference netlist,
+# and the slot-schedule check on the RTL with ECO 1. The frozen layout's own
+# whole sign-off is make signoff-frozen.
+.PHONY: signoff signoff-frozen
 signoff: layout check-floorplan check-floorplan-final check-floorplan-bad scan-sim scan-sim-bad xsim xsim-bad \
          xsim-final xsim-final-bad check-handoff-sdc check-handoff-sdc-bad check-scan-views check-scan-views-bad \
-         synth-ihp
-	signoff run signoff/yucamane_irc.toml
+         eco1-checks eco1-slots synth-ihp
+	signoff run signoff/yucamane_irc_eco1.toml --release --out build/signoff/release
 	signoff run signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size --out build/signoff/ihp
-	$(MAKE) slots
+
+signoff-frozen: layout
+	signoff run signoff/yucamane_irc.toml --out build/signoff/frozen
 
 # =============================================================================
 # Scan shift and four-state simulations

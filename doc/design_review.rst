@@ -32,8 +32,8 @@ R4    high      VS 16 clocks after line 959 flips the bank while    Frame bounda
                 the band-23 pass still reads.                       pass latches its bank at the end of line 959.
 R5    medium    A memory-window read with no video never finds a    Served in any clock in which the macro's port 0 is  bench ``windows``
                 slot, so reg_ack never comes.                       free; worst-case latency stated.
-R6    medium    A line of 1,281 clocks addresses ladder 320, which  Ladder and row counts saturate; no memory access    bench ``geometry``
-                aliases into band 6 of the grid.                    beyond ladder 319 or row 959.
+R6    medium    A line of 1,281 clocks addresses ladder 320, which  Ladder and row counts saturate; no memory access    bench ``geometry``; ``make
+                aliases into band 6 of the grid.                    beyond ladder 319 or row 959 (ECO 1, section 4).    eco1-slots``
 R7    medium    SRAM address and mask pins allow 40 ps of slew,     Per-macro address and mask registers with a         sign-off electrical check; first
                 which no cell meets at ss over a shared net.        dedicated driver near each pin; pins listed with    placed timing run record
                                                                     their reason; SDC limit that the drivers meet.
@@ -141,3 +141,17 @@ F10   low       scan_en and test_mode are held constant in both     The flow's f
                 sign-off modes, so their trees are never timed      its 6,001 SCE pins 6.42 ns after the port with      and clock tree"
                 there.                                              0.732 ns of slew, within a 50 ns shift period.
 ====  ========  ==================================================  ==================================================  =====================================
+
+4. Fix after RTL freeze
+=======================
+
+The slot-schedule check (``make slots``) fails in the bench runs
+``geometry`` and ``regs`` on the frozen RTL: on lines after the 960th of a
+frame the accumulator still reads and writes its current bank in slots 0
+and 2 of every window, against the fix of row R6. The frame is broken then
+and its banks unspecified, so no port shows it. ECO 1 fixes it. The
+scheduler takes each line's accumulator requests only when the line is not
+an extra line (``eco/eco1/rtl.patch``), and ``make eco1-slots`` passes in
+every run on the patched copy of the RTL. The frozen RTL keeps the miss,
+and its routed block takes the fix as a gate-level patch ("ECO 1: no
+accumulator access after the 960th line", runs).
