@@ -256,10 +256,10 @@ $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
 	    PICTURE_RESOLUTION=1 PICTURE_FILE=$(BUILD)/placed_full.png openroad -no_init -exit flow/picture.tcl)
 	convert $(BUILD)/placed_full.png -resize 900x -colors 64 $@
 
-# The small picture of the routed block that the README shows
+# The small picture of the released block, ECO 1, that the README shows
 layout-picture: doc/layout.png
 
-doc/layout.png: $(BUILD)/final.png
+doc/layout.png: $(BUILD)/eco1/final.png
 	convert $< -resize 600x -colors 64 $@
 
 $(STAMPS)/picture.hash: FORCE $(BUILD)/final.def

@@ -27,6 +27,33 @@ irc_sram_512x32        8            sky130_sram_2kbyte_1rw1r_32x512_8   RM_IHPSG
 irc_clock_gate         6            sky130_fd_sc_hd__sdlclkp_4          sg13g2_slgcp_1
 =====================  ===========  ==================================  ==================================
 
+The clock tree, the scan flip-flops and the lockup latches are added by
+the layout on sky130 only, since the IHP build stops at synthesis. The
+cells that the routed sky130 block of ECO 1 uses for them are listed
+below with the IHP cell that takes each place. The IHP library has no
+clock buffer, so its plain buffers stand in.
+
+=====================  ===================================  ======  ==================================
+Use                    sky130hd                             Count   IHP SG13G2
+=====================  ===================================  ======  ==================================
+Clock-tree buffers     sky130_fd_sc_hd__clkbuf_4            140     sg13g2_buf_4
+                       sky130_fd_sc_hd__clkbuf_8            406     sg13g2_buf_8
+                       sky130_fd_sc_hd__clkbuf_16           106     sg13g2_buf_16
+Clock-tree inverters   none                                 0       sg13g2_inv_* (none needed)
+Clock gates            sky130_fd_sc_hd__sdlclkp_1, _2, _4   2, 3, 1 sg13g2_slgcp_1
+Scan flip-flops,       sky130_fd_sc_hd__sdfrtp_1, _2, _4    5,733   sg13g2_sdfrbpq_1, _2
+reset
+Scan flip-flops, set   sky130_fd_sc_hd__sdfstp_1, _2        198     sg13g2_sdfbbp_1
+Scan flip-flops,       sky130_fd_sc_hd__sdfxtp_1            9       sg13g2_sdfrbpq_1, reset tied high
+no reset
+Lockup latches         sky130_fd_sc_hd__dlxtn_1, _2         3       sg13g2_dllrq_1, reset tied high
+=====================  ===================================  ======  ==================================
+
+The clock gates are sized by repair in the layout, and the flip-flop
+counts include the register that ECO 1 adds. The counts are those of the
+final netlist of ECO 1 (runs, "ECO 1: no accumulator access after the
+960th line").
+
 The two SRAMs are used alike. Only port 0 (sky130) or port A (IHP) is used,
 and the other port is tied off. The sky130 macro returns read data after
 the falling edge of its clock and the IHP macro after the rising edge, and
@@ -48,6 +75,8 @@ Kit              Slow corner      Cells     Area            Worst setup slack
 ===============  ===============  ========  ==============  ================================
 sky130hd         ss_100C_1v60     29,796    2,592,989 um2   +0.24 ns (estimate), +0.66 ns
                                                             placed, +0.84 ns routed
+sky130hd, ECO 1  ss_100C_1v60     29,819    2,593,132 um2   +0.31 ns (estimate), +0.53 ns
+                                                            routed
 IHP SG13G2       slow_1p08V_125C  40,186    1,820,586 um2   +0.48 ns (estimate)
 ===============  ===============  ========  ==============  ================================
 
@@ -56,4 +85,6 @@ netlist holds only sg13g2 cells and the eight macros, with no unmapped
 cell. The figures come from the runs ``make synth``, ``make place`` and
 ``make synth-ihp`` at PRED_POINTS 33 of the run recorded in "Table
 locality" (runs), the placed slack from "Consolidated east channel" and the
-routed slack from run 6 of "Closure of the routed block".
+routed slack from run 6 of "Closure of the routed block". The ECO 1 row
+comes from the synthesis of the patched RTL in ``make eco1`` and from
+whole run 1 of "ECO 1: no accumulator access after the 960th line".

@@ -50,6 +50,16 @@ irc_sync            two-flop synchronizer
 irc_reset_sync      asynchronous-assert, synchronous-release reset
 ==================  ======================================================
 
+1.2 Size
+--------
+
+The plan put the block at about 36,000 sky130hd cells. The first synthesis
+at PRED_POINTS 33, the largest table size, gave 28,197 cells ("First
+synthesis", runs), and the RTL at freeze gives 29,796, so the planned size
+is corrected to about 30,000 cells. The function is kept as specified and
+nothing is added to reach the planned figure. The eight SRAM macros come on
+top of the cell count.
+
 2. Video
 ========
 

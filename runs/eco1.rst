@@ -111,7 +111,46 @@ constraints, and the scan views against the ECO's stitch record.
 5. Sign-off
 ===========
 
-SIGNOFF
+A whole ``signoff run signoff/yucamane_irc_eco1.toml --record`` on the
+ECO's layout, commit c24e921 (whole run 1 of ECO 1), passed every check
+and wrote its figures to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 207 s
+           note: clock_tree: frozen.except allows 1 changes
+   PASS  rtl          7 of 7 items passed, 639 s
+   PASS  drc          3 of 3 items passed, 1193 s
+   PASS  mutants      2 of 2 items passed, 1472 s
+   SIGNOFF PASS yucamane_irc: 30 passed; not applicable: rebuilt, levels, faults, record
+
+The frozen check found the ports, pins, pin order and outline unchanged,
+and the clock tree changed only by the new register. Its figures count
+236 cells added (the patch and the repair), 82 removed, 10 resized, one
+moved and 1,726 nets rerouted. The proof of the final netlist against the
+changed netlist (equiv) and against the patched RTL (rtl) passed, the RTL
+check with 326 of 18,562 compare points resting on random cycles, as on
+the frozen block. The mutants check caught 19 of the 20 control mutants
+with the schedule check in all seven runs.
+
+The next table compares sign-off's figures with those of run 5 of
+"Closure of the routed block" on the frozen block.
+
+==========================  ====================  ====================
+Figure                      Frozen block, run 5   ECO 1, whole run 1
+==========================  ====================  ====================
+Setup WNS, func at ss       +0.844 ns             +0.529 ns
+Hold WNS, shift at ff       +0.084 ns             +0.084 ns
+Synthesized cells           29,788                29,811
+Cell area                   412,974 um2           413,897 um2
+Wire length                 2,213,070 um          2,233,097 um
+Power in the workload       76.20 mW              76.36 mW
+Static IR drop              0.023%                0.023%
+DRC, LVS, antennas          clean                 clean
+==========================  ====================  ====================
+
+Setup at ss lost 0.315 ns on the patched pin registers, which still meet
+the clock with 0.529 ns to spare.
 
 6. Not checked
 ==============

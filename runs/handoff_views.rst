@@ -9,7 +9,7 @@ First hand-off views
 1. Run
 ======
 
-The views of "Hand-off views" were built on the routed layout of commit
+The views of the integration notes, section 10, were built on the routed layout of commit
 0a0836f, the layout of run 6 of "Closure of the routed block", by
 ``make views THREADS=1 -j4`` with the layout stages held as built (make's
 ``-o`` option on the final database, DEF, netlist, GDS, stitch record and
@@ -115,3 +115,15 @@ No STIL reader or test tool has read the STIL file, whose syntax follows
 IEEE 1450 by hand. The Liberty views were not timed against the routed
 block in a chip-level session. The scan views were not written on this
 build, for the reason of section 2.3.
+
+5. Views of the rebuilt layouts
+===============================
+
+The frozen layout was built again by ``make layout THREADS=8`` at commit
+5ee9357 with the view stages of this record. Its final DEF and netlist
+came out byte for byte those of run 6, and the scan views were written:
+``check-scan-views`` traced 5,995 flip-flops and 3 lockup latches in 8
+chains (749 to 750), the same as the stitch record, and its bad case was
+reported. ``check-handoff-sdc`` and its bad case passed again. On the
+layout of ECO 1 (``make eco1-checks``) the same checks passed with
+5,996 flip-flops, chain 1 holding 751 with the register that the ECO adds.

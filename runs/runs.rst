@@ -9,28 +9,30 @@ Runs
 Each run that decided something is listed below, with its record. Slack is
 setup at ss on estimated wires, and area is the core.
 
-================================  =============  ========  ========  ========  =============  ===  =========
-Record                            Stage reached  WNS       TNS       Hold      Overflow       DRC  Area
-================================  =============  ========  ========  ========  =============  ===  =========
-First synthesis, 9 points         placement      -0.40 ns  -0.40 ns  n/a       0.100          n/a  3.023 mm2
-First synthesis, 33 points        placement      -1.09 ns  -4.43 ns  n/a       0.100          n/a  3.120 mm2
-First placement, 17 points        placement      +0.14 ns  0.00 ns   n/a       0.099          n/a  3.057 mm2
-Floorplan redesign, before        global route   -0.53 ns  -2.69 ns  n/a       59,987 tracks  n/a  3.124 mm2
-Floorplan redesign, after         global route   +0.46 ns  0.00 ns   n/a       24,923 tracks  n/a  3.124 mm2
-Table locality                    global route   +0.11 ns  0.00 ns   n/a       17,956 tracks  n/a  3.126 mm2
-Scan chains and clock tree        clock tree     +0.77 ns  0.00 ns   +0.07 ns  n/a            n/a  3.126 mm2
-First route, floorplan            global route   +0.77 ns  0.00 ns   +0.07 ns  21,197 tracks  n/a  3.126 mm2
-First route, trial core of 22%    sign-off       +0.92 ns  0.00 ns   +0.13 ns  128 tracks     0    3.935 mm2
-Turned macros, variant (a)        global route   +0.37 ns  0.00 ns   n/a       48,244 tracks  n/a  3.126 mm2
-Consolidated east channel         routed         +0.80 ns  0.00 ns   +0.13 ns  10,313 tracks  0    3.126 mm2
-First whole sign-off, run 1       sign-off       +0.08 ns  0.00 ns   +0.08 ns  n/a            0    3.126 mm2
-First whole sign-off, run 2       sign-off       +0.86 ns  0.00 ns   +0.08 ns  n/a            0    3.126 mm2
-First whole sign-off, run 3       sign-off       +0.86 ns  0.00 ns   +0.08 ns  n/a            0    3.126 mm2
-First whole sign-off, run 4       sign-off       +0.87 ns  0.00 ns   +0.08 ns  n/a            0    3.126 mm2
-Closure of the routed block, 5    sign-off       +0.84 ns  0.00 ns   +0.08 ns  10,313 tracks  0    3.126 mm2
-Closure of the routed block, 6    sign-off       +0.84 ns  0.00 ns   +0.08 ns  10,313 tracks  0    3.126 mm2
-First hand-off views              views          +0.84 ns  n/a       n/a       n/a            n/a  3.126 mm2
-================================  =============  ========  ========  ========  =============  ===  =========
+================================  ==============  ========  ========  ========  =============  =====  =========
+Record                            Stage reached   WNS       TNS       Hold      Overflow       DRC    Area
+================================  ==============  ========  ========  ========  =============  =====  =========
+First synthesis, 9 points         placement       -0.40 ns  -0.40 ns  n/a       0.100          n/a    3.023 mm2
+First synthesis, 33 points        placement       -1.09 ns  -4.43 ns  n/a       0.100          n/a    3.120 mm2
+First placement, 17 points        placement       +0.14 ns  0.00 ns   n/a       0.099          n/a    3.057 mm2
+Floorplan redesign, before        global route    -0.53 ns  -2.69 ns  n/a       59,987 tracks  n/a    3.124 mm2
+Floorplan redesign, after         global route    +0.46 ns  0.00 ns   n/a       24,923 tracks  n/a    3.124 mm2
+Table locality                    global route    +0.11 ns  0.00 ns   n/a       17,956 tracks  n/a    3.126 mm2
+Scan chains and clock tree        clock tree      +0.77 ns  0.00 ns   +0.07 ns  n/a            n/a    3.126 mm2
+First route, floorplan            global route    +0.77 ns  0.00 ns   +0.07 ns  21,197 tracks  n/a    3.126 mm2
+First route, trial core of 22%    sign-off        +0.92 ns  0.00 ns   +0.13 ns  128 tracks     0      3.935 mm2
+Turned macros, variant (a)        global route    +0.37 ns  0.00 ns   n/a       48,244 tracks  n/a    3.126 mm2
+Consolidated east channel         routed          +0.80 ns  0.00 ns   +0.13 ns  10,313 tracks  0      3.126 mm2
+First whole sign-off, run 1       sign-off        +0.08 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
+First whole sign-off, run 2       sign-off        +0.86 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
+First whole sign-off, run 3       sign-off        +0.86 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
+First whole sign-off, run 4       sign-off        +0.87 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
+Closure of the routed block, 5    sign-off        +0.84 ns  0.00 ns   +0.08 ns  10,313 tracks  0      3.126 mm2
+Closure of the routed block, 6    sign-off        +0.84 ns  0.00 ns   +0.08 ns  10,313 tracks  0      3.126 mm2
+First hand-off views              views           +0.84 ns  n/a       n/a       n/a            n/a    3.126 mm2
+ECO 1, new layout of the RTL      detailed route  -0.85 ns  -2.82 ns  +0.08 ns  7,472 tracks   4,734  3.126 mm2
+ECO 1, whole run 1                sign-off        +0.53 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
+================================  ==============  ========  ========  ========  =============  =====  =========
 
 The overflow is the global placer's density overflow for runs that stopped
 at placement, and the global route's overflow in tracks at placement for
@@ -43,6 +45,12 @@ hand-off views" that of the func view at ss on the hand-off parasitics. DRC
 is the detailed router's count, and for the sign-off rows the kit's deck,
 which found nothing.
 
-``runs/signoff.csv`` holds the main figures of run 5 of "Closure of the
-routed block", written by ``signoff run signoff/yucamane_irc.toml
---record``, against which later whole runs are compared.
+For "ECO 1, new layout of the RTL" the slack is that of the global routes
+after the antenna repair, the overflow that of the global route after the
+clock tree, and the DRC figure the violations that the detailed router
+left when it stopped.
+
+``runs/signoff.csv`` holds the main figures of whole run 1 of "ECO 1: no
+accumulator access after the 960th line", written by ``signoff run
+signoff/yucamane_irc_eco1.toml --record``, against which later whole runs
+are compared.
