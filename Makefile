@@ -653,17 +653,15 @@ ci: model-test bench place check-floorplan check-floorplan-bad equivalence early
 # Sign-off of every level from the sources: the frozen layout and ECO 1 to
 # GDS and their views, the project's own checks on both, the sign-off
 # command's release run on the layout of ECO 1, the IHP reference netlist,
-# and the slot-schedule check on the RTL with ECO 1. The frozen layout's own
-# whole sign-off is make signoff-frozen.
-.PHONY: signoff signoff-frozen
+# and the slot-schedule check on the RTL with ECO 1. The record of the
+# sign-off figures holds those of ECO 1, so the frozen layout is not signed
+# off here again.
+.PHONY: signoff
 signoff: layout check-floorplan check-floorplan-final check-floorplan-bad scan-sim scan-sim-bad xsim xsim-bad \
          xsim-final xsim-final-bad check-handoff-sdc check-handoff-sdc-bad check-scan-views check-scan-views-bad \
          eco1-checks eco1-slots synth-ihp
 	signoff run signoff/yucamane_irc_eco1.toml --release --out build/signoff/release
 	signoff run signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size --out build/signoff/ihp
-
-signoff-frozen: layout
-	signoff run signoff/yucamane_irc.toml --out build/signoff/frozen
 
 # =============================================================================
 # Scan shift and four-state simulations

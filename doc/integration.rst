@@ -74,10 +74,9 @@ No signal pin lies on the north edge or beside the keep-out.
 
 The block's supply pins are its met5 straps. They run east to west across
 the whole block, and stop at x = 2,034.00 um above y = 1,198.08 um, below
-the keep-out. The chip's met5 straps must meet them end on at the west or
-east edge, with the width and positions below, or reach them from above
-with no via layer left on sky130 (met5 is the top layer), so in practice
-the chip continues them at the edges.
+the keep-out. met5 is the top metal of sky130, so the chip's met5 straps
+must continue the block's at its west and east edges, with the width and
+positions below.
 
 =============  ===========  ============================  ========
 Net            Width        Centre lines (um)             Straps
@@ -142,11 +141,11 @@ shift       1            1          scan shift, both driven by the tester
 
 In the chip, ``test_mode`` and ``scan_en`` must come from the test
 controller or be tied low, and must be static in functional mode. The
-block has eight scan chains of 749 to 750 flip-flops with three lockup
-latches where a chain passes from reg_clk to pix_clk, between
-``scan_in[i]`` and ``scan_out[i]``. The register that ECO 1 adds,
-``u_sched.line_counted``, is a plain flip-flop outside the chains. The
-chains are described in the scan views of section 10.
+block has eight scan chains between ``scan_in[i]`` and ``scan_out[i]``, of
+749 to 751 flip-flops, with three lockup latches where a chain passes from
+reg_clk to pix_clk. Chain 1 holds the register that ECO 1 adds,
+``u_sched.line_counted``, right after ``u_sched.landing[0]``. The chains
+are described in the scan views of section 10.
 
 8. Port budgets
 ===============
