@@ -114,8 +114,9 @@ F2    medium    The SRAM's Liberty gives its inputs a default       From the clo
                 0.80 ns.                                            typical view and are marked as estimates.
 F3    medium    The channels are at track capacity: the west        None in this revision, since the outline and slots  record "Closure of the routed block"
                 channel carries 33 met4 wires across y = 861 um on  are frozen. The ECO stage changes as few wires as   (cells changed and router calls of
-                27 tracks less two straps, and the centre column's  it can: it keeps the wires of nets that only gain   each round)
-                lower channel 76 met3 wires on 77 tracks.           a diode.
+                27 tracks less two straps, and the centre column's  it can: it keeps the wires of nets that only gain   each round); record "ECO 1", where
+                lower channel 76 met3 wires on 77 tracks.           a diode. Changes after freeze go in as ECOs on the  a new layout of the changed RTL
+                                                                    routed block.                                       left 4,734 router violations
 F4    medium    The west channel holds the 32 capture registers of  Floorplan document, section 4.2, corrected to the   ``make check-floorplan-final``;
                 u_grid_3, 20 video input registers, the pixel       cells that the channel holds and section 10 to the  floorplan document, sections 4.2
                 reset synchronizer and seven pin registers, and     share of the overflow there. Fences were tried for  and 10

@@ -320,6 +320,13 @@ the outline and the slots are frozen at RTL freeze, and the detailed route
 converges to no violation from this global route, with sign-off's DRC and
 LVS clean. ``make check-route`` stays open for it.
 
+The route converges from this placement only. A netlist one register
+larger placed 188 cells where the west channel meets the upper channel,
+against 33 here, overflowed by 7,472 tracks after the clock tree and left
+4,734 router violations beside u_grid_2 ("ECO 1: no accumulator access
+after the 960th line", runs). Changes after RTL freeze therefore go into
+the routed block as ECOs.
+
 11. Build
 =========
 
