@@ -300,9 +300,9 @@ Target                           Check
 12. Figures and estimates
 =========================
 
-The figures below are sign-off's, from whole run 1 of ECO 1 on the
-release layout (runs, "ECO 1: no accumulator access after the 960th
-line").
+The figures below are sign-off's, from the release run on the release
+layout ("Release 1.0", runs), which found them equal to those of whole run
+1 of ECO 1.
 
 =================================  ==========================================
 Figure                             Value

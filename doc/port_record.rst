@@ -40,7 +40,7 @@ Clock-tree buffers     sky130_fd_sc_hd__clkbuf_4            140     sg13g2_buf_4
                        sky130_fd_sc_hd__clkbuf_8            406     sg13g2_buf_8
                        sky130_fd_sc_hd__clkbuf_16           106     sg13g2_buf_16
 Clock-tree inverters   none                                 0       sg13g2_inv_* (none needed)
-Clock gates            sky130_fd_sc_hd__sdlclkp_1, _2, _4   2, 3, 1 sg13g2_slgcp_1
+Clock gates            sky130_fd_sc_hd__sdlclkp_1, _2, _4   6       sg13g2_slgcp_1
 Scan flip-flops,       sky130_fd_sc_hd__sdfrtp_1, _2, _4    5,733   sg13g2_sdfrbpq_1, _2
 reset
 Scan flip-flops, set   sky130_fd_sc_hd__sdfstp_1, _2        198     sg13g2_sdfbbp_1
@@ -49,8 +49,9 @@ no reset
 Lockup latches         sky130_fd_sc_hd__dlxtn_1, _2         3       sg13g2_dllrq_1, reset tied high
 =====================  ===================================  ======  ==================================
 
-The clock gates are sized by repair in the layout, and the flip-flop
-counts include the register that ECO 1 adds. The counts are those of the
+The clock gates are sized by repair in the layout (two of size 1, three
+of size 2, one of size 4), and the flip-flop counts include the register
+that ECO 1 adds. The counts are those of the
 final netlist of ECO 1 (runs, "ECO 1: no accumulator access after the
 960th line").
 

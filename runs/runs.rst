@@ -32,6 +32,7 @@ Closure of the routed block, 6    sign-off        +0.84 ns  0.00 ns   +0.08 ns  
 First hand-off views              views           +0.84 ns  n/a       n/a       n/a            n/a    3.126 mm2
 ECO 1, new layout of the RTL      detailed route  -0.85 ns  -2.82 ns  +0.08 ns  7,472 tracks   4,734  3.126 mm2
 ECO 1, whole run 1                sign-off        +0.53 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
+Release 1.0                       sign-off        +0.53 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
 ================================  ==============  ========  ========  ========  =============  =====  =========
 
 The overflow is the global placer's density overflow for runs that stopped
