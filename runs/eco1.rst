@@ -112,7 +112,7 @@ constraints, and the scan views against the ECO's stitch record.
 ===========
 
 A whole ``signoff run signoff/yucamane_irc_eco1.toml --record`` on the
-ECO's layout, commit c24e921 (whole run 1 of ECO 1), passed every check
+ECO's layout, commit 5a58a19 (whole run 1 of ECO 1), passed every check
 and wrote its figures to ``runs/signoff.csv``:
 
 .. code-block:: text

@@ -10,7 +10,7 @@ Release 1.0
 ======
 
 Release 1.0 was built by ``make signoff THREADS=8`` in a clean clone of
-commit 7ad8f0c, with its build folder a new, empty link under
+commit 87da178 (tree 4b239b1), with its build folder a new, empty link under
 ``/var/cache``. The run took 54 minutes and 39 seconds. It built the
 frozen block from the RTL, its views and its own checks, ECO 1 with its
 views and its own checks, the IHP reference netlist, and ran the release
