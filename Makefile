@@ -47,7 +47,8 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC     := $(SDC)
 
 .PHONY: all sram-views synth synth-ihp floorplan power scan place route-global placed-picture \
-        equivalence early check-floorplan check-floorplan-final check-floorplan-bad check-route clean-flow FORCE
+        equivalence early check-floorplan check-floorplan-final check-floorplan-final-bad check-floorplan-bad \
+        check-route clean-flow FORCE
 
 all: place check-floorplan
 
@@ -256,10 +257,10 @@ $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
 	    PICTURE_RESOLUTION=1 PICTURE_FILE=$(BUILD)/placed_full.png openroad -no_init -exit flow/picture.tcl)
 	convert $(BUILD)/placed_full.png -resize 900x -colors 64 $@
 
-# The small picture of the released block, ECO 1, that the README shows
+# The small picture of the released block, ECO 2, that the README shows
 layout-picture: doc/layout.png
 
-doc/layout.png: $(BUILD)/eco1/final.png
+doc/layout.png: $(BUILD)/eco2/final.png
 	convert $< -resize 600x -colors 64 $@
 
 $(STAMPS)/picture.hash: FORCE $(BUILD)/final.def
@@ -521,6 +522,79 @@ eco1-checks: eco1-layout
 
 
 # =============================================================================
+# ECO 2: supply shapes inside the die, metal only
+# =============================================================================
+
+# The grid's outer rails lie on the die's north and south edges, and so did
+# their via stacks to the met4 straps and the straps' ends, 0.24 um past the
+# die. ECO 2 plans a stack inside the die for each one, clear of signal wires
+# and cells' shapes, replaces them on ECO 1's routed block and cuts the straps
+# and rails at the edge. No cell, signal wire or pin changes: the stage fails
+# if the netlist it writes differs from ECO 1's by a byte.
+.PHONY: eco2 eco2-layout eco2-checks eco2-bad
+
+ECO2 := $(BUILD)/eco2
+
+$(STAMPS)/eco2_plan.hash: FORCE $(ECO1)/final.def
+	$(call stamp,eco2_plan,flow/eco_trim_plan.py $(ECO1)/final.def $(SKY130_TECH_LEF) $(SKY130_CELL_LEF),)
+
+$(ECO2)/plan.tsv: $(STAMPS)/eco2_plan.hash
+	@mkdir -p $(ECO2)
+	python3 flow/eco_trim_plan.py --def $(ECO1)/final.def --tech-lef $(SKY130_TECH_LEF) \
+	    --cell-lef $(SKY130_CELL_LEF) --out $@
+
+$(STAMPS)/eco2_trim.hash: FORCE $(ECO1)/9_eco.odb $(ECO2)/plan.tsv
+	$(call stamp,eco2_trim,flow/eco_trim.tcl flow/settings_route.tcl $(LAYOUT_TCL) $(ECO1)/9_eco.odb \
+	    $(ECO2)/plan.tsv,)
+
+$(ECO2)/9_eco.odb $(ECO2)/final.def $(ECO2)/final.v &: $(STAMPS)/eco2_trim.hash $(ECO1)/final.v
+	@mkdir -p $(ECO2)/views $(ECO2)/reports
+	cp $(SRAM_LEF) $(SRAM_LIB) $(SRAM_LIB_LIMITED) $(ECO2)/views/
+	$(call timed,eco2_trim,env FLOW_BUILD=$(ECO2) ECO_START=$(ECO1)/9_eco.odb ECO_PLAN=$(ECO2)/plan.tsv \
+	    $(LAYOUT) flow/eco_trim.tcl)
+	@cat $(ECO2)/reports/eco_trim.rpt
+	@cmp $(ECO1)/final.v $(ECO2)/final.v || { echo "eco2: the netlist differs from ECO 1's"; rm -f $@; exit 1; }
+
+# The scan chains and the synthesized netlist are ECO 1's
+$(ECO2)/scan_chains.tsv: $(ECO1)/scan_chains.tsv
+	@mkdir -p $(ECO2)
+	cp $< $@
+
+$(ECO2)/synth/yucamane_irc.v: $(ECO1_NETLIST)
+	@mkdir -p $(ECO2)/synth
+	cp $< $@
+
+ECO2_HELD  = BUILD=$(ECO2) VERIFY=$(VERIFY)/eco2 -o $(ECO2)/9_eco.odb -o $(ECO2)/final.def -o $(ECO2)/final.v \
+             -o $(ECO2)/scan_chains.tsv -o $(ECO2)/synth/yucamane_irc.v
+
+eco2-layout: $(ECO2)/9_eco.odb $(ECO2)/final.def $(ECO2)/final.v $(ECO2)/scan_chains.tsv \
+             $(ECO2)/synth/yucamane_irc.v
+	$(MAKE) gds views $(ECO2_HELD)
+
+eco2: eco2-layout
+
+# The stage's bad case: a plan without the last stack of the real plan must
+# stop it before it writes anything
+eco2-bad: $(ECO2)/plan.tsv $(ECO2)/9_eco.odb
+	@mkdir -p $(ECO2)/bad $(BUILD)/logs
+	@sed '$$d' $(ECO2)/plan.tsv > $(ECO2)/bad/plan.tsv
+	@cp -r $(ECO2)/views $(ECO2)/bad/
+	@if env FLOW_BUILD=$(ECO2)/bad ECO_START=$(ECO1)/9_eco.odb ECO_PLAN=$(ECO2)/bad/plan.tsv \
+	     $(LAYOUT) flow/eco_trim.tcl > $(BUILD)/logs/eco2_bad.log 2>&1; then \
+	     echo "eco2-bad: the stage ran with a stack missing from its plan"; exit 1; fi
+	@grep -q "the plan's stacks .* are not those of the database" $(BUILD)/logs/eco2_bad.log || \
+	     { tail -5 $(BUILD)/logs/eco2_bad.log; echo "eco2-bad: the stage did not report the missing stack"; exit 1; }
+	@test ! -e $(ECO2)/bad/final.def || { echo "eco2-bad: the stage wrote a DEF"; exit 1; }
+	@echo "eco2-bad: a plan without one stack stops the stage"
+
+# The final floorplan and footprint check, the stage's bad case, and the
+# hand-off checks on the ECO's views. The shift and four-state simulations
+# of ECO 1's netlist stand for ECO 2's, which is the same file.
+eco2-checks: check-floorplan-final check-floorplan-final-bad eco2-bad
+	$(MAKE) check-handoff-sdc check-scan-views $(ECO2_HELD)
+
+
+# =============================================================================
 # Checks
 # =============================================================================
 
@@ -530,9 +604,29 @@ CHECK_FLOORPLAN = python3 flow/check_floorplan.py --settings flow/settings.tcl \
 check-floorplan: $(BUILD)/placed.def
 	$(CHECK_FLOORPLAN) --def $(BUILD)/placed.def
 
-# The final layout, whose starting utilization is that of its placed cells
-check-floorplan-final: $(BUILD)/final.def $(BUILD)/placed.def
-	$(CHECK_FLOORPLAN) --def $(BUILD)/final.def --start $(BUILD)/placed.def
+# The final layout, ECO 2, whose starting utilization is that of its placed
+# cells, with its footprint: no shape of its DEF, of its GDS's top cell or of
+# its abstract outside the die, and supply pins on met5 only
+CHECK_FOOTPRINT = $(PYTHON_EXE) flow/check_floorplan.py --settings flow/settings.tcl \
+                  --lef $(SKY130_CELL_LEF) $(SRAM_LEF) --footprint --tech-lef $(SKY130_TECH_LEF)
+
+check-floorplan-final: eco2-layout $(BUILD)/placed.def
+	$(CHECK_FOOTPRINT) --def $(ECO2)/final.def --start $(BUILD)/placed.def --gds $(ECO2)/final.gds \
+	    --abstract $(ECO2)/handoff/yucamane_irc.lef
+
+# The bad case is release 1.0's layout, ECO 1, whose supply shapes reach past
+# the die in its DEF, GDS and abstract; each must be reported.
+check-floorplan-final-bad: eco1-layout $(BUILD)/placed.def
+	@mkdir -p $(BUILD)/logs
+	@if $(CHECK_FOOTPRINT) --def $(ECO1)/final.def --start $(BUILD)/placed.def --gds $(ECO1)/final.gds \
+	     --abstract $(ECO1)/handoff/yucamane_irc.lef > $(BUILD)/logs/check_floorplan_final_bad.log; then \
+	     cat $(BUILD)/logs/check_floorplan_final_bad.log; echo "check-floorplan-final-bad: the bad case passed"; \
+	     exit 1; fi
+	@for found in 'shapes of the DEF leave the die' "GDS's top cell has" 'of the abstract lie outside'; do \
+	     grep -q "^FAIL footprint: .*$$found" $(BUILD)/logs/check_floorplan_final_bad.log || \
+	     { cat $(BUILD)/logs/check_floorplan_final_bad.log; \
+	       echo "check-floorplan-final-bad: no failure '$$found'"; exit 1; }; done
+	@echo "check-floorplan-final-bad: the DEF, GDS and abstract of ECO 1 each fail the footprint check"
 
 # The bad case holds one fault of each kind, and each must be reported.
 check-floorplan-bad: $(SRAM_LEF)
@@ -650,17 +744,17 @@ early-ihp: $(NETLIST_IHP)
 ci: model-test bench place check-floorplan check-floorplan-bad equivalence early synth-ihp early-ihp \
     xsim xsim-bad slots-bad eco1-slots
 
-# Sign-off of every level from the sources: the frozen layout and ECO 1 to
-# GDS and their views, the project's own checks on both, the sign-off
-# command's release run on the layout of ECO 1, the IHP reference netlist,
+# Sign-off of every level from the sources: the frozen layout, ECO 1 and
+# ECO 2 to GDS and their views, the project's own checks on them, the sign-off
+# command's release run on the layout of ECO 2, the IHP reference netlist,
 # and the slot-schedule check on the RTL with ECO 1. The record of the
-# sign-off figures holds those of ECO 1, so the frozen layout is not signed
-# off here again.
+# sign-off figures holds those of ECO 2, so the earlier layouts are not
+# signed off here again.
 .PHONY: signoff
-signoff: layout check-floorplan check-floorplan-final check-floorplan-bad scan-sim scan-sim-bad xsim xsim-bad \
+signoff: layout check-floorplan check-floorplan-bad scan-sim scan-sim-bad xsim xsim-bad \
          xsim-final xsim-final-bad check-handoff-sdc check-handoff-sdc-bad check-scan-views check-scan-views-bad \
-         eco1-checks eco1-slots synth-ihp
-	signoff run signoff/yucamane_irc_eco1.toml --release --out build/signoff/release
+         eco1-checks eco1-slots eco2-checks synth-ihp
+	signoff run signoff/yucamane_irc_eco2.toml --release --out build/signoff/release
 	signoff run signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size --out build/signoff/ihp
 
 # =============================================================================

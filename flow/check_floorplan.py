@@ -2,7 +2,15 @@
 # =============================================================================
 # check_floorplan.py : placed layout against the floorplan targets
 # =============================================================================
-"""Holds a placed DEF and the layout settings to the floorplan targets."""
+"""Holds a placed DEF and the layout settings to the floorplan targets.
+
+With --footprint, it also fails on any shape of the final DEF (cells' boxes,
+pins, wires, vias, blockages), of the GDS's top cell, or of the LEF abstract
+that lies outside the die, and on supply pins of the abstract on any layer but
+the top straps' (met5). The shapes that standard cells on the die's edge draw
+past their own boundary (rails, wells, implants) are measured and printed, and
+not judged: no layout change short of moving those cells removes them.
+"""
 
 import argparse
 import math
@@ -314,6 +322,254 @@ def check(design, settings, sizes, start=None):
     return failures
 
 
+# =============================================================================
+# Footprint
+# =============================================================================
+
+def tech_layers(path):
+    """Routing layers' default widths and the fixed vias' rects, from a technology LEF, in nm."""
+    text = pathlib.Path(path).read_text()
+    widths = {}
+    for match in re.finditer(r"^LAYER\s+(\S+)\s*\n(.*?)^END\s+\1", text, re.S | re.M):
+        if re.search(r"TYPE\s+ROUTING", match.group(2)):
+            width = re.search(r"^\s*WIDTH\s+([\d.]+)", match.group(2), re.M)
+            if width:
+                widths[match.group(1)] = round(float(width.group(1)) * 1000)
+    vias = {}
+    for match in re.finditer(r"^VIA\s+(\S+).*?\n(.*?)^END\s+\1", text, re.S | re.M):
+        rects, layer = [], None
+        for line in match.group(2).splitlines():
+            found = re.match(r"\s*LAYER\s+(\S+)", line)
+            if found:
+                layer = found.group(1)
+            found = re.match(r"\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)", line)
+            if found:
+                rects.append((layer, [round(float(v) * 1000) for v in found.groups()]))
+        vias[match.group(1)] = rects
+    return widths, vias
+
+
+def def_vias(text, failures):
+    """The DEF's own vias as layer rects about their origin, in database units."""
+    vias = {}
+    for entry in section(text, "VIAS").split(";"):
+        name = re.match(r"\s*-\s+(\S+)", entry)
+        if not name:
+            continue
+        rects = [(layer, [int(v) for v in box]) for layer, *box in re.findall(
+            r"\+\s*RECT\s+(\S+)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", entry)]
+        if "VIARULE" in entry:
+            def numbers(key, count):
+                found = re.search(rf"\+\s*{key}" + r"\s+(-?\d+)" * count, entry)
+                return [int(v) for v in found.groups()] if found else None
+            cut = numbers("CUTSIZE", 2)
+            space = numbers("CUTSPACING", 2)
+            enclosure = numbers("ENCLOSURE", 4)
+            rowcol = numbers("ROWCOL", 2) or [1, 1]
+            layers = re.search(r"\+\s*LAYERS\s+(\S+)\s+(\S+)\s+(\S+)", entry)
+            if not (cut and space and enclosure and layers) or re.search(r"\+\s*(ORIGIN|OFFSET|PATTERN)", entry):
+                failures.append(f"footprint: via {name.group(1)} of the DEF is not read")
+                continue
+            width = rowcol[1] * cut[0] + (rowcol[1] - 1) * space[0]
+            height = rowcol[0] * cut[1] + (rowcol[0] - 1) * space[1]
+            rects.append((layers.group(1), [-width // 2 - enclosure[0], -height // 2 - enclosure[1],
+                                            width // 2 + enclosure[0], height // 2 + enclosure[1]]))
+            rects.append((layers.group(2), [-width // 2, -height // 2, width // 2, height // 2]))
+            rects.append((layers.group(3), [-width // 2 - enclosure[2], -height // 2 - enclosure[3],
+                                            width // 2 + enclosure[2], height // 2 + enclosure[3]]))
+        if not rects:
+            failures.append(f"footprint: via {name.group(1)} of the DEF has no shape that is read")
+        vias[name.group(1)] = rects
+    return vias
+
+
+def def_footprint(path, tech_lef, sizes, failures):
+    """Every shape of a DEF outside its die: cells' boxes, pins, wires, vias, blockages."""
+    text = path.read_text()
+    units = int(re.search(r"UNITS\s+DISTANCE\s+MICRONS\s+(\d+)", text).group(1))
+    die = [int(v) for v in re.search(
+        r"DIEAREA\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)", text).groups()]
+    widths, vias = tech_layers(tech_lef)
+    vias.update(def_vias(text, failures))
+    outside = {}
+
+    def judge(kind, what, box):
+        if box[0] < die[0] or box[1] < die[1] or box[2] > die[2] or box[3] > die[3]:
+            outside.setdefault(kind, []).append((what, [v / units for v in box]))
+
+    for entry in section(text, "COMPONENTS").split(";"):
+        match = re.search(r"-\s+(\S+)\s+(\S+).*?\+\s+(?:PLACED|FIXED|FIRM|COVER)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)"
+                          r"\s*(\w+)", entry, re.S)
+        if not match:
+            continue
+        if match.group(2) not in sizes:
+            failures.append(f"footprint: no LEF size for {match.group(2)}")
+            continue
+        width, height = (round(v * units) for v in sizes[match.group(2)])
+        if match.group(5) in ("W", "E", "FW", "FE"):
+            width, height = height, width
+        x, y = int(match.group(3)), int(match.group(4))
+        judge("cell", match.group(1), [x, y, x + width, y + height])
+
+    for pin in read_def(path)["pins"]:
+        judge("pin", f"{pin['name']} on {pin['layer']}", [round(v * units) for v in pin["box"]])
+
+    for kind in ("NETS", "SPECIALNETS"):
+        for entry in section(text, kind).split(";\n"):
+            name = re.search(r"-\s+(\S+)", entry)
+            if not name:
+                continue
+            for piece in re.split(r"\b(?:ROUTED|FIXED|COVER|NEW)\s+", entry)[1:]:
+                piece = re.sub(r"\+\s+(SHAPE|STYLE|MASK)\s+\S+", " ", piece)
+                piece = re.sub(r"\+\s+(USE|SOURCE|WEIGHT|PROPERTY)\b.*", " ", piece, flags=re.S)
+                words = piece.split()
+                if not words:
+                    continue
+                layer = words[0]
+                width = int(words[1]) if kind == "SPECIALNETS" and len(words) > 1 and words[1].isdigit() \
+                    else widths.get(layer)
+                geometry = piece.split("RECT")
+                points, last = [], (None, None)
+                for a, b in re.findall(r"\(\s*(\S+)\s+(\S+)(?:\s+\S+)?\s*\)", geometry[0]):
+                    last = (int(a) if a != "*" else last[0], int(b) if b != "*" else last[1])
+                    points.append(last)
+                if not points:
+                    failures.append(f"footprint: a piece of {name.group(1)}'s wiring is not read: {piece.strip()[:60]}")
+                    continue
+                what = f"{name.group(1)} on {layer}"
+                if len(geometry) > 1:
+                    rect = re.search(r"\(\s*(-?\d+)\s+(-?\d+)\s+(-?\d+)\s+(-?\d+)\s*\)", geometry[1])
+                    if not rect:
+                        failures.append(f"footprint: a patch of {name.group(1)} is not read")
+                        continue
+                    x, y = points[0]
+                    r = [int(v) for v in rect.groups()]
+                    judge(kind.lower(), what, [x + r[0], y + r[1], x + r[2], y + r[3]])
+                    continue
+                if len(points) >= 2:
+                    if width is None:
+                        failures.append(f"footprint: no width for {name.group(1)}'s wire on {layer}")
+                        continue
+                    half = width // 2
+                    for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                        # Regular wires reach half their width past each end,
+                        # special wires end flush
+                        end = half if kind == "NETS" else 0
+                        if x0 == x1:
+                            box = [x0 - half, min(y0, y1) - end, x0 + half, max(y0, y1) + end]
+                        elif y0 == y1:
+                            box = [min(x0, x1) - end, y0 - half, max(x0, x1) + end, y0 + half]
+                        else:
+                            failures.append(f"footprint: {name.group(1)} has a diagonal wire")
+                            continue
+                        judge(kind.lower(), what, box)
+                via = re.search(r"\)\s*([A-Za-z]\w*)\s*$", geometry[0].strip())
+                if via:
+                    if via.group(1) not in vias:
+                        failures.append(f"footprint: no definition of via {via.group(1)}")
+                        continue
+                    x, y = points[-1]
+                    for via_layer, r in vias[via.group(1)]:
+                        judge(kind.lower(), f"{name.group(1)} via {via.group(1)} on {via_layer}",
+                              [x + r[0], y + r[1], x + r[2], y + r[3]])
+
+    blockages = re.search(r"^BLOCKAGES\s+\d+\s*;(.*?)^END\s+BLOCKAGES", text, re.S | re.M)
+    for box in re.findall(r"RECT\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                          blockages.group(1) if blockages else ""):
+        judge("blockage", "blockage", [int(v) for v in box])
+
+    for kind, shapes in outside.items():
+        what, box = shapes[0]
+        failures.append(f"footprint: {len(shapes)} {kind} shapes of the DEF leave the die, such as {what} at "
+                        + " ".join(f"{v:.3f}" for v in box))
+    print(f"DEF: {sum(len(v) for v in outside.values())} shapes outside the die")
+    return [v / units for v in die]
+
+
+def gds_footprint(path, die, failures):
+    """Shapes of the GDS's top cell outside the die, and the overhang of its instances."""
+    import klayout.db as db
+    layout = db.Layout()
+    layout.read(str(path))
+    tops = layout.top_cells()
+    if len(tops) != 1:
+        failures.append(f"footprint: the GDS has {len(tops)} top cells")
+        return
+    top = tops[0]
+    box = db.DBox(*die).to_itype(layout.dbu)
+    inside = db.Region(box)
+    own = 0
+    for index in layout.layer_indexes():
+        shapes = db.Region(top.shapes(index))
+        left = shapes - inside
+        if not left.is_empty():
+            own += left.count()
+            failures.append(f"footprint: the GDS's top cell has {left.count()} shapes on "
+                            f"{layout.get_info(index)} outside the die, within {left.bbox().to_dtype(layout.dbu)}")
+    placed_outside = 0
+    reach = {}
+    cells = 0
+    for instance in top.each_inst():
+        bbox = instance.bbox()
+        if box.contains(bbox.p1) and box.contains(bbox.p2):
+            continue
+        cells += 1
+        for index in layout.layer_indexes():
+            left = (db.Region(instance.cell.begin_shapes_rec(index)).transformed(instance.cplx_trans)) - inside
+            if left.is_empty():
+                continue
+            extent = left.bbox()
+            distance = max(box.left - extent.left, box.bottom - extent.bottom,
+                           extent.right - box.right, extent.top - box.top) * layout.dbu
+            name = str(layout.get_info(index))
+            reach[name] = max(reach.get(name, 0.0), distance)
+            if distance > 0.5:
+                placed_outside += 1
+    print(f"GDS: {own} shapes of the top cell outside the die")
+    print(f"GDS, not judged: {cells} instances draw past the die, by layer (um): "
+          + ", ".join(f"{layer} {value:.3f}" for layer, value in sorted(reach.items())))
+    if placed_outside:
+        failures.append(f"footprint: {placed_outside} instance layers reach more than 0.5 um past the die")
+
+
+def lef_footprint(path, failures):
+    """Shapes of the abstract outside its SIZE, and supply pins below the top straps."""
+    text = path.read_text()
+    macros = re.findall(r"^\s*MACRO\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", text, re.S | re.M)
+    if len(macros) != 1:
+        failures.append(f"footprint: the abstract holds {len(macros)} macros")
+        return
+    body = macros[0][1]
+    size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+    origin = re.search(r"ORIGIN\s+(-?[\d.]+)\s+(-?[\d.]+)", body)
+    if not size or (origin and (float(origin.group(1)), float(origin.group(2))) != (0.0, 0.0)):
+        failures.append("footprint: the abstract has no SIZE or an origin off (0, 0)")
+        return
+    width, height = float(size.group(1)), float(size.group(2))
+    outside = 0
+    for rect in re.findall(r"RECT\s+(?:MASK\s+\d+\s+)?(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", body):
+        x0, y0, x1, y1 = (float(v) for v in rect)
+        if min(x0, x1) < 0 or min(y0, y1) < 0 or max(x0, x1) > width or max(y0, y1) > height:
+            outside += 1
+            if outside == 1:
+                failures.append(f"footprint: the abstract has a rect at {x0} {y0} {x1} {y1} outside its SIZE")
+    if re.search(r"\bPOLYGON\b", body):
+        failures.append("footprint: the abstract has polygons, which this check does not read")
+    if outside > 1:
+        failures.append(f"footprint: {outside} rects of the abstract lie outside its SIZE")
+    supply_layers = set()
+    for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", body, re.S | re.M):
+        if re.search(r"USE\s+(POWER|GROUND)", pin.group(2)):
+            layers = set(re.findall(r"LAYER\s+(\S+)", pin.group(2)))
+            supply_layers |= layers
+            if layers != {"met5"}:
+                failures.append(f"footprint: supply pin {pin.group(1)} of the abstract is on {sorted(layers)}, "
+                                "not the met5 straps only")
+    if not supply_layers:
+        failures.append("footprint: the abstract has no supply pin")
+    print(f"LEF: {outside} rects outside SIZE {width} x {height}, supply pins on {sorted(supply_layers)}")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--def", dest="def_file", required=True, type=pathlib.Path)
@@ -321,7 +577,14 @@ def main():
     parser.add_argument("--lef", required=True, nargs="+")
     parser.add_argument("--start", type=pathlib.Path,
                         help="placed DEF whose cells give the starting utilization of a later layout")
+    parser.add_argument("--footprint", action="store_true",
+                        help="also fail on shapes outside the die in the DEF, the GDS and the abstract")
+    parser.add_argument("--tech-lef", type=pathlib.Path, help="technology LEF, for wire widths and vias")
+    parser.add_argument("--gds", type=pathlib.Path, help="the final GDS, with --footprint")
+    parser.add_argument("--abstract", type=pathlib.Path, help="the LEF abstract, with --footprint")
     args = parser.parse_args()
+    if args.footprint and not (args.tech_lef and args.gds and args.abstract):
+        sys.exit("check_floorplan: --footprint needs --tech-lef, --gds and --abstract")
 
     settings = read_settings(args.settings)
     sizes = read_lef_sizes(args.lef)
@@ -337,6 +600,10 @@ def main():
         if not start["components"]:
             sys.exit(f"check_floorplan: {args.start} has no placed components")
     failures = check(design, settings, sizes, start)
+    if args.footprint:
+        die = def_footprint(args.def_file, args.tech_lef, sizes, failures)
+        gds_footprint(args.gds, die, failures)
+        lef_footprint(args.abstract, failures)
     for failure in failures:
         print(f"FAIL {failure}")
     print(f"floorplan check: {len(failures)} failures in {args.def_file}")
