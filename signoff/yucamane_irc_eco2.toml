@@ -19,13 +19,15 @@ gds   = "$build/final.gds"
 
 # ECO 2 moves the supply via stacks at the die's north and south edges inside
 # the die and cuts the met4 straps and met1 rails at the edge. A stack joins
-# a met1 rail to a met4 strap, so its vias and patches lie on met1 to met4 and
-# the cuts between them; nothing else may change.
+# a met1 rail to a met4 strap, so the ECO's shapes lie on met1 to met4 and
+# the cuts between them. The frozen check holds the wires, vias and fill of
+# the layers that it lists, so it lists every routing and cut layer that the
+# ECO does not touch; the cells and fill stay through base_layers.
 [frozen]
 start  = "build/flow/eco1/final.def"
 keep   = ["base_layers", "netlist", "logic", "clock_tree", "ports", "pins", "pin_order", "outline"]
-layers = ["met1", "via", "met2", "via2", "met3", "via3", "met4"]
-reason = "the supply via stacks from the edge rails (met1) to the met4 straps, and the straps' and rails' ends"
+layers = ["li1", "mcon", "via4", "met5"]
+reason = "met1 to met4 and the cuts via, via2 and via3 are left out: the supply via stacks from the edge rails to the met4 straps, and the straps' and rails' ends, lie on them"
 
 # The testbench with the check of every macro's select against the slot
 # schedule, bound into the SRAM model and the top, in every run of the bench
