@@ -129,9 +129,14 @@ F5    medium    Pin registers stand far from their macros:          None in this
 F6    medium    The 3.48 um top margin carries 10 video nets and    Floorplan document, section 4.1, corrected: the     floorplan document, section 4.1
                 the 5.16 um bottom margin 6 scan and test nets,     margins carry signal routes, so a chip-level halo
                 where the documents allow only tie routes.          needs routing blockages there first.
-F7    medium    The VSS rails and straps reach 0.24 um past the     None in this revision: sign-off's DRC, LVS and      sign-off ``drc``, ``lvs`` and
-                die, and the abstract has obstructions outside its  grid checks pass. Listed in the README as a         ``grid``
-                SIZE and 89 met1 supply pin shapes for each net.    weakness for the chip's integration.
+F7    medium    The VSS rails and straps reach 0.24 um past the     ECO 2, metal only (record "ECO 2: supply shapes     ``make check-floorplan-final`` and
+                die, and the abstract has obstructions outside its  inside the die"), moves the 29 edge via stacks      ``make check-floorplan-final-bad``;
+                SIZE and 89 met1 supply pin shapes for each net.    inside the die and cuts the straps and rails at     sign-off ``frozen``, ``drc``,
+                The rails' via stacks at the north and south edges  its edge; the abstract keeps only the met5 straps   ``lvs``, ``grid`` and ``ir`` on ECO 2
+                straddle the edge too, and the cells of the outer   as supply pins, and its blockages end at SIZE. The
+                rows and columns draw their own shapes past it.     cells' own shapes past the die (461 cells, up to
+                                                                    0.24 um) stay: a new layout must inset the core
+                                                                    (floorplan document, section 8.1).
 F8    low       The west channel holds one strap of each supply     None: the grid is fixed with the outline. A wider   sign-off ``grid`` and ``ir``
                 only because of where its centre falls; 58% of      west channel would have to move the strap offset
                 the possible positions give one strap alone.        with it.
@@ -156,3 +161,19 @@ an extra line (``eco/eco1/rtl.patch``), and ``make eco1-slots`` passes in
 every run on the patched copy of the RTL. The frozen RTL keeps the miss,
 and its routed block takes the fix as a gate-level patch ("ECO 1: no
 accumulator access after the 960th line", runs).
+
+5. Footprint after release 1.0
+==============================
+
+Finding F7 left the block's supply shapes past the die. On a closer look,
+not only the met4 straps but also the met1 rails of the outer rows and
+their via stacks to the straps straddle the north and south edges, since
+the core is the die, and the cells of the outer rows and columns draw
+their own rails and wells past it. ECO 2, a metal-only change on the
+layout of ECO 1, moves the 29 via stacks inside the die and cuts the
+straps and rails at its edge; the abstract keeps only the met5 straps as
+supply pins. ``make check-floorplan-final`` now fails on any shape of the
+final DEF, of the GDS's top cell or of the abstract outside the die, and
+fails on release 1.0's layout ("ECO 2: supply shapes inside the die",
+runs). The cells' own shapes stay past the die until a new layout insets
+the core (floorplan document, section 8.1).

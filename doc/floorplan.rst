@@ -283,6 +283,34 @@ The met4 straps stop at the macros' halos. Each SRAM has its vccd1 and vssd1
 pins on met4 along its east and west edges, which the met5 straps cross and
 reach through vias.
 
+8.1 The grid at the die's edge
+------------------------------
+
+The core area is the die, so the rows fill the die wherever no macro stands
+and the outer rails of the bottom and top rows are centred on the south and
+north edges, half their width outside. The grid joins every met4 strap to
+every rail it crosses, so in the frozen layout a via stack stood on each of
+those edge rails, centred on the edge, and the straps ran to the outer side
+of those rails, 0.24 um past the die. ECO 2 moved the 29 stacks inside the
+die and cut the straps and rails at the edge (runs, "ECO 2: supply shapes
+inside the die"); the frozen block's scripts are unchanged, so a rebuild of
+the frozen layout has the old edge.
+
+The cells of those rows and of the outer columns still draw past the die,
+as at every row edge: rails up to 0.24 um at the north and south edges and
+n-wells 0.19 um at the west and east. A metal-only change cannot move them.
+
+The next full layout must build the grid inside the die. It must inset the
+core from the die at every edge, by at least 0.48 um (one rail width: the
+outer rails, their via stacks, the straps' ends and the cells' rails,
+wells and implants then end at least 0.24 um inside), for example with
+``initialize_floorplan -die_area {0 0 W H} -core_area {0.92 2.72 W-0.92
+H-2.72}`` (two sites and one row, which keep the rows on the site and row
+grid), with the pins still on the die's edges. The grid generator then
+ends the straps at the core's outer rails, inside the die, and ``make
+check-floorplan-final`` must pass on that layout with no cell drawing past
+the die. The macros' edge margin is then counted from the core's edge.
+
 9. SRAM pin drivers
 ===================
 
@@ -334,8 +362,11 @@ the routed block as ECOs.
 area, the taps, the pins and the drivers, ``make place`` goes on through
 the power grid, the scan swap and placement, and ``make check-floorplan``
 holds the placed design to sections 2 to 7, and ``make
-check-floorplan-final`` the routed DEF, with the starting utilization of
-its placed cells. ``make route-global`` routes the
+check-floorplan-final`` the final layout (ECO 2), with the starting
+utilization of its placed cells, and its footprint: no shape of its DEF,
+of its GDS's top cell or of its LEF abstract outside the die, and supply
+pins on met5 only. ``make check-floorplan-final-bad`` runs that check on
+release 1.0's layout, which must fail it. ``make route-global`` routes the
 placement globally, and ``make check-route`` fails while any layer
 overflows or the router's summary can't be read. ``make placed-picture``
 draws the placement. Each stage runs again only when the contents of its

@@ -10,10 +10,15 @@ Yucamane-IRC integration notes
 =========
 
 Yucamane-IRC is a hard block on sky130hd with eight SRAM macros, one flat
-level routed on met1 to met4 with its supply straps on met5. Release 1.0 is
-the layout of ECO 1 (runs, "ECO 1: no accumulator access after the 960th
-line"), which ``make eco1`` builds on the frozen block. Its views are
-written into ``build/flow/eco1/handoff`` and are listed in section 10. The
+level routed on met1 to met4 with its supply straps on met5. Release 1.0.1
+is the layout of ECO 2 (runs, "ECO 2: supply shapes inside the die"), a
+metal-only change of the supply shapes at the die's edge, which ``make
+eco2`` builds on the layout of ECO 1 (runs, "ECO 1: no accumulator access
+after the 960th line"), itself an ECO on the frozen block. Release 1.0 was
+ECO 1's layout; release 1.0.1 has the same cells, signal wires, pins,
+netlist and timing, and differs only in its footprint and abstract. Its
+views are written into ``build/flow/eco2/handoff`` and are listed in
+section 10. The
 function, the ports and the register map are given in the specification and
 the interface specification.
 
@@ -38,13 +43,27 @@ chip's process monitor. It holds no cell, pin, signal route or supply
 strap, and the LEF abstract leaves it open on every layer, so the chip can
 place and route the monitor there.
 
-The chip must allow for two departures at the block's edge. The VSS rails
-and straps reach 0.24 um past the die, and the abstract's obstructions
-reach past its SIZE, with 89 met1 shapes of each supply in the supply pins
-as well as the met5 straps (design review, finding F7). The edge margins
-over u_grid_1 (top, 3.48 um) and under u_acc_b_lo (bottom, 5.16 um) carry
-signal routes, so a chip-level routing halo along these edges needs
-routing blockages over the margins first (finding F6).
+Every supply shape, signal wire, via and pin of the block lies inside the
+die, in its DEF, in its GDS's top cell and in its LEF abstract (``make
+check-floorplan-final``). The abstract blocks every layer from nwell to
+met5 over the whole die up to its edges, the edge margins included, and
+leaves open only the keep-out; the signal pins lie on the edges within
+those blockages, and the supply pins are the met5 straps. So the chip's
+router cannot enter the edge margins, where the block's own signal routes
+run over u_grid_1 (top margin, 3.48 um) and under u_acc_b_lo (bottom
+margin, 5.16 um) (design review, finding F6).
+
+One departure remains at the edge (design review, finding F7). The
+standard cells of the block's outer rows and columns stand on the die's
+edge and draw their own shapes past it, as cells do past every row edge:
+461 cells, with met1 rails up to 0.24 um and li1, contacts and n-implant
+up to 0.19 um past the north and south edges, and n-well 0.19 um past the
+west and east edges. The abstract cannot show them, since they lie outside
+its SIZE. The chip must therefore keep its own shapes at least 0.24 um plus
+the layer's spacing from the north and south edges (0.38 um on met1), and
+its n-wells at least 0.19 um plus the n-well spacing (1.27 um), 1.46 um in
+all, from the west and east edges; a placement halo of 1.5 um round the
+block covers both.
 
 3. Pins
 =======
@@ -88,7 +107,8 @@ VDD            1.60 um      y = 27.20 + 27.20 k           51
 The straps of one net are 27.20 um apart and the two nets alternate
 13.60 um apart. Below them the block has met4 straps in its channels and
 met1 rails in its rows, and each SRAM's vccd1 and vssd1 are reached from
-the met5 straps. The block has one supply, 1.8 V nominal.
+the met5 straps. The abstract's supply pins are the met5 straps only; the
+lower supply shapes lie within its blockages. The block has one supply, 1.8 V nominal.
 
 The static drop inside the block is given in section 12 with the run that
 made it. The specification allows 3% on each rail from the supply to any
@@ -195,8 +215,9 @@ Gate areas lie between 0.126 and 0.990 um2 and diffusion areas between
 10. Views
 =========
 
-``make eco1`` writes the views of the release layout into
-``build/flow/eco1/handoff``, and ``make views`` the same views of the
+``make eco2`` writes the views of the release layout into
+``build/flow/eco2/handoff``, ``make eco1`` the same views of release 1.0's
+layout into ``build/flow/eco1/handoff``, and ``make views`` those of the
 frozen block into ``build/flow/handoff``. Every file is listed below with
 its corner, its mode and the target that writes it. Views are built, never
 committed.
@@ -204,26 +225,26 @@ committed.
 =======================================  =============  ======  ======================
 File                                     Corner         Mode    Target
 =======================================  =============  ======  ======================
-``yucamane_irc.gds``                     --             --      ``make eco1``
-``yucamane_irc.lef``                     --             --      ``make eco1``
-``yucamane_irc.v``                       --             --      ``make eco1``
-``yucamane_irc_ss_100C_1v60.spef``       ss_100C_1v60   both    ``make eco1``
-``yucamane_irc_tt_025C_1v80.spef``       tt_025C_1v80   both    ``make eco1``
-``yucamane_irc_ff_n40C_1v95.spef``       ff_n40C_1v95   both    ``make eco1``
-``yucamane_irc_func_ss_100C_1v60.lib``   ss_100C_1v60   func    ``make eco1``
-``yucamane_irc_func_tt_025C_1v80.lib``   tt_025C_1v80   func    ``make eco1``
-``yucamane_irc_func_ff_n40C_1v95.lib``   ff_n40C_1v95   func    ``make eco1``
-``yucamane_irc_shift_ss_100C_1v60.lib``  ss_100C_1v60   shift   ``make eco1``
-``yucamane_irc_shift_tt_025C_1v80.lib``  tt_025C_1v80   shift   ``make eco1``
-``yucamane_irc_shift_ff_n40C_1v95.lib``  ff_n40C_1v95   shift   ``make eco1``
-``yucamane_irc_func_ss_100C_1v60.sdc``   ss_100C_1v60   func    ``make eco1``
-``yucamane_irc_func_tt_025C_1v80.sdc``   tt_025C_1v80   func    ``make eco1``
-``yucamane_irc_func_ff_n40C_1v95.sdc``   ff_n40C_1v95   func    ``make eco1``
-``yucamane_irc_shift_ss_100C_1v60.sdc``  ss_100C_1v60   shift   ``make eco1``
-``yucamane_irc_shift_tt_025C_1v80.sdc``  tt_025C_1v80   shift   ``make eco1``
-``yucamane_irc_shift_ff_n40C_1v95.sdc``  ff_n40C_1v95   shift   ``make eco1``
-``yucamane_irc_scan.stil``               --             shift   ``make eco1``
-``yucamane_irc_scan.tsv``                --             shift   ``make eco1``
+``yucamane_irc.gds``                     --             --      ``make eco2``
+``yucamane_irc.lef``                     --             --      ``make eco2``
+``yucamane_irc.v``                       --             --      ``make eco2``
+``yucamane_irc_ss_100C_1v60.spef``       ss_100C_1v60   both    ``make eco2``
+``yucamane_irc_tt_025C_1v80.spef``       tt_025C_1v80   both    ``make eco2``
+``yucamane_irc_ff_n40C_1v95.spef``       ff_n40C_1v95   both    ``make eco2``
+``yucamane_irc_func_ss_100C_1v60.lib``   ss_100C_1v60   func    ``make eco2``
+``yucamane_irc_func_tt_025C_1v80.lib``   tt_025C_1v80   func    ``make eco2``
+``yucamane_irc_func_ff_n40C_1v95.lib``   ff_n40C_1v95   func    ``make eco2``
+``yucamane_irc_shift_ss_100C_1v60.lib``  ss_100C_1v60   shift   ``make eco2``
+``yucamane_irc_shift_tt_025C_1v80.lib``  tt_025C_1v80   shift   ``make eco2``
+``yucamane_irc_shift_ff_n40C_1v95.lib``  ff_n40C_1v95   shift   ``make eco2``
+``yucamane_irc_func_ss_100C_1v60.sdc``   ss_100C_1v60   func    ``make eco2``
+``yucamane_irc_func_tt_025C_1v80.sdc``   tt_025C_1v80   func    ``make eco2``
+``yucamane_irc_func_ff_n40C_1v95.sdc``   ff_n40C_1v95   func    ``make eco2``
+``yucamane_irc_shift_ss_100C_1v60.sdc``  ss_100C_1v60   shift   ``make eco2``
+``yucamane_irc_shift_tt_025C_1v80.sdc``  tt_025C_1v80   shift   ``make eco2``
+``yucamane_irc_shift_ff_n40C_1v95.sdc``  ff_n40C_1v95   shift   ``make eco2``
+``yucamane_irc_scan.stil``               --             shift   ``make eco2``
+``yucamane_irc_scan.tsv``                --             shift   ``make eco2``
 =======================================  =============  ======  ======================
 
 10.1 Parasitics and timing models
@@ -269,8 +290,9 @@ at 1 and both clocks are pulsed in phase.
 11. Checks of the views
 =======================
 
-The checks below run in ``make signoff`` on the frozen block's views and
-on the release views. Each bad case must be reported, or its target fails.
+The checks below run in ``make signoff`` on the views of the frozen block,
+of ECO 1 and of the release layout. Each bad case must be reported, or its
+target fails.
 
 ===============================  ===========================================
 Target                           Check
@@ -295,6 +317,14 @@ Target                           Check
                                  enable of chain 7 moved
                                  (``tests/cases/scan_netlist_bad.tsv``) is
                                  reported.
+``check-floorplan-final``        No shape of the release layout's DEF, of
+                                 its GDS's top cell or of its abstract lies
+                                 outside the die, and the abstract's supply
+                                 pins are on met5 only. The cells' own
+                                 shapes past the die are measured, not
+                                 judged.
+``check-floorplan-final-bad``    Release 1.0's layout (ECO 1) fails it in
+                                 its DEF, its GDS and its abstract.
 ===============================  ===========================================
 
 12. Figures and estimates
@@ -344,5 +374,6 @@ that power in.
   10).
 - The channels are at track capacity, so an ECO that reroutes many nets
   will be hard to close. ECO 1 rerouted 234 nets and closed.
-- The VSS rails past the die, the met1 supply shapes in the abstract and
-  the signal routes in the edge margins of section 2.
+- The standard cells' own shapes past the die's edges, of section 2, which
+  only a new layout with its core inset from the die removes (floorplan
+  document, section 8.1).

@@ -33,6 +33,7 @@ First hand-off views              views           +0.84 ns  n/a       n/a       
 ECO 1, new layout of the RTL      detailed route  -0.85 ns  -2.82 ns  +0.08 ns  7,472 tracks   4,734  3.126 mm2
 ECO 1, whole run 1                sign-off        +0.53 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
 Release 1.0                       sign-off        +0.53 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
+ECO 2, whole run 1                sign-off        +0.53 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
 ================================  ==============  ========  ========  ========  =============  =====  =========
 
 The overflow is the global placer's density overflow for runs that stopped
@@ -51,7 +52,9 @@ after the antenna repair, the overflow that of the global route after the
 clock tree, and the DRC figure the violations that the detailed router
 left when it stopped.
 
-``runs/signoff.csv`` holds the main figures of whole run 1 of "ECO 1: no
-accumulator access after the 960th line", written by ``signoff run
-signoff/yucamane_irc_eco1.toml --record``, against which later whole runs
-are compared.
+``runs/signoff.csv`` holds the main figures of whole run 1 of "ECO 2:
+supply shapes inside the die", written by ``signoff run
+signoff/yucamane_irc_eco2.toml --record``, against which later whole runs
+are compared. Before it, the file held those of whole run 1 of "ECO 1: no
+accumulator access after the 960th line", which differ only in the hold
+slack (0.084494 ns).

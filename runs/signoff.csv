@@ -9,7 +9,7 @@ yucamane_irc,core_area_um2,3.12555e+06
 yucamane_irc,die_area_um2,3.12555e+06
 yucamane_irc,excepted_endpoints,158
 yucamane_irc,exceptions,10
-yucamane_irc,hold_slack_ns,0.084494
+yucamane_irc,hold_slack_ns,0.084482
 yucamane_irc,max_delays_ns,37.755
 yucamane_irc,period_ns,12.755
 yucamane_irc,power_mw,76.3556
