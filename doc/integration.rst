@@ -331,8 +331,8 @@ Target                           Check
 =========================
 
 The figures below are sign-off's, from the release run on the release
-layout ("Release 1.0", runs), which found them equal to those of whole run
-1 of ECO 1.
+layout ("Release 1.0.1", runs), which found them equal to those of whole
+run 1 of ECO 2.
 
 =================================  ==========================================
 Figure                             Value

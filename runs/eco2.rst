@@ -49,7 +49,9 @@ outer side of the last rail it joins, at y = -0.24 and 1,398.32 um. No
 strap extension option is set in the power stage; the reach follows from
 the rails' position. Cutting only the straps at the edge would change
 nothing in the GDS and leave the stacks' via3 without met4 over it, so the
-stacks must move inside the die.
+stacks must move inside the die, and the ECO touches met1 to met4 and the
+cuts between them rather than met4 alone: a stack joins a met1 rail to a
+met4 strap, and the rails straddle the edge as well.
 
 The standard cells in those rows, and in the outer columns, also draw past
 their own boundary, as they do at every row edge, so 461 instances draw
@@ -211,3 +213,8 @@ shift by 12 fs. Only ``hold_slack_ns`` of the recorded figures changed.
 - The planner's spacing comparison reads wires, vias and cells' shapes
   from the DEF and the cell LEF; it does not read end-of-line or wide-metal
   rules. The kit's DRC deck in the sign-off run is what judges the result.
+- Two of the new guards were not seen to fail: the planner's stop on a
+  stack with no legal place (every stack found one), and the abstract
+  step's stop on a lower supply shape outside the blockages (every shape
+  lay within them). The ECO stage's stop on a plan that differs from the
+  database is seen to fail in ``make eco2-bad``.

@@ -1,6 +1,70 @@
 .. ===========================================================================
-.. release.rst : release 1.0 run from a clean checkout
+.. release.rst : release runs from a clean checkout
 .. ===========================================================================
+
+========
+Releases
+========
+
+Release 1.0.1 is described first and release 1.0 after it.
+
+=============
+Release 1.0.1
+=============
+
+1. Run
+======
+
+Release 1.0.1 was built by ``make signoff THREADS=8`` in a clean clone of
+commit b2d069f (tree 8cc1c3d), with its build folder a new, empty link under
+``/var/cache``. The run took 61 minutes and 24 seconds and ended with exit
+status 0. It built the frozen block from the RTL, ECO 1 and ECO 2 with
+their views, ran the project's own checks on them, the release run of the
+sign-off command on ECO 2 and the IHP level's checks.
+
+2. Results
+==========
+
+The release run, ``signoff run signoff/yucamane_irc_eco2.toml --release``,
+passed every check, and its record check found all 20 figures equal to
+those of whole run 1 of ECO 2 in ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  frozen       12 of 12 items passed, 201 s
+   PASS  lvs          10 of 10 items passed, 584 s
+   PASS  drc          3 of 3 items passed, 752 s
+   PASS  mutants      2 of 2 items passed, 983 s
+   PASS  ir           2 of 2 items passed, 1094 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS yucamane_irc: 31 passed; not applicable: rebuilt, levels, faults
+
+The figures are release 1.0's but for the hold slack at ff in shift,
++0.084482 ns against +0.084494 ns ("ECO 2: supply shapes inside the die",
+section 5). The final floorplan check passed on ECO 2 and failed on its bad
+case, release 1.0's layout, in the DEF, the GDS and the abstract:
+
+.. code-block:: text
+
+   DEF: 0 shapes outside the die
+   GDS: 0 shapes of the top cell outside the die
+   LEF: 0 rects outside SIZE 2235.6 x 1398.08, supply pins on ['met5']
+   floorplan check: 0 failures in build/flow/eco2/final.def
+   check-floorplan-final-bad: the DEF, GDS and abstract of ECO 1 each fail the footprint check
+   eco2-bad: a plan without one stack stops the stage
+
+The IHP level ended ``SIGNOFF PARTIAL`` as before, with only its gate-level
+item on a final netlist open on its pending row. Every other own check and
+bad case of ``make signoff`` passed.
+
+3. Repeatability
+================
+
+The clean clone's final DEF and netlist of the frozen block, of ECO 1 and
+of ECO 2, and ECO 2's plan and abstract, are the same byte for byte as
+those of the working build that whole run 1 of ECO 2 judged. ECO 2's GDS
+files have the same 9,290,279 records and differ only in the date fields
+of the library header (1) and the cell headers (419).
 
 ===========
 Release 1.0

@@ -34,6 +34,7 @@ ECO 1, new layout of the RTL      detailed route  -0.85 ns  -2.82 ns  +0.08 ns  
 ECO 1, whole run 1                sign-off        +0.53 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
 Release 1.0                       sign-off        +0.53 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
 ECO 2, whole run 1                sign-off        +0.53 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
+Release 1.0.1                     sign-off        +0.53 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
 ================================  ==============  ========  ========  ========  =============  =====  =========
 
 The overflow is the global placer's density overflow for runs that stopped
