@@ -257,8 +257,15 @@ $(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
 	    PICTURE_RESOLUTION=1 PICTURE_FILE=$(BUILD)/placed_full.png openroad -no_init -exit flow/picture.tcl)
 	convert $(BUILD)/placed_full.png -resize 900x -colors 64 $@
 
-# The small picture of the released block, ECO 2, that the README shows
-layout-picture: doc/layout.png
+# The small picture of the released block, ECO 2, that the README shows, and
+# a close-up of one supply via stack of ECO 2 before and after it
+layout-picture: doc/layout.png doc/eco2_edge.png
+
+doc/eco2_edge.png: flow/picture_edge.py $(BUILD)/eco1/final.gds $(BUILD)/eco2/final.gds $(BUILD)/eco2/plan.tsv
+	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/picture_edge.py --before $(BUILD)/eco1/final.gds \
+	    --after $(BUILD)/eco2/final.gds --plan $(BUILD)/eco2/plan.tsv --def $(BUILD)/eco2/final.def \
+	    --out $(BUILD)/eco2/edge.png
+	convert $(BUILD)/eco2/edge.before.png $(BUILD)/eco2/edge.after.png +append -resize 900x -colors 64 $@
 
 doc/layout.png: $(BUILD)/eco2/final.png
 	convert $< -resize 600x -colors 64 $@

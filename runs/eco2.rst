@@ -102,6 +102,16 @@ Trim report (``reports/eco_trim.rpt`` of the ECO's build folder):
    of them narrowed or moved along the strap         3
    supply shapes outside the die after the ECO       0
 
+.. image:: ../doc/eco2_edge.png
+   :width: 900
+
+The picture (``make layout-picture``, ``flow/picture_edge.py``) shows met1
+(blue), met2 (red), met3 (green), met4 (violet) and the cuts within 2 um
+of the stack at x = 1,533.41 um on the north edge, before the ECO (left)
+and after it (right), with the die's edge as a white line. After the ECO
+the strap ends at the edge and the stack lies below it; the met1 rail that
+still reaches past the edge is the cells' own.
+
 Three stacks on the north edge are narrower than four cuts: at x = 1,533.41
 um (one via1 cut, moved 0.345 um west, and three via2 and via3 cuts) for a
 cell's met1 shape and a signal via of net23927, at 1,614.83 um (three and
