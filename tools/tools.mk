@@ -17,6 +17,10 @@ LAYOUT_SDC_MISS = '\[WARNING STA-[0-9]+\] .*(not found|does nothing)'
 # congestion table in a copy of its log
 ROUTE_OVERFLOW  = awk '/GRT-0096/ { table = 1 } table && $$1 == "Total" { print $$NF; exit }'
 
+# Violations of the router's first detailed route of a copy of the placed
+# design, and their count a net where they lie, from its summary
+ROUTABILITY     = grep -o -m1 'leaves [0-9]* violations among [0-9]* nets, [0-9.]* a net'
+
 # Iterations and ending of each detailed route in a stage's log, which
 # fails on a route that did not converge well within its time limit
 ROUTE_RECORD    = bash tools/route_record.sh
