@@ -2,15 +2,7 @@
 # =============================================================================
 # check_floorplan.py : placed layout against the floorplan targets
 # =============================================================================
-"""Holds a placed DEF and the layout settings to the floorplan targets.
-
-With --footprint, it also fails on any shape of the final DEF (cells' boxes,
-pins, wires, vias, blockages), of the GDS's top cell, or of the LEF abstract
-that lies outside the die, and on supply pins of the abstract on any layer but
-the top straps' (met5). The shapes that standard cells on the die's edge draw
-past their own boundary (rails, wells, implants) are measured and printed, and
-not judged: no layout change short of moving those cells removes them.
-"""
+"""Holds a placed DEF and the layout settings to the floorplan targets."""
 
 import argparse
 import math

@@ -1,19 +1,6 @@
 # =============================================================================
 # eco_trim.tcl : metal-only ECO that brings the supply shapes inside the die
 # =============================================================================
-#
-# The grid's outer rails lie on the die's north and south edges (the rows
-# fill the die), so their via stacks to the met4 straps, the straps' ends and
-# the rails' outer halves reach 0.24 um past the die. This stage, on a routed
-# database:
-#   - finds every supply shape that leaves the die, by query;
-#   - replaces each via stack across the edge by one wholly inside the die,
-#     placed as ECO_PLAN gives (flow/eco_trim_plan.py, which keeps the new
-#     metal clear of signal wires and cells' shapes);
-#   - cuts the met4 straps and the met1 rails at the die's edge.
-# No cell, signal wire, pin or clock net changes. The stage stops if any
-# shape of another kind leaves the die, if the plan and the database disagree
-# on the stacks, or if a supply shape is still outside afterwards.
 
 source flow/settings.tcl
 source flow/settings_route.tcl

@@ -2,21 +2,7 @@
 # =============================================================================
 # eco_trim_plan.py : supply via stacks inside the die, for a metal-only ECO
 # =============================================================================
-"""Plans the supply via stacks that replace those across the die's edge.
-
-The grid's outer rails lie on the die's north and south edges, so each via
-stack from such a rail to a met4 strap straddles the edge. This script finds
-those stacks in a routed DEF, by their position and not from a list, and
-gives each one a stack that lies wholly inside the die: the via to met1 on the
-rail's inner half, and the vias to met3 and met4 just inside it. Where a
-signal wire or a cell's own shape on met1 to met3 stands within the layer's
-spacing of the new metal, the arrays get fewer cuts or move along the strap;
-a stack with no legal place stops the script.
-
-Output: one row for each stack, tab-separated, with the strap's x in database
-units, the edge (N or S) and the x centre and cut count of the via1 array and
-of the via2 and via3 arrays (which share their cuts).
-"""
+"""Plans the supply via stacks that replace those across the die's edge."""
 
 import argparse
 import collections

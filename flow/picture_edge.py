@@ -2,15 +2,7 @@
 # =============================================================================
 # picture_edge.py : close-up of one supply via stack at the die's edge
 # =============================================================================
-"""Draws one via stack of ECO 2's plan before and after the ECO, side by side.
-
-The stack is the first one of the plan whose arrays were narrowed, so that
-the picture shows the new stack beside the shapes it keeps clear of. Each
-half shows met1 to met4 and the cuts between them within 2 um of the stack,
-with the die's edge as a white line.
-Generated pictures are written where --out says; doc/eco2_edge.png is
-made from them by make.
-"""
+"""Draws one via stack of ECO 2's plan before and after the ECO, side by side."""
 
 import argparse
 import pathlib
