@@ -749,7 +749,7 @@ early-ihp: $(NETLIST_IHP)
 # its checks, equivalence of the placed netlist, and the early sign-off of
 # both kits.
 ci: model-test bench place check-floorplan check-floorplan-bad equivalence early synth-ihp early-ihp \
-    xsim xsim-bad slots-bad eco1-slots
+    xsim xsim-bad slots-bad eco1-slots next-ci
 
 # Sign-off of every level from the sources: the frozen layout, ECO 1 and
 # ECO 2 to GDS and their views, the project's own checks on them, the sign-off
@@ -855,3 +855,19 @@ xsim-final-bad: $(SRAM_MODEL_QUIET) $(XSIM_FINAL)
 	    tests/xsim_tb.sv +unchecked_scan_out)
 	@bash tests/verdict.sh xsim-final-bad XSIM $(VERIFY)/xsim/final_bad \
 	    --expect 'XSIM ERROR: reg_ack is [xXzZ]' --expect 'XSIM ERROR: vout_hs is [xXzZ]'
+
+# =============================================================================
+# Release 1.1
+# =============================================================================
+
+# Release 1.1 has its sources, scripts and build folder of its own, under
+# next/ and build/next, until it replaces release 1.0.1: make next-TARGET
+# runs TARGET of its Makefile. Every landing checks its slot schedule, its
+# placement with its floorplan checks and the routability of its placement.
+.PHONY: next-ci
+
+next-ci:
+	$(MAKE) -f next/Makefile slots slots-bad place check-floorplan check-floorplan-bad route-global
+
+next-%:
+	$(MAKE) -f next/Makefile $*
