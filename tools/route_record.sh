@@ -25,6 +25,10 @@ awk '
     /\[INFO DRT-0195\]/ { iterations++ }
     /\[INFO DRT-9985\]/ { starts++ }
     /\[INFO DRT-0199\]/ { left = $NF; sub(/\.$/, "", left) }
+    /^route: [0-9]+ violations left after mending$/ {
+        left = $2
+        printf "route %d: %s violations left after the mending pass\n", routes + 1, left
+    }
     /\[INFO LPN-0001\] detailed_route:/ {
         calls++
         calls_in_route++
