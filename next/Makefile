@@ -211,7 +211,7 @@ $(BUILD)/7_route_guides.odb: $(STAMPS)/route_guides.hash
 	@head -6 $(BUILD)/reports/route_guides_timing.rpt
 
 $(STAMPS)/route.hash: FORCE $(BUILD)/7_route_guides.odb
-	$(call stamp,route,next/flow/route.tcl tools/router.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/7_route_guides.odb,)
+	$(call stamp,route,next/flow/route.tcl tools/router.tcl tools/mend.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/7_route_guides.odb,)
 
 $(BUILD)/8_route.odb: $(STAMPS)/route.hash
 	$(call timed,route,$(LAYOUT) next/flow/route.tcl)

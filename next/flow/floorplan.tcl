@@ -217,6 +217,12 @@ set lower_channel_box [list $centre_x [expr {$bottom_top + $sram_driver_reach + 
     [expr {$centre_x + $macro_width}] [expr {[dict get $row_y M] - $sram_driver_reach - $macro_halo}]]
 create_blockage -region $lower_channel_box -max_density $lower_channel_density
 
+# Where the lower channel meets the east column, beside the soft blockage of
+# the channels' crossing, the accumulator's cells crowd the corners of its
+# high pair, so the placer is held to a lower density there too.
+set east_corner_box [list $east_x $bottom_top [expr {$east_x + $corner_reach}] [dict get $row_y M]]
+create_blockage -region $east_corner_box -max_density $east_corner_density
+
 # The west channel beside the middle row carries the grid data of u_grid_3
 # north, and the placer is kept from filling it with logic that merely sits
 # between the grid macros. Its own drivers and pin registers are placed
@@ -386,6 +392,7 @@ foreach box $table_area_boxes {
 }
 puts $report "lower_channel_box_um   [join [lmap value $lower_channel_box { format %.2f $value }]]"
 puts $report "west_channel_box_um    [join [lmap value $west_channel_box { format %.2f $value }]]"
+puts $report "east_corner_box_um     [join [lmap value $east_corner_box { format %.2f $value }]]"
 puts $report "sram_pin_drivers       [llength $sram_drivers]"
 puts $report "sram_driver_farthest   [format %.2f $farthest]"
 close $report

@@ -65,10 +65,13 @@ set lower_channel_share   0.36
 set west_channel_share    0.14
 
 # Highest placement density, in percent, in the west channel beside the
-# middle row and in the lower channel across the centre column, during
-# global placement (section 4.3 of the floorplan document)
+# middle row, in the lower channel across the centre column and in the
+# lower channel's first stretch of the east column, during global placement
+# (section 4.3 of the floorplan document)
 set west_channel_density  25
-set lower_channel_density 30
+set lower_channel_density 70
+set east_corner_density   40
+set corner_reach          100.0
 
 # Macro rows sit with their top edge this far above a multiple of the
 # global-route grid (15 met2 tracks), where SRAM columns routed clean.

@@ -90,6 +90,13 @@ set layer_adjustments $route_reserves
 # five times slower end the same way, by convergence.
 set route_time_limit       3600
 
+# Calls of the detailed router, each going on from the wires of the last,
+# while violations are left
+set route_call_limit       2
+
+# Most violations left to the router's mending pass after its calls
+set route_mend_limit       200
+
 # Most rounds of repair on the routed database
 set eco_rounds             3
 
