@@ -111,8 +111,22 @@ proc repeat_long_nets {} {
         if {![llength $far]} continue
         set x [microns [expr {($driver_x + $sum_x / [llength $far]) / 2}]]
         set y [microns [expr {($driver_y + $sum_y / [llength $far]) / 2}]]
+
+        # A load that is kept untouched, such as a clock gate, takes the
+        # repeater on its input all the same, and stays untouched itself.
+        set kept {}
+        foreach pin $far {
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {[$inst isDoNotTouch]} {
+                $inst setDoNotTouch 0
+                lappend kept $inst
+            }
+        }
         insert_buffer -buffer_cell $repeater_master -load_pins $far -location [list $x $y] \
             -buffer_name long_net_repeater -net_name long_net
+        foreach inst $kept {
+            $inst setDoNotTouch 1
+        }
         puts "eco: repeater on $name for [llength $far] loads at ([format %.1f $x], [format %.1f $y])"
         incr added
     }
