@@ -177,3 +177,69 @@ final DEF, of the GDS's top cell or of the abstract outside the die, and
 fails on release 1.0's layout ("ECO 2: supply shapes inside the die",
 runs). The cells' own shapes stay past the die until a new layout insets
 the core (floorplan document, section 8.1).
+
+6. Review of the release 1.1 floorplan
+======================================
+
+Release 1.1 lays the block out anew in the frozen outline (floorplan
+document, release 1.1). Before its first full layout the floorplan was
+reviewed on a placed trial (E3 of "Release 1.1 floorplan", runs) by
+counting nets and cells in its placed DEF, reading its global routes and
+clock tree, and running the floorplan check on it. The table lists the
+findings, most severe first.
+
+====  ========  ==================================================  ==================================================  =====================================
+Row   Severity  Failing case                                        Fix, or reason for none                             Covered by
+====  ========  ==================================================  ==================================================  =====================================
+G1    high      The 15% density cap across both of the centre       Cap dropped. The west channel beside u_grid_2 is    record "Release 1.1 floorplan",
+                column's channels moved 2,048 cells out of them,    capped at 25% and only the lower channel across     section 3 (routability 3.5 a net,
+                most to the west end of the upper channel, whose    the centre column at 30%; each trial judged by the  as release 1.0.1's placement)
+                density rose from 0.21 to 0.51 near the west       router's routability check against release
+                channel's mouth, where overflow after the clock     1.0.1's placement.
+                tree reached 2,547 tracks (221 in release 1.0.1).
+G2    high      The capacity model calls release 1.0.1 overloaded   The floorplan document says so (section 10.1) and   floorplan document, sections 4.2 and
+                though it routed: it overflows by 8,713 tracks at   judges floorplans by the routability check. The     10; pending row ``route_overflow``
+                the derived reserves, and 208 nets crossed the      count from terminals is marked as 14% to 18% over
+                lower channel's east end against 180 tracks. So     the routed crossings. The overflow target stays
+                zero overflow is not what makes a layout route.     open with its best figure.
+G3    medium    The settings named a 60 um port-register limit and  Settings and document agree (100 um; caps of        ``make check-floorplan`` on the
+                no cap where the document gave 100 um and a 15%     section 4.3), and the check passes on the           release's placement
+                cap, and the check failed 12 registers on E3.       release's placement.
+G4    medium    place_pins packed each group at the low end of its  Pins spread evenly over their ranges, 2 um from     floorplan document, section 6.1;
+                range: vin_vs and vin_hs beside u_grid_2's corner,  the macros; the video output range starts at the   ``make check-floorplan``
+                21 vout pins beside the tie strip, and 30 vout      table area's lower edge.
+                registers over 40 um from their pins.
+G5    medium    The edge-register search missed 17 ports and 18     The search passes buffers before and after one      ``make check-floorplan`` (fails on a
+                capture registers behind repair buffers, and the    gate, the check fails on any data port or SRAM pin  pin without its register);
+                check passed a register it could not find.          without its register, and reg_req and               ``make check-floorplan-final-bad``
+                                                                    reg_wdata[31:16] are exempt in writing.
+G6    medium    No row fits between an outer macro and the core's   None in the floorplan: as in release 1.0.1, the     sign-off ``antenna``; ``make eco``
+                edge, so the tie nets of port-1 pins that face the  ECO stage gives every gate pin within 10% of a
+                edge run about 410 um and broke antenna rules on    limit a diode and fails on any pin over one.
+                the global routes.
+G7    low       The floorplan stage bounded utilization on the die  The stage bounds it on the core. The 0.8 point       floorplan document, section 2;
+                less macros and keep-out, 44.0%, while the core     over the requirements' 44% is stated.               ``make check-floorplan``
+                less them gives 44.8%, so a netlist could pass the
+                stage and fail the check.
+G8    low       The clock-tree report mixes corners (2.157 ns of    None in the floorplan. Sign-off times one corner a  sign-off ``slack`` and ``clock``
+                skew, 0.47 ns at ss alone), and u_cg_grid_1's       session, and the clock pins' slew is held by the
+                clock pin sees 0.276 ns of slew after the tree.     ECO stage's repair and sign-off's limits.
+====  ========  ==================================================  ==================================================  =====================================
+
+Rows F3, F5, F6 and F7 of section 3 stand as follows in release 1.1.
+
+====  ==========================================================================================================
+Row   Release 1.1
+====  ==========================================================================================================
+F3    The channels keep their widths. The global route still overflows (8,174 tracks after placement), and the
+      routability check finds release 1.1's placement where it found release 1.0.1's. Release 1.1's floorplan
+      routes its own netlist and the frozen netlist to no violation (record "Release 1.1 layout", sections 1
+      and 3).
+F5    The capture registers stand within 14 um of their pins. The pin registers of the SRAM inputs are left to
+      the placer, because their inputs carry the address arithmetic in the same clock, and stand up to 1,277 um
+      of wire from their pins (floorplan document, section 6.2).
+F6    The margins keep their widths and may still carry signal routes. The core's inset adds 0.92 um at the
+      west and east and 2.72 um at the south and north with no cells.
+F7    The core is inset from the die, so no rail, via, strap or cell reaches past it by construction. ``make
+      check-floorplan-final`` judges the GDS's cells too, and runs once release 1.1 has a final layout.
+====  ==========================================================================================================

@@ -79,6 +79,9 @@ sky130hd         ss_100C_1v60     29,796    2,592,989 um2   +0.24 ns (estimate),
 sky130hd, ECO 1  ss_100C_1v60     29,819    2,593,132 um2   +0.31 ns (estimate), +0.53 ns
                                                             routed
 IHP SG13G2       slow_1p08V_125C  40,186    1,820,586 um2   +0.48 ns (estimate)
+sky130hd, 1.1    ss_100C_1v60     29,819    2,593,132 um2   +0.31 ns (estimate), +0.45 ns
+                                                            placed
+IHP SG13G2, 1.1  slow_1p08V_125C  40,275    1,820,479 um2   +0.36 ns (estimate)
 ===============  ===============  ========  ==============  ================================
 
 The SRAMs take 2,276,308 um2 on sky130 and 1,205,201 um2 on IHP. The IHP
@@ -89,3 +92,11 @@ locality" (runs), the placed slack from "Consolidated east channel" and the
 routed slack from run 6 of "Closure of the routed block". The ECO 1 row
 comes from the synthesis of the patched RTL in ``make eco1`` and from
 whole run 1 of "ECO 1: no accumulator access after the 960th line".
+
+The rows of release 1.1 come from ``make next-synth``, ``make next-place``
+and ``make next-synth-ihp`` on the RTL of release 1.1 (``next/rtl``). Its
+IHP netlist also holds only sg13g2 cells and the eight macros, and passes
+every run of the bench at gate level (``signoff run
+next/signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size``:
+bench and gatesim from four start states, size 36,463 cells without buffers
+and ties).

@@ -35,6 +35,10 @@ ECO 1, whole run 1                sign-off        +0.53 ns  0.00 ns   +0.08 ns  
 Release 1.0                       sign-off        +0.53 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
 ECO 2, whole run 1                sign-off        +0.53 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
 Release 1.0.1                     sign-off        +0.53 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
+Release 1.1 floorplan, E2         detailed route  +0.35 ns  0.00 ns   +0.05 ns  9,015 tracks   5,493  3.126 mm2
+Release 1.1 floorplan, cap 30%    detailed route  +0.23 ns  0.00 ns   +0.06 ns  9,328 tracks   1,499  3.126 mm2
+Release 1.1 layout                ECO stage       +0.73 ns  0.00 ns   +0.08 ns  8,174 tracks   0      3.126 mm2
+Release 1.1 layout, frozen RTL    detailed route  +0.35 ns  0.00 ns   +0.06 ns  8,802 tracks   0      3.126 mm2
 ================================  ==============  ========  ========  ========  =============  =====  =========
 
 The overflow is the global placer's density overflow for runs that stopped
@@ -59,3 +63,11 @@ signoff/yucamane_irc_eco2.toml --record``, against which later whole runs
 are compared. Before it, the file held those of whole run 1 of "ECO 1: no
 accumulator access after the 960th line", which differ only in the hold
 slack (0.084494 ns).
+
+For the rows of release 1.1 the overflow is the global route's after
+placement at the reserves of its floorplan document, section 10.1, the DRC
+figure the violations that the detailed router left, and the slack that of
+the global routes after their repair, but for "Release 1.1 layout" (the
+ECO stage's own, on the open extractor's parasitics, which ended with two
+slew misses and one antenna pin over its limit) and the frozen RTL's row
+(the detailed routes').
