@@ -141,7 +141,7 @@ proc repeat_long_nets {} {
 # diffusion gets one diode for each tenth of the limit over the margin,
 # since each adds only about a sixth to it.
 proc add_diodes {pins} {
-    global block diode_master antenna_check_margin
+    global block diode_master antenna_check_margin repeater_master
     set master [[ord::get_db] findMaster $diode_master]
     set added 0
     foreach entry $pins {
@@ -154,6 +154,19 @@ proc add_diodes {pins} {
         set gate [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
         if {$gate eq "NULL" || [$gate getNet] eq "NULL"} { error "add_diodes: $pin_name is not connected" }
         lassign [$gate getAvgXY] - x y
+
+        # The check credits no diode to an SRAM input, whose metal is judged
+        # against its gate area alone. Such a pin that shares its net gets a
+        # buffer of its own beside it, so that its net holds only its own stub.
+        if {[[$inst getMaster] isBlock]} {
+            if {[llength [[$gate getNet] getITerms]] > 2} {
+                insert_buffer -buffer_cell $repeater_master -load_pins [get_pins [$inst getName]/[[$gate getMTerm] getName]] \
+                    -location [list [microns $x] [microns $y]] -buffer_name antenna_buffer -net_name antenna_net
+                puts "eco: buffer at $pin_name for its antenna"
+                incr added
+            }
+            continue
+        }
         set count 1
         if {$limit > 1000} {
             set count [expr {max(1, int(ceil(($share - 1 + $antenna_check_margin / 100.0) / 0.1)))}]

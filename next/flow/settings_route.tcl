@@ -98,7 +98,7 @@ set route_call_limit       2
 set route_mend_limit       200
 
 # Most rounds of repair on the routed database
-set eco_rounds             3
+set eco_rounds             5
 
 # =============================================================================
 # Extraction
