@@ -324,7 +324,7 @@ def check(design, settings, sizes, start=None):
 # Edge registers
 # =============================================================================
 
-PASSING = re.compile(r"__(buf|inv|clkbuf|clkinv)_")
+PASSING = re.compile(r"__(buf|bufbuf|inv|clkbuf|clkinv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_")
 SEQUENTIAL = re.compile(r"__(e?s?df|s?edf|dl)")
 SRAM_PINS = re.compile(r"^(csb0|web0|addr0|wmask0|dout0)")
 
