@@ -9,8 +9,9 @@ Release 1.1 layout
 1. Run
 ======
 
-The layout of release 1.1 was built by ``make next-layout THREADS=8`` on the
-scripts of commit 4c63341, with the floorplan of "Release 1.1 floorplan"
+The layout of release 1.1 was first built by ``make next-layout THREADS=8``
+on the scripts of commit 4c63341, and its ECO stage closed at commit
+7e7a1ef, with the floorplan of "Release 1.1 floorplan"
 (runs): the core inset by two sites and a row, the pins spread over their
 ranges, the port and capture registers at their pins, and density caps of
 25% in the west channel, 70% in the lower channel across the centre column
@@ -71,15 +72,31 @@ insertion and sets it again, and the next run ended as follows:
      antenna 1 .. 6, 2 diodes each
    Error: eco.tcl, 335 eco: 1 gate pins over an antenna limit in sign-off's check
 
-The two slew misses are on long-net repeaters (1.31 and 1.22 ns against
+The two slew misses were on long-net repeaters (1.31 and 1.22 ns against
 1.00 ns), left when the third and last repair round ended. The antenna pin
-is u_grid_0's din0[3]: the met4 of its net, four short stubs that reach
-the four byte lanes of the replicated write data, stands at 413.6 times
-the assumed gate area of 0.06 um2 against a limit of 400, and the nine
-diodes that the passes joined to the net did not lift that limit in the
-check. The stage fails on it, so release 1.1 has no final DEF and no
-sign-off run yet. A run with five repair rounds was started to see the
-slew misses close; its result is in section 4.
+was u_grid_0's din0[3]: the met4 of its net, four short stubs that reach
+the four byte lanes of the replicated write data, stood at 413.6 times the
+assumed gate area of 0.06 um2 against a limit of 400. The check credits no
+diode to a macro's pin, so the nine diodes that the passes joined to the
+net changed nothing, as in release 1.0.1's report, where the same pin read
+118.4 against 400.
+
+The stage now allows five repair rounds, and gives such a pin a buffer of
+its own beside it, so that its net holds only its own stub. The abstract's
+check, which asked for supply shapes below met5 and found none in the
+inset core's abstract, now asks for supply pins on met5. The stage then
+ended clean:
+
+.. code-block:: text
+
+   setup slack                         0.711
+   hold slack                          0.076
+   router violations                       0
+   limit misses                            0
+   antenna pins over limit                 0
+   antenna pins within margin              4
+   repair rounds                           4
+   eco: buffer at u_grid_0.u_macro/din0[3] for its antenna
 
 3. Robustness
 =============
@@ -94,16 +111,66 @@ Frozen RTL's netlist (29,796 cells)             8,802       11,143      0 violat
                                                                         iterations, setup +0.347 ns
 Release 1.1 at 4 threads instead of 8           8,174       10,936      0 violations, the same routed
                                                                         database byte for byte
-Release 1.1 with placement seed 2               see section 4
+Release 1.1 with placement seed 2               8,855       10,761      6 violations left after two
+                                                                        calls and the mending pass
 ==============================================  ==========  ==========  ===============================
 
 The frozen netlist's run used ``RTL_SKY130`` set to the frozen sources and
 its own build folder. The thread count changed neither the placement nor
 the routes, so it is no perturbation but a repeat. A second placement draw
 (seed 2) is the perturbation that a changed netlist brings, since the
-placer then starts from other positions.
+placer then starts from other positions. It left 6 shorts, all at the
+west corners of the crossing of the lower and east channels (x = 1,344 to
+1,395 um, y = 417 to 474 um), the mirror of the corner that the east
+corner's cap cleared. That corner has no cap yet, so the floorplan routes
+its own draw and the frozen netlist, but not every draw.
 
-4. Later runs
-=============
+4. Sign-off
+===========
 
-Filled in by the runs that were still going when this record was written.
+Whole run 1 of the sign-off command on this layout (``signoff run
+next/signoff/yucamane_irc.toml --record``, at commit d608ba4, 1,417 s)
+passed every check but the kit's DRC deck:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed
+   PASS  lvs          10 of 10 items passed
+   FAIL  drc          3 of 4 items passed
+           fail rule/ct.1_b: 4 of 'ct.1_b : maximum length of mcon : 0.17um' at (1964.55, 1116.47)
+           in yucamane_irc, (1964.55, 1116.31) in yucamane_irc, (1948.91, 1114.10) in yucamane_irc and 1 more
+   PASS  ir           2 of 2 items passed
+   PASS  mutants      2 of 2 items passed
+   SIGNOFF FAIL yucamane_irc (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
+
+The four markers lie at two places on net27468, where the ECO stage's
+incremental routes left two contacts of the net's own 0.16 um apart, so
+that their cuts merge into one longer than the deck's 0.17 um. The
+router's own check passed them. The ECO stage therefore routes that net
+again from nothing at its end. The record it wrote stays out of the
+repository, whose ``runs/signoff.csv`` holds release 1.0.1's figures until
+release 1.1 replaces it.
+
+The run's figures against those of release 1.0.1's release run are in the
+next table.
+
+==================================  ==================  ==================
+Figure                              Release 1.1         Release 1.0.1
+==================================  ==================  ==================
+Setup WNS at ss                     +0.711 ns           +0.529 ns
+Hold WNS at ff                      +0.076 ns           +0.084 ns
+Power in the workload               77.8 mW             76.4 mW
+Static IR drop                      0.023%              0.023%
+Wire length                         2.381 m             2.233 m
+Cells placed                        35,594              35,432
+Clock insertion at ss               3.52 ns             3.85 ns
+Clock skew at ss                    0.525 ns            0.416 ns
+==================================  ==================  ==================
+
+Setup gains 0.182 ns. Wire length grows by 6.6%, with 162 more cells
+placed, and power by 1.4 mW, most of it in the wires' switching. The
+registers now held at the ports and capture pins put their long wires on
+their other side, and the pins are spread wider, which is the likely cause;
+the two were not measured apart. Hold loses 8 ps and the skew at ss grows
+by 0.109 ns while the insertion shrinks by 0.34 ns; the clock tree was not
+analysed for the cause.

@@ -209,7 +209,9 @@ piled its buffers and the detailed route stopped with 1,499 violations
 router, all where the lower channel meets the east column, beside the soft
 blockage of the channels' crossing, and a second call and the router's
 mending pass left 14 there. With that corner held to 40% the first call
-left 9 and the second none ("Release 1.1 floorplan", runs). The check on
+left 9 and the second none ("Release 1.1 floorplan", runs). Another draw of
+the placer (seed 2) left 6 shorts at the mirror corner, where the centre
+column's macros end, which has no cap ("Release 1.1 layout", runs). The check on
 the routes after the clock tree read 6.1 for a layout that routed, so it
 ranks trials but does not foretell the detailed route.
 
