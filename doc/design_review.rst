@@ -240,6 +240,7 @@ F5    The capture registers stand within 14 um of their pins. The pin registers 
       of wire from their pins (floorplan document, section 6.2).
 F6    The margins keep their widths and may still carry signal routes. The core's inset adds 0.92 um at the
       west and east and 2.72 um at the south and north with no cells.
-F7    The core is inset from the die, so no rail, via, strap or cell reaches past it by construction. ``make
-      check-floorplan-final`` judges the GDS's cells too, and runs once release 1.1 has a final layout.
+F7    The core is inset from the die. On release 1.1's final layout ``make next-check-floorplan-final``, which
+      now judges the GDS's cells too, finds no shape of the DEF, the GDS or the abstract past the die, and its
+      bad case fails.
 ====  ==========================================================================================================

@@ -143,13 +143,21 @@ passed every check but the kit's DRC deck:
    PASS  mutants      2 of 2 items passed
    SIGNOFF FAIL yucamane_irc (not signed off): 28 passed; failed: drc; not applicable: frozen, rebuilt, levels, faults, record
 
-The four markers lie at two places on net27468, where the ECO stage's
-incremental routes left two contacts of the net's own 0.16 um apart, so
-that their cuts merge into one longer than the deck's 0.17 um. The
-router's own check passed them. The ECO stage therefore routes that net
-again from nothing at its end. The record it wrote stays out of the
-repository, whose ``runs/signoff.csv`` holds release 1.0.1's figures until
-release 1.1 replaces it.
+The four markers lie at two places, each inside a scan flip-flop with a
+set input (``u_compensator.gain_table[623]`` and ``[755]``,
+sky130_fd_sc_hd__sdfstp_1), at the same point of the cell in both, 6.85 um
+from its left edge. There the router's contact from li1 to met1 on net27468
+lands on a pin of the cell beside the cell's own contact, offset by less
+than a contact's width, so that the two cuts merge into one longer than
+the deck's 0.17 um. The router's own check passed it, since the cell's
+contacts are not in its LEF. A first guess took two contacts of the net
+itself for the cause, and the ECO stage routed the net again from nothing
+at its end: whole run 2 (commit d6b775c) found the same four markers at
+the same places, because the router chose the same access point on that
+pin. That change was taken back. The markers stay open, and the record
+that the runs wrote stays out of the repository, whose
+``runs/signoff.csv`` holds release 1.0.1's figures until release 1.1
+replaces it.
 
 The run's figures against those of release 1.0.1's release run are in the
 next table.

@@ -39,6 +39,8 @@ Release 1.1 floorplan, E2         detailed route  +0.35 ns  0.00 ns   +0.05 ns  
 Release 1.1 floorplan, cap 30%    detailed route  +0.23 ns  0.00 ns   +0.06 ns  9,328 tracks   1,499  3.126 mm2
 Release 1.1 layout                ECO stage       +0.73 ns  0.00 ns   +0.08 ns  8,174 tracks   0      3.126 mm2
 Release 1.1 layout, frozen RTL    detailed route  +0.35 ns  0.00 ns   +0.06 ns  8,802 tracks   0      3.126 mm2
+Release 1.1 layout, whole run 1   sign-off        +0.71 ns  0.00 ns   +0.08 ns  n/a            4      3.126 mm2
+Release 1.1 layout, whole run 2   sign-off        +0.71 ns  0.00 ns   +0.08 ns  n/a            4      3.126 mm2
 ================================  ==============  ========  ========  ========  =============  =====  =========
 
 The overflow is the global placer's density overflow for runs that stopped
@@ -65,9 +67,9 @@ accumulator access after the 960th line", which differ only in the hold
 slack (0.084494 ns).
 
 For the rows of release 1.1 the overflow is the global route's after
-placement at the reserves of its floorplan document, section 10.1, the DRC
-figure the violations that the detailed router left, and the slack that of
-the global routes after their repair, but for "Release 1.1 layout" (the
-ECO stage's own, on the open extractor's parasitics, which ended with two
-slew misses and one antenna pin over its limit) and the frozen RTL's row
-(the detailed routes').
+placement at the reserves of its floorplan document, section 10.1, and the
+slack that of the global routes after their repair, but for "Release 1.1
+layout" (the ECO stage's own, on the open extractor's parasitics), the
+frozen RTL's row (the detailed routes') and the whole runs (sign-off's).
+DRC is the detailed router's count, and for the whole runs the kit's deck,
+which found 4 markers of rule ct.1_b in each.

@@ -360,9 +360,10 @@ that power in.
 14. Open items
 ==============
 
-- Release 1.1 is not signed off yet: whole run 1 failed the kit's DRC
-  deck on four contact markers of one net, which the ECO stage now routes
-  again, and its release run from a clean checkout has not been made.
+- Release 1.1 is not signed off yet: its whole runs fail the kit's DRC
+  deck on four contact markers at two flip-flops (runs, "Release 1.1
+  layout", section 4), and its release run from a clean checkout has not
+  been made.
 
 - The global route of the block overflows (8,174 tracks at placement and
   10,936 after the clock tree at the reserves that the floorplan document

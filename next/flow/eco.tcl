@@ -286,33 +286,6 @@ while 1 {
 }
 
 # =============================================================================
-# Nets routed anew
-# =============================================================================
-
-# Nets routed again from nothing at the end, each with its reason. The
-# incremental routes of net27468 left two contacts of its own 0.16 um apart
-# at two places, which the kit's deck reads as contacts longer than its
-# 0.17 um (ct.1_b), though the router's check passed them.
-set eco_reroute_nets {
-    net27468 {two of its contacts 0.16 um apart merge past ct.1_b's length}
-}
-if {[llength $eco_reroute_nets]} {
-    global_route -start_incremental
-    foreach {name reason} $eco_reroute_nets {
-        set net [$block findNet $name]
-        if {$net eq "NULL"} {
-            error "eco: no net $name to route again"
-        }
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        puts "eco: $name routed again, $reason"
-    }
-    global_route -end_incremental
-    close_route 1
-}
-
-# =============================================================================
 # Fill and supplies
 # =============================================================================
 
