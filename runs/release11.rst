@@ -27,8 +27,8 @@ Global route overflow, after clock tree     10,936 tracks       9,983 tracks
 Routability check, placement                3.5 a net           3.5 a net
 Detailed route                              0 violations,       0 violations,
                                             two calls           one call
-Setup at ss after the route                 +0.587 ns           +0.80 ns
-Hold at ff after the route                  +0.053 ns           +0.08 ns
+Setup at ss after the route                 +0.587 ns           +0.781 ns
+Hold at ff after the route                  +0.053 ns           +0.139 ns
 Farthest port register (axes)               37.8 um             1,142.9 um
 Farthest capture register (axes)            14.0 um             727.9 um
 Farthest SRAM input register (axes)         1,276.9 um          1,210.5 um
@@ -147,10 +147,10 @@ The four markers lie at two places, each inside a scan flip-flop with a
 set input (``u_compensator.gain_table[623]`` and ``[755]``,
 sky130_fd_sc_hd__sdfstp_1), at the same point of the cell in both, 6.85 um
 from its left edge. There the router's contact from li1 to met1 on net27468
-lands on a pin of the cell beside the cell's own contact, offset by less
-than a contact's width, so that the two cuts merge into one longer than
-the deck's 0.17 um. The router's own check passed it, since the cell's
-contacts are not in its LEF. A first guess took two contacts of the net
+lands on a pin of the cell, and the deck reads it together with a contact
+of the cell's own, offset by less than a contact's width, as one cut
+longer than its 0.17 um. The router's own check passed it; whether the
+cell's LEF gives the router that contact was not read. A first guess took two contacts of the net
 itself for the cause, and the ECO stage routed the net again from nothing
 at its end: whole run 2 (commit d6b775c) found the same four markers at
 the same places, because the router chose the same access point on that
