@@ -152,8 +152,8 @@ of the cell's own, offset by less than a contact's width, as one cut
 longer than its 0.17 um. The router's own check passed it; whether the
 cell's LEF gives the router that contact was not read. A first guess took two contacts of the net
 itself for the cause, and the ECO stage routed the net again from nothing
-at its end: whole run 2 (commit d6b775c) found the same four markers at
-the same places, because the router chose the same access point on that
+at its end: whole run 2 (commit d6b775c), stopped once its DRC check had
+run, found the same four markers at the same places, because the router chose the same access point on that
 pin. That change was taken back. The markers stay open, and the record
 that the runs wrote stays out of the repository, whose
 ``runs/signoff.csv`` holds release 1.0.1's figures until release 1.1

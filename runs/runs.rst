@@ -40,7 +40,7 @@ Release 1.1 floorplan, cap 30%    detailed route  +0.23 ns  0.00 ns   +0.06 ns  
 Release 1.1 layout                ECO stage       +0.73 ns  0.00 ns   +0.08 ns  8,174 tracks   0      3.126 mm2
 Release 1.1 layout, frozen RTL    detailed route  +0.35 ns  0.00 ns   +0.06 ns  8,802 tracks   0      3.126 mm2
 Release 1.1 layout, whole run 1   sign-off        +0.71 ns  0.00 ns   +0.08 ns  n/a            4      3.126 mm2
-Release 1.1 layout, whole run 2   sign-off        +0.71 ns  0.00 ns   +0.08 ns  n/a            4      3.126 mm2
+Release 1.1 layout, whole run 2   sign-off, part  +0.71 ns  0.00 ns   +0.08 ns  n/a            4      3.126 mm2
 ================================  ==============  ========  ========  ========  =============  =====  =========
 
 The overflow is the global placer's density overflow for runs that stopped
@@ -72,4 +72,6 @@ slack that of the global routes after their repair, but for "Release 1.1
 layout" (the ECO stage's own, on the open extractor's parasitics), the
 frozen RTL's row (the detailed routes') and the whole runs (sign-off's).
 DRC is the detailed router's count, and for the whole runs the kit's deck,
-which found 4 markers of rule ct.1_b in each.
+which found 4 markers of rule ct.1_b in each. Whole run 2 was stopped once
+its DRC check had run, since it only had to show whether a new route of
+net27468 removed the markers.
