@@ -48,7 +48,7 @@ export FLOW_SDC     := $(SDC)
 
 .PHONY: all sram-views synth synth-ihp floorplan power scan place route-global placed-picture \
         equivalence early check-floorplan check-floorplan-final check-floorplan-final-bad check-floorplan-bad \
-        check-route clean-flow FORCE
+        check-route pin-contacts-bad clean-flow FORCE
 
 all: place check-floorplan
 
@@ -221,7 +221,7 @@ $(BUILD)/8_route.odb: $(STAMPS)/route.hash
 
 # Repair of the routed database on extracted parasitics, as an ECO round
 $(STAMPS)/eco.hash: FORCE $(BUILD)/8_route.odb
-	$(call stamp,eco,next/flow/eco.tcl tools/router.tcl $(OPEN_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/8_route.odb,)
+	$(call stamp,eco,next/flow/eco.tcl next/flow/pin_contacts.tcl tools/router.tcl $(OPEN_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/8_route.odb,)
 
 $(BUILD)/9_eco.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/eco.hash
 	$(call timed,eco,$(LAYOUT) next/flow/eco.tcl)
@@ -475,6 +475,16 @@ check-floorplan-final-bad: layout $(BUILD)/placed.def
 	     { cat $(BUILD)/logs/check_floorplan_final_bad.log; \
 	       echo "check-floorplan-final-bad: no failure '$$found'"; exit 1; }; done
 	@echo "check-floorplan-final-bad: the cell on the edge and the far capture register are reported"
+
+# The pin-contact stage must stop on a contact whose point no met1 wire of
+# its net reaches (tests/pin_contacts_bad.tcl).
+pin-contacts-bad: $(BUILD)/9_eco.odb
+	@mkdir -p $(BUILD)/logs
+	@if $(LAYOUT) tests/pin_contacts_bad.tcl > $(BUILD)/logs/pin_contacts_bad.log 2>&1; then \
+	     tail -5 $(BUILD)/logs/pin_contacts_bad.log; echo "pin-contacts-bad: the stage took the contact"; exit 1; fi
+	@grep -q 'pin contacts: no met1 wire of the net reaches the contact' $(BUILD)/logs/pin_contacts_bad.log || \
+	     { tail -5 $(BUILD)/logs/pin_contacts_bad.log; echo "pin-contacts-bad: no stop on the contact"; exit 1; }
+	@echo "pin-contacts-bad: the stage stops on a contact that no met1 wire reaches"
 
 # The bad case holds one fault of each kind, and each must be reported.
 check-floorplan-bad: $(SRAM_LEF)

@@ -8,6 +8,7 @@ source next/flow/common.tcl
 source next/flow/corners.tcl
 source next/flow/extraction.tcl
 source tools/router.tcl
+source next/flow/pin_contacts.tcl
 
 set ::clock_tree_built 1
 load_corners $build/8_route.odb
@@ -286,6 +287,12 @@ while 1 {
 }
 
 # =============================================================================
+# Router contacts inside metal-1 pins
+# =============================================================================
+
+set pin_contacts [remove_pin_contacts]
+
+# =============================================================================
 # Fill and supplies
 # =============================================================================
 
@@ -329,6 +336,7 @@ puts $report [format "%-32s %8s" "router's antenna violations" $antennas]
 puts $report [format "%-32s %8s" "repair rounds" $rounds]
 puts $report [format "%-32s %8s" "antenna passes" $antenna_passes]
 puts $report [format "%-32s %8s" "router calls" $route_calls]
+puts $report [format "%-32s %8s" "contacts taken out of pins" $pin_contacts]
 puts $report "\nTurns (check: limit misses, antenna pins, setup, hold; repair or antenna: number,\
     cells changed, repeaters, diodes)"
 foreach entry $round_log { puts $report "  $entry" }
