@@ -1,5 +1,5 @@
 # =============================================================================
-# Makefile : synthesis, layout to placement and its checks
+# Makefile : release 1.1, from the RTL to sign-off
 # =============================================================================
 
 SHELL := /bin/bash
@@ -8,7 +8,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 PRED_POINTS ?= 33
-BUILD       ?= build/flow
+BUILD       ?= build/next
 STAMPS      := $(BUILD)/stamps
 
 # =============================================================================
@@ -32,11 +32,11 @@ IHP_TECH_LEF    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 # Sources
 # =============================================================================
 
-RTL_COMMON ?= $(sort $(wildcard rtl/*.sv))
-RTL_SKY130 ?= $(RTL_COMMON) $(sort $(wildcard rtl/sky130/*.sv))
-RTL_IHP    ?= $(RTL_COMMON) $(sort $(wildcard rtl/ihp/*.sv))
+RTL_COMMON ?= $(sort $(wildcard next/rtl/*.sv))
+RTL_SKY130 ?= $(RTL_COMMON) $(sort $(wildcard next/rtl/sky130/*.sv))
+RTL_IHP    ?= $(RTL_COMMON) $(sort $(wildcard next/rtl/ihp/*.sv))
 SDC        := constraints/yucamane_irc.sdc
-LAYOUT_TCL := flow/settings.tcl flow/common.tcl
+LAYOUT_TCL := next/flow/settings.tcl next/flow/common.tcl
 
 NETLIST     := $(BUILD)/synth/yucamane_irc.v
 NETLIST_IHP := $(BUILD)/synth_ihp/yucamane_irc.v
@@ -48,7 +48,7 @@ export FLOW_SDC     := $(SDC)
 
 .PHONY: all sram-views synth synth-ihp floorplan power scan place route-global placed-picture \
         equivalence early check-floorplan check-floorplan-final check-floorplan-final-bad check-floorplan-bad \
-        check-route clean-flow FORCE
+        check-route pin-contacts-bad clean-flow FORCE
 
 all: place check-floorplan
 
@@ -92,10 +92,10 @@ endef
 sram-views: $(SRAM_LEF) $(SRAM_LIB) $(SRAM_LIB_LIMITED)
 
 $(STAMPS)/views.hash: FORCE
-	$(call stamp,views,flow/sram_views.py $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib,)
+	$(call stamp,views,next/flow/sram_views.py $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib,)
 
 $(SRAM_LEF) $(SRAM_LIB) $(SRAM_LIB_LIMITED) &: $(STAMPS)/views.hash
-	python3 flow/sram_views.py --lef $(SRAM_KIT)/lef/$(SRAM).lef \
+	python3 next/flow/sram_views.py --lef $(SRAM_KIT)/lef/$(SRAM).lef \
 	    --lib $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib --out $(BUILD)/views
 
 # =============================================================================
@@ -137,39 +137,40 @@ place:     $(BUILD)/4_place.odb
 route-global: $(BUILD)/4_route_global.odb
 
 $(STAMPS)/floorplan.hash: FORCE $(NETLIST) $(SRAM_LEF) $(SRAM_LIB)
-	$(call stamp,floorplan,flow/floorplan.tcl $(LAYOUT_TCL) $(SDC) $(NETLIST) $(SRAM_LEF) $(SRAM_LIB),)
+	$(call stamp,floorplan,next/flow/floorplan.tcl $(LAYOUT_TCL) $(SDC) $(NETLIST) $(SRAM_LEF) $(SRAM_LIB),)
 
 $(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.hash
-	$(call timed,floorplan,$(LAYOUT) flow/floorplan.tcl)
+	$(call timed,floorplan,$(LAYOUT) next/flow/floorplan.tcl)
 	$(call matched,floorplan)
 
 $(STAMPS)/power.hash: FORCE $(BUILD)/1_floorplan.odb
-	$(call stamp,power,flow/power.tcl $(LAYOUT_TCL) $(BUILD)/1_floorplan.odb,)
+	$(call stamp,power,next/flow/power.tcl $(LAYOUT_TCL) $(BUILD)/1_floorplan.odb,)
 
 $(BUILD)/2_power.odb: $(STAMPS)/power.hash
-	$(call timed,power,$(LAYOUT) flow/power.tcl)
+	$(call timed,power,$(LAYOUT) next/flow/power.tcl)
 
 $(STAMPS)/scan.hash: FORCE $(BUILD)/2_power.odb
-	$(call stamp,scan,flow/scan.tcl $(LAYOUT_TCL) $(BUILD)/2_power.odb,)
+	$(call stamp,scan,next/flow/scan.tcl $(LAYOUT_TCL) $(BUILD)/2_power.odb,)
 
 $(BUILD)/3_scan.odb: $(STAMPS)/scan.hash
-	$(call timed,scan,$(LAYOUT) flow/scan.tcl)
+	$(call timed,scan,$(LAYOUT) next/flow/scan.tcl)
 
 $(STAMPS)/place.hash: FORCE $(BUILD)/3_scan.odb
-	$(call stamp,place,flow/place.tcl $(LAYOUT_TCL) $(SDC) $(BUILD)/3_scan.odb,)
+	$(call stamp,place,next/flow/place.tcl $(LAYOUT_TCL) $(SDC) $(BUILD)/3_scan.odb,)
 
 $(BUILD)/4_place.odb $(BUILD)/placed.def $(BUILD)/placed.v &: $(STAMPS)/place.hash
-	$(call timed,place,$(LAYOUT) flow/place.tcl)
+	$(call timed,place,$(LAYOUT) next/flow/place.tcl)
 	$(call matched,place)
 	@head -2 $(BUILD)/reports/place_timing.rpt
 
 # Global route of the placement, judged for congestion before the clock tree
 $(STAMPS)/route_global.hash: FORCE $(BUILD)/4_place.odb
-	$(call stamp,route_global,flow/route_global.tcl $(LAYOUT_TCL) $(SDC) $(BUILD)/4_place.odb,)
+	$(call stamp,route_global,next/flow/route_global.tcl tools/routability.tcl $(LAYOUT_TCL) $(SDC) $(BUILD)/4_place.odb,)
 
 $(BUILD)/4_route_global.odb: $(STAMPS)/route_global.hash
-	$(call timed,route_global,$(LAYOUT) flow/route_global.tcl)
+	$(call timed,route_global,$(LAYOUT) next/flow/route_global.tcl)
 	@echo "route overflow $$($(ROUTE_OVERFLOW) $(BUILD)/reports/route_global.rpt)"
+	@echo "routability: $$($(ROUTABILITY) $(BUILD)/reports/routability.rpt)"
 	@head -2 $(BUILD)/reports/route_global_timing.rpt
 
 # =============================================================================
@@ -178,8 +179,8 @@ $(BUILD)/4_route_global.odb: $(STAMPS)/route_global.hash
 
 .PHONY: stitch cts route-guides route eco gds views layout layout-picture
 
-ROUTE_TCL := flow/settings_route.tcl flow/corners.tcl $(LAYOUT_TCL) $(SRAM_LIB_LIMITED)
-OPEN_TCL  := flow/extraction.tcl flow/extract.tcl flow/antennas.tcl flow/antenna_margin.py
+ROUTE_TCL := next/flow/settings_route.tcl next/flow/corners.tcl $(LAYOUT_TCL) $(SRAM_LIB_LIMITED)
+OPEN_TCL  := next/flow/extraction.tcl next/flow/extract.tcl next/flow/antennas.tcl next/flow/antenna_margin.py
 
 stitch:       $(BUILD)/5_stitch.odb
 cts:          $(BUILD)/6_cts.odb
@@ -188,42 +189,42 @@ route:        $(BUILD)/8_route.odb
 eco:          $(BUILD)/final.def
 
 $(STAMPS)/stitch.hash: FORCE $(BUILD)/4_place.odb
-	$(call stamp,stitch,flow/stitch.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/4_place.odb,)
+	$(call stamp,stitch,next/flow/stitch.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/4_place.odb,)
 
 $(BUILD)/5_stitch.odb $(BUILD)/scan_chains.tsv &: $(STAMPS)/stitch.hash
-	$(call timed,stitch,$(LAYOUT) flow/stitch.tcl)
+	$(call timed,stitch,$(LAYOUT) next/flow/stitch.tcl)
 
 $(STAMPS)/cts.hash: FORCE $(BUILD)/5_stitch.odb
-	$(call stamp,cts,flow/cts.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/5_stitch.odb,)
+	$(call stamp,cts,next/flow/cts.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/5_stitch.odb,)
 
 $(BUILD)/6_cts.odb: $(STAMPS)/cts.hash
-	$(call timed,cts,$(LAYOUT) flow/cts.tcl)
+	$(call timed,cts,$(LAYOUT) next/flow/cts.tcl)
 	$(call matched,cts)
 	@head -3 $(BUILD)/reports/cts_timing.rpt
 
 $(STAMPS)/route_guides.hash: FORCE $(BUILD)/6_cts.odb
-	$(call stamp,route_guides,flow/route_guides.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/6_cts.odb,)
+	$(call stamp,route_guides,next/flow/route_guides.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/6_cts.odb,)
 
 $(BUILD)/7_route_guides.odb: $(STAMPS)/route_guides.hash
-	$(call timed,route_guides,$(LAYOUT) flow/route_guides.tcl)
+	$(call timed,route_guides,$(LAYOUT) next/flow/route_guides.tcl)
 	$(call matched,route_guides)
 	@head -6 $(BUILD)/reports/route_guides_timing.rpt
 
 $(STAMPS)/route.hash: FORCE $(BUILD)/7_route_guides.odb
-	$(call stamp,route,flow/route.tcl tools/router.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/7_route_guides.odb,)
+	$(call stamp,route,next/flow/route.tcl tools/router.tcl tools/mend.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/7_route_guides.odb,)
 
 $(BUILD)/8_route.odb: $(STAMPS)/route.hash
-	$(call timed,route,$(LAYOUT) flow/route.tcl)
+	$(call timed,route,$(LAYOUT) next/flow/route.tcl)
 	$(call matched,route)
 	@$(ROUTE_RECORD) $(BUILD)/logs/route.log | tee $(BUILD)/reports/route_record.rpt
 	@head -7 $(BUILD)/reports/route_timing.rpt
 
 # Repair of the routed database on extracted parasitics, as an ECO round
 $(STAMPS)/eco.hash: FORCE $(BUILD)/8_route.odb
-	$(call stamp,eco,flow/eco.tcl tools/router.tcl $(OPEN_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/8_route.odb,)
+	$(call stamp,eco,next/flow/eco.tcl next/flow/pin_contacts.tcl tools/router.tcl $(OPEN_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/8_route.odb,)
 
 $(BUILD)/9_eco.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/eco.hash
-	$(call timed,eco,$(LAYOUT) flow/eco.tcl)
+	$(call timed,eco,$(LAYOUT) next/flow/eco.tcl)
 	$(call matched,eco)
 	@$(ROUTE_RECORD) $(BUILD)/logs/eco.log | tee $(BUILD)/reports/eco_route_record.rpt
 	@head -8 $(BUILD)/reports/eco_timing.rpt
@@ -240,10 +241,10 @@ PYTHON_EXE      ?= python3
 gds: $(BUILD)/final.gds $(BUILD)/final.png
 
 $(STAMPS)/gds.hash: FORCE $(BUILD)/final.def
-	$(call stamp,gds,flow/gds.py $(BUILD)/final.def $(SKY130_LYT) $(SKY130_CELL_GDS) $(SRAM_GDS) $(SRAM_LEF),)
+	$(call stamp,gds,next/flow/gds.py $(BUILD)/final.def $(SKY130_LYT) $(SKY130_CELL_GDS) $(SRAM_GDS) $(SRAM_LEF),)
 
 $(BUILD)/final.gds: $(STAMPS)/gds.hash
-	$(call timed,gds,$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --lyt $(SKY130_LYT) \
+	$(call timed,gds,$(PYTHON_EXE) next/flow/gds.py --def $(BUILD)/final.def --lyt $(SKY130_LYT) \
 	    --lef $(SKY130_TECH_LEF) $(SKY130_CELL_LEF) $(SRAM_LEF) \
 	    --gds $(SKY130_CELL_GDS) $(SRAM_GDS) --out $@)
 
@@ -251,32 +252,25 @@ placed-picture: $(BUILD)/placed.png
 
 # Drawn at 1 um a pixel, since the viewer leaves out cells narrower than a
 # pixel, and then scaled down to a small picture
-$(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
+$(BUILD)/placed.png: $(BUILD)/placed.def next/flow/picture.tcl
 	$(call timed,placed_picture,env QT_QPA_PLATFORM=offscreen PICTURE_TECH_LEF=$(SKY130_TECH_LEF) \
 	    PICTURE_CELL_LEF=$(SKY130_CELL_LEF) PICTURE_SRAM_LEF=$(SRAM_LEF) PICTURE_DEF=$(BUILD)/placed.def \
-	    PICTURE_RESOLUTION=1 PICTURE_FILE=$(BUILD)/placed_full.png openroad -no_init -exit flow/picture.tcl)
+	    PICTURE_RESOLUTION=1 PICTURE_FILE=$(BUILD)/placed_full.png openroad -no_init -exit next/flow/picture.tcl)
 	convert $(BUILD)/placed_full.png -resize 900x -colors 64 $@
 
-# The small picture of the released block, ECO 2, that the README shows, and
-# a close-up of one supply via stack of ECO 2 before and after it
-layout-picture: doc/layout.png doc/eco2_edge.png
+# The small picture of the block that the README shows
+layout-picture: doc/layout.png
 
-doc/eco2_edge.png: flow/picture_edge.py $(BUILD)/eco1/final.gds $(BUILD)/eco2/final.gds $(BUILD)/eco2/plan.tsv
-	QT_QPA_PLATFORM=offscreen $(PYTHON_EXE) flow/picture_edge.py --before $(BUILD)/eco1/final.gds \
-	    --after $(BUILD)/eco2/final.gds --plan $(BUILD)/eco2/plan.tsv --def $(BUILD)/eco2/final.def \
-	    --out $(BUILD)/eco2/edge.png
-	convert $(BUILD)/eco2/edge.before.png $(BUILD)/eco2/edge.after.png +append -resize 900x -colors 64 $@
-
-doc/layout.png: $(BUILD)/eco2/final.png
+doc/layout.png: $(BUILD)/final.png
 	convert $< -resize 600x -colors 64 $@
 
 $(STAMPS)/picture.hash: FORCE $(BUILD)/final.def
-	$(call stamp,picture,flow/picture.tcl $(BUILD)/final.def $(SRAM_LEF),)
+	$(call stamp,picture,next/flow/picture.tcl $(BUILD)/final.def $(SRAM_LEF),)
 
 $(BUILD)/final.png: $(STAMPS)/picture.hash
 	$(call timed,picture,env QT_QPA_PLATFORM=offscreen PICTURE_TECH_LEF=$(SKY130_TECH_LEF) \
 	    PICTURE_CELL_LEF=$(SKY130_CELL_LEF) PICTURE_SRAM_LEF=$(SRAM_LEF) PICTURE_DEF=$(BUILD)/final.def \
-	    PICTURE_RESOLUTION=2 PICTURE_FILE=$@ openroad -no_init -exit flow/picture.tcl)
+	    PICTURE_RESOLUTION=2 PICTURE_FILE=$@ openroad -no_init -exit next/flow/picture.tcl)
 
 # =============================================================================
 # Hand-off views
@@ -313,54 +307,54 @@ views: $(HANDOFF)/yucamane_irc.gds $(HANDOFF)/yucamane_irc.lef $(HANDOFF)/yucama
 
 # Parasitics of each corner, for both modes
 $(STAMPS)/handoff_spef.hash: FORCE $(BUILD)/final.def $(SRAM_LEF)
-	$(call stamp,handoff_spef,flow/extract.tcl flow/extraction.tcl flow/settings.tcl flow/settings_route.tcl \
+	$(call stamp,handoff_spef,next/flow/extract.tcl next/flow/extraction.tcl next/flow/settings.tcl next/flow/settings_route.tcl \
 	    $(BUILD)/final.def $(SRAM_LEF),)
 
 $(HANDOFF_SPEF): $(HANDOFF)/yucamane_irc_%.spef: $(STAMPS)/handoff_spef.hash
 	@mkdir -p $(HANDOFF)
 	$(call timed,extract_$*,env EXTRACT_DEF=$(BUILD)/final.def EXTRACT_CORNER=$* EXTRACT_SPEF=$@ \
-	    $(OPENROAD) flow/extract.tcl)
+	    $(OPENROAD) next/flow/extract.tcl)
 
 # The project's constraints on the final netlist, one corner a session as in
 # sign-off, give the reference pins of the port budgets and the constraints
 # as written that the hand-off SDC must match. The sign-off helper runs in
 # the open timer, because the layout tool's delays chose another pix_clk pin.
 $(STAMPS)/handoff_sdc.hash: FORCE $(BUILD)/final.v $(HANDOFF_SPEF) $(SRAM_LIB)
-	$(call stamp,handoff_sdc,flow/written_sdc.tcl flow/settings.tcl flow/settings_route.tcl $(SDC) $(SDC_HELPER) \
+	$(call stamp,handoff_sdc,next/flow/written_sdc.tcl next/flow/settings.tcl next/flow/settings_route.tcl $(SDC) $(SDC_HELPER) \
 	    $(BUILD)/final.v $(HANDOFF_SPEF) $(SRAM_LEF) $(SRAM_LIB),)
 
 $(REFERENCES): $(HANDOFF_WORK)/%.references: $(STAMPS)/handoff_sdc.hash
 	@mkdir -p $(HANDOFF_WORK)
 	$(call timed,references_$*,env FLOW_NETLIST=$(BUILD)/final.v VIEW_CORNER=$(call view_corner,$*) \
 	    SIGNOFF_MODE=$(call view_mode,$*) REFERENCE_PINS=$@ WRITTEN_SDC=$(HANDOFF_WORK)/$*.project.sdc \
-	    $(OPENROAD) flow/written_sdc.tcl)
+	    $(OPENROAD) next/flow/written_sdc.tcl)
 	$(call matched,references_$*)
 
 $(STAMPS)/handoff_generator.hash: FORCE
-	$(call stamp,handoff_generator,flow/handoff_sdc.py $(SDC),)
+	$(call stamp,handoff_generator,next/flow/handoff_sdc.py $(SDC),)
 
 $(HANDOFF_SDC): $(HANDOFF)/yucamane_irc_%.sdc: $(HANDOFF_WORK)/%.references $(STAMPS)/handoff_generator.hash
-	python3 flow/handoff_sdc.py --sdc $(SDC) --mode $(call view_mode,$*) --corner $(call view_corner,$*) \
+	python3 next/flow/handoff_sdc.py --sdc $(SDC) --mode $(call view_mode,$*) --corner $(call view_corner,$*) \
 	    --references $< --out $@
 
 $(VIEW_SDC): $(HANDOFF_WORK)/%.views.sdc: $(HANDOFF_WORK)/%.references $(STAMPS)/handoff_generator.hash
-	python3 flow/handoff_sdc.py --sdc $(SDC) --mode $(call view_mode,$*) --corner $(call view_corner,$*) \
+	python3 next/flow/handoff_sdc.py --sdc $(SDC) --mode $(call view_mode,$*) --corner $(call view_corner,$*) \
 	    --references $< --out $@ --no-drivers
 
 # Timing models, each view in a session of its own
 $(STAMPS)/handoff_views.hash: FORCE $(BUILD)/9_eco.odb $(SRAM_LEF) $(SRAM_LIB)
-	$(call stamp,handoff_views,flow/views.tcl $(ROUTE_TCL) $(BUILD)/9_eco.odb $(SRAM_LEF) $(SRAM_LIB),)
+	$(call stamp,handoff_views,next/flow/views.tcl $(ROUTE_TCL) $(BUILD)/9_eco.odb $(SRAM_LEF) $(SRAM_LIB),)
 
 $(HANDOFF_LIB): $(HANDOFF)/yucamane_irc_%.lib: $(HANDOFF_WORK)/%.views.sdc $(STAMPS)/handoff_views.hash
 	$(call timed,views_$*,env VIEW_CORNER=$(call view_corner,$*) VIEW_MODE=$(call view_mode,$*) VIEW_SDC=$< \
-	    $(LAYOUT) flow/views.tcl)
+	    $(LAYOUT) next/flow/views.tcl)
 	$(call matched,views_$*)
 
 # Scan chains traced in the final netlist, which must match the stitch record
 $(STAMPS)/handoff_scan.hash: FORCE $(BUILD)/final.v $(SCAN_CHAINS) $(SRAM_LEF)
-	$(call stamp,handoff_scan,flow/scan_views.py $(BUILD)/final.v $(SCAN_CHAINS) $(SKY130_CELL_LEF) $(SRAM_LEF),)
+	$(call stamp,handoff_scan,next/flow/scan_views.py $(BUILD)/final.v $(SCAN_CHAINS) $(SKY130_CELL_LEF) $(SRAM_LEF),)
 
-SCAN_VIEWS = python3 flow/scan_views.py --lef $(SKY130_CELL_LEF) $(SRAM_LEF)
+SCAN_VIEWS = python3 next/flow/scan_views.py --lef $(SKY130_CELL_LEF) $(SRAM_LEF)
 
 $(HANDOFF_SCAN) &: $(STAMPS)/handoff_scan.hash
 	@mkdir -p $(HANDOFF)
@@ -368,11 +362,11 @@ $(HANDOFF_SCAN) &: $(STAMPS)/handoff_scan.hash
 	    --stil $(HANDOFF)/yucamane_irc_scan.stil --tsv $(HANDOFF)/yucamane_irc_scan.tsv
 
 $(STAMPS)/abstract.hash: FORCE $(BUILD)/9_eco.odb $(SRAM_LEF)
-	$(call stamp,abstract,flow/abstract.tcl $(LAYOUT_TCL) $(BUILD)/9_eco.odb $(SRAM_LEF),)
+	$(call stamp,abstract,next/flow/abstract.tcl $(LAYOUT_TCL) $(BUILD)/9_eco.odb $(SRAM_LEF),)
 
 $(HANDOFF)/yucamane_irc.lef: $(STAMPS)/abstract.hash
 	@mkdir -p $(HANDOFF)
-	$(call timed,abstract,$(LAYOUT) flow/abstract.tcl)
+	$(call timed,abstract,$(LAYOUT) next/flow/abstract.tcl)
 
 $(HANDOFF)/yucamane_irc.gds: $(BUILD)/final.gds
 	@mkdir -p $(HANDOFF)
@@ -390,11 +384,11 @@ $(HANDOFF)/yucamane_irc.v: $(BUILD)/final.v
 # same as the project's constraints with the sign-off helper.
 $(WRITTEN_SDC): $(HANDOFF_WORK)/%.handoff.sdc: $(HANDOFF)/yucamane_irc_%.sdc
 	$(call timed,handoff_sdc_$*,env FLOW_NETLIST=$(BUILD)/final.v FLOW_SDC=$< VIEW_CORNER=$(call view_corner,$*) \
-	    WRITTEN_SDC=$@ $(OPENROAD) flow/written_sdc.tcl)
+	    WRITTEN_SDC=$@ $(OPENROAD) next/flow/written_sdc.tcl)
 	$(call matched,handoff_sdc_$*)
 
 check-handoff-sdc: $(WRITTEN_SDC) $(REFERENCES)
-	python3 flow/check_handoff_sdc.py \
+	python3 next/flow/check_handoff_sdc.py \
 	    $(foreach view,$(VIEWS),--compare $(view) $(HANDOFF_WORK)/$(view).project.sdc $(HANDOFF_WORK)/$(view).handoff.sdc)
 
 # The bad case is the func view at ss with the video output budget raised
@@ -407,8 +401,8 @@ check-handoff-sdc-bad: $(HANDOFF)/yucamane_irc_func_ss_100C_1v60.sdc $(HANDOFF_W
 	@cp $< $(HANDOFF_BAD)/yucamane_irc_func_ss_100C_1v60.sdc
 	@patch -s $(HANDOFF_BAD)/yucamane_irc_func_ss_100C_1v60.sdc < tests/cases/handoff_sdc_bad.patch
 	$(call timed,handoff_sdc_bad,env FLOW_NETLIST=$(BUILD)/final.v FLOW_SDC=$(HANDOFF_BAD)/yucamane_irc_func_ss_100C_1v60.sdc \
-	    VIEW_CORNER=ss_100C_1v60 WRITTEN_SDC=$(HANDOFF_BAD)/func_ss_100C_1v60.handoff.sdc $(OPENROAD) flow/written_sdc.tcl)
-	@if python3 flow/check_handoff_sdc.py --differences $(HANDOFF_BAD)/differences.txt \
+	    VIEW_CORNER=ss_100C_1v60 WRITTEN_SDC=$(HANDOFF_BAD)/func_ss_100C_1v60.handoff.sdc $(OPENROAD) next/flow/written_sdc.tcl)
+	@if python3 next/flow/check_handoff_sdc.py --differences $(HANDOFF_BAD)/differences.txt \
 	     --compare func_ss_100C_1v60 $(HANDOFF_WORK)/func_ss_100C_1v60.project.sdc \
 	     $(HANDOFF_BAD)/func_ss_100C_1v60.handoff.sdc > $(HANDOFF_BAD)/check.log 2>&1; then \
 	     cat $(HANDOFF_BAD)/check.log; echo "check-handoff-sdc-bad: the bad case passed"; exit 1; fi
@@ -443,197 +437,54 @@ check-scan-views-bad: $(BUILD)/final.v $(SCAN_CHAINS) $(SRAM_LEF)
 layout: eco gds views
 
 # =============================================================================
-# ECO 1: no accumulator access on lines after the 960th
-# =============================================================================
-
-# The RTL is frozen, so the fix is a patch in eco/eco1/ that make applies to
-# a copy of it. The copy is synthesized, the gate-level difference to the
-# frozen netlist goes into the routed block, and the ECO stage then repairs
-# and fills the block as it does the frozen one. The views are made by this
-# Makefile again, on the ECO's build folder.
-.PHONY: eco1 eco1-layout eco1-checks eco1-slots
-
-ECO1         := $(BUILD)/eco1
-ECO1_SOURCE  := $(ECO1)/source
-ECO1_SKY130  := $(patsubst %,$(ECO1_SOURCE)/%,$(RTL_SKY130))
-ECO1_NETLIST := $(ECO1)/synth/yucamane_irc.v
-SKY130_TYPICAL_LIB := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
-
-$(STAMPS)/eco1_source.hash: FORCE
-	$(call stamp,eco1_source,$(RTL_SKY130) eco/eco1/rtl.patch design.json,)
-
-$(ECO1_SKY130) $(ECO1)/design.json &: $(STAMPS)/eco1_source.hash
-	@rm -rf $(ECO1_SOURCE)
-	@mkdir -p $(ECO1_SOURCE)
-	cp -r rtl $(ECO1_SOURCE)/
-	patch -p1 -s -d $(ECO1_SOURCE) < eco/eco1/rtl.patch
-	sed -e 's|"rtl/|"$(ECO1_SOURCE)/rtl/|' design.json > $(ECO1)/design.json
-
-$(STAMPS)/eco1_synth.hash: FORCE $(ECO1_SKY130) $(SRAM_LIB)
-	$(call stamp,eco1_synth,$(ECO1_SKY130) tools/synth.tcl tools/tools.mk $(SDC) $(SRAM_LIB),$(PRED_POINTS))
-
-$(ECO1_NETLIST): $(STAMPS)/eco1_synth.hash
-	@mkdir -p $(ECO1)/synth
-	$(call timed,eco1_synth,env SYNTH_OUTPUT=$(ECO1)/synth PRED_POINTS=$(PRED_POINTS) SYNTH_THREADS=$(THREADS) \
-	    SYNTH_LIBERTY="$(SKY130_SLOW_LIB) $(SRAM_LIB)" SYNTH_TECH_LEF=$(SKY130_TECH_LEF) \
-	    SYNTH_DONT_USE="$(SKY130_DONT_USE)" SYNTH_SOURCES="$(ECO1_SKY130)" SYNTH_SDC=$(SDC) $(SYNTH))
-
-# The patch: every register whose next state differs takes a cone of new
-# cells, which reuse the frozen netlist's nets wherever one is proved equal.
-$(STAMPS)/eco1_patch.hash: FORCE $(NETLIST) $(ECO1_NETLIST)
-	$(call stamp,eco1_patch,flow/eco_patch.py $(NETLIST) $(ECO1_NETLIST) $(SKY130_TYPICAL_LIB),)
-
-$(ECO1)/patch.tsv: $(STAMPS)/eco1_patch.hash
-	python3 flow/eco_patch.py --frozen $(NETLIST) --changed $(ECO1_NETLIST) --liberty $(SKY130_TYPICAL_LIB) \
-	    --prefix eco1 --out $@
-
-# The patch on the routed block, routed, as the ECO's start
-# The new register joins a scan chain, so the patch also writes the ECO's
-# stitch record.
-$(STAMPS)/eco1_apply.hash: FORCE $(BUILD)/9_eco.odb $(ECO1)/patch.tsv $(SCAN_CHAINS)
-	$(call stamp,eco1_apply,flow/eco_apply.tcl tools/router.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/9_eco.odb \
-	    $(ECO1)/patch.tsv $(SCAN_CHAINS),)
-
-$(ECO1)/8_route.odb $(ECO1)/scan_chains.tsv &: $(STAMPS)/eco1_apply.hash
-	@mkdir -p $(ECO1)/views $(ECO1)/reports
-	cp $(SRAM_LEF) $(SRAM_LIB) $(SRAM_LIB_LIMITED) $(ECO1)/views/
-	$(call timed,eco1_apply,env FLOW_BUILD=$(ECO1) ECO_START=$(BUILD)/9_eco.odb ECO_PATCH=$(ECO1)/patch.tsv \
-	    ECO_CHAINS_IN=$(SCAN_CHAINS) ECO_CHAINS_OUT=$(ECO1)/scan_chains.tsv $(LAYOUT) flow/eco_apply.tcl)
-	$(call matched,eco1_apply)
-	@$(ROUTE_RECORD) $(BUILD)/logs/eco1_apply.log | tee $(ECO1)/reports/eco_apply_route_record.rpt
-	@head -5 $(ECO1)/reports/eco_apply.rpt
-
-# Repair, antennas and fill, as in the frozen block
-$(STAMPS)/eco1_repair.hash: FORCE $(ECO1)/8_route.odb
-	$(call stamp,eco1_repair,flow/eco.tcl tools/router.tcl $(OPEN_TCL) $(ROUTE_TCL) $(SDC) $(ECO1)/8_route.odb,)
-
-$(ECO1)/9_eco.odb $(ECO1)/final.def $(ECO1)/final.v &: $(STAMPS)/eco1_repair.hash
-	$(call timed,eco1_repair,env FLOW_BUILD=$(ECO1) $(LAYOUT) flow/eco.tcl)
-	$(call matched,eco1_repair)
-	@$(ROUTE_RECORD) $(BUILD)/logs/eco1_repair.log | tee $(ECO1)/reports/eco_route_record.rpt
-	@head -8 $(ECO1)/reports/eco_timing.rpt
-
-# The ECO's own stages are held as built in the Makefile run on its folder
-ECO1_HELD  = BUILD=$(ECO1) VERIFY=$(VERIFY)/eco1 -o $(ECO1)/9_eco.odb -o $(ECO1)/final.def -o $(ECO1)/final.v \
-             -o $(ECO1)/scan_chains.tsv -o $(ECO1_NETLIST)
-
-eco1-layout: $(ECO1)/9_eco.odb $(ECO1)/final.def $(ECO1)/final.v $(ECO1)/scan_chains.tsv $(ECO1)/design.json
-	$(MAKE) gds views $(ECO1_HELD)
-
-eco1: eco1-layout
-
-# The project's own checks on the ECO's layout, netlist and views
-eco1-checks: eco1-layout
-	$(CHECK_FLOORPLAN) --def $(ECO1)/final.def --start $(BUILD)/placed.def
-	$(MAKE) scan-sim xsim-final check-handoff-sdc check-scan-views $(ECO1_HELD)
-
-
-# =============================================================================
-# ECO 2: supply shapes inside the die, metal only
-# =============================================================================
-
-# The grid's outer rails lie on the die's north and south edges, and so did
-# their via stacks to the met4 straps and the straps' ends, 0.24 um past the
-# die. ECO 2 plans a stack inside the die for each one, clear of signal wires
-# and cells' shapes, replaces them on ECO 1's routed block and cuts the straps
-# and rails at the edge. No cell, signal wire or pin changes: the stage fails
-# if the netlist it writes differs from ECO 1's by a byte.
-.PHONY: eco2 eco2-layout eco2-checks eco2-bad
-
-ECO2 := $(BUILD)/eco2
-
-$(STAMPS)/eco2_plan.hash: FORCE $(ECO1)/final.def
-	$(call stamp,eco2_plan,flow/eco_trim_plan.py $(ECO1)/final.def $(SKY130_TECH_LEF) $(SKY130_CELL_LEF),)
-
-$(ECO2)/plan.tsv: $(STAMPS)/eco2_plan.hash
-	@mkdir -p $(ECO2)
-	python3 flow/eco_trim_plan.py --def $(ECO1)/final.def --tech-lef $(SKY130_TECH_LEF) \
-	    --cell-lef $(SKY130_CELL_LEF) --out $@
-
-$(STAMPS)/eco2_trim.hash: FORCE $(ECO1)/9_eco.odb $(ECO2)/plan.tsv
-	$(call stamp,eco2_trim,flow/eco_trim.tcl flow/settings_route.tcl $(LAYOUT_TCL) $(ECO1)/9_eco.odb \
-	    $(ECO2)/plan.tsv,)
-
-$(ECO2)/9_eco.odb $(ECO2)/final.def $(ECO2)/final.v &: $(STAMPS)/eco2_trim.hash $(ECO1)/final.v
-	@mkdir -p $(ECO2)/views $(ECO2)/reports
-	cp $(SRAM_LEF) $(SRAM_LIB) $(SRAM_LIB_LIMITED) $(ECO2)/views/
-	$(call timed,eco2_trim,env FLOW_BUILD=$(ECO2) ECO_START=$(ECO1)/9_eco.odb ECO_PLAN=$(ECO2)/plan.tsv \
-	    $(LAYOUT) flow/eco_trim.tcl)
-	@cat $(ECO2)/reports/eco_trim.rpt
-	@cmp $(ECO1)/final.v $(ECO2)/final.v || { echo "eco2: the netlist differs from ECO 1's"; rm -f $@; exit 1; }
-
-# The scan chains and the synthesized netlist are ECO 1's
-$(ECO2)/scan_chains.tsv: $(ECO1)/scan_chains.tsv
-	@mkdir -p $(ECO2)
-	cp $< $@
-
-$(ECO2)/synth/yucamane_irc.v: $(ECO1_NETLIST)
-	@mkdir -p $(ECO2)/synth
-	cp $< $@
-
-ECO2_HELD  = BUILD=$(ECO2) VERIFY=$(VERIFY)/eco2 -o $(ECO2)/9_eco.odb -o $(ECO2)/final.def -o $(ECO2)/final.v \
-             -o $(ECO2)/scan_chains.tsv -o $(ECO2)/synth/yucamane_irc.v
-
-eco2-layout: $(ECO2)/9_eco.odb $(ECO2)/final.def $(ECO2)/final.v $(ECO2)/scan_chains.tsv \
-             $(ECO2)/synth/yucamane_irc.v
-	$(MAKE) gds views $(ECO2_HELD)
-
-eco2: eco2-layout
-
-# The stage's bad case: a plan without the last stack of the real plan must
-# stop it before it writes anything
-eco2-bad: $(ECO2)/plan.tsv $(ECO2)/9_eco.odb
-	@mkdir -p $(ECO2)/bad $(BUILD)/logs
-	@sed '$$d' $(ECO2)/plan.tsv > $(ECO2)/bad/plan.tsv
-	@cp -r $(ECO2)/views $(ECO2)/bad/
-	@if env FLOW_BUILD=$(ECO2)/bad ECO_START=$(ECO1)/9_eco.odb ECO_PLAN=$(ECO2)/bad/plan.tsv \
-	     $(LAYOUT) flow/eco_trim.tcl > $(BUILD)/logs/eco2_bad.log 2>&1; then \
-	     echo "eco2-bad: the stage ran with a stack missing from its plan"; exit 1; fi
-	@grep -q "the plan's stacks .* are not those of the database" $(BUILD)/logs/eco2_bad.log || \
-	     { tail -5 $(BUILD)/logs/eco2_bad.log; echo "eco2-bad: the stage did not report the missing stack"; exit 1; }
-	@test ! -e $(ECO2)/bad/final.def || { echo "eco2-bad: the stage wrote a DEF"; exit 1; }
-	@echo "eco2-bad: a plan without one stack stops the stage"
-
-# The final floorplan and footprint check, the stage's bad case, and the
-# hand-off checks on the ECO's views. The shift and four-state simulations
-# of ECO 1's netlist stand for ECO 2's, which is the same file.
-eco2-checks: check-floorplan-final check-floorplan-final-bad eco2-bad
-	$(MAKE) check-handoff-sdc check-scan-views $(ECO2_HELD)
-
-
-# =============================================================================
 # Checks
 # =============================================================================
 
-CHECK_FLOORPLAN = python3 flow/check_floorplan.py --settings flow/settings.tcl \
+CHECK_FLOORPLAN = python3 next/flow/check_floorplan.py --settings next/flow/settings.tcl \
                   --lef $(SKY130_CELL_LEF) $(SRAM_LEF)
 
 check-floorplan: $(BUILD)/placed.def
 	$(CHECK_FLOORPLAN) --def $(BUILD)/placed.def
 
-# The final layout, ECO 2, whose starting utilization is that of its placed
-# cells, with its footprint: no shape of its DEF, of its GDS's top cell or of
-# its abstract outside the die, and supply pins on met5 only
-CHECK_FOOTPRINT = $(PYTHON_EXE) flow/check_floorplan.py --settings flow/settings.tcl \
+# The final layout, with the starting utilization of its placed cells, its
+# edge registers and its footprint: no shape of its DEF, of its GDS or of its
+# abstract outside the die, and supply pins on met5 only
+CHECK_FOOTPRINT = $(PYTHON_EXE) next/flow/check_floorplan.py --settings next/flow/settings.tcl \
                   --lef $(SKY130_CELL_LEF) $(SRAM_LEF) --footprint --tech-lef $(SKY130_TECH_LEF)
 
-check-floorplan-final: eco2-layout $(BUILD)/placed.def
-	$(CHECK_FOOTPRINT) --def $(ECO2)/final.def --start $(BUILD)/placed.def --gds $(ECO2)/final.gds \
-	    --abstract $(ECO2)/handoff/yucamane_irc.lef
+check-floorplan-final: layout $(BUILD)/placed.def
+	$(CHECK_FOOTPRINT) --def $(BUILD)/final.def --start $(BUILD)/placed.def --gds $(BUILD)/final.gds \
+	    --abstract $(HANDOFF)/yucamane_irc.lef
 
-# The bad case is release 1.0's layout, ECO 1, whose supply shapes reach past
-# the die in its DEF, GDS and abstract; each must be reported.
-check-floorplan-final-bad: eco1-layout $(BUILD)/placed.def
-	@mkdir -p $(BUILD)/logs
-	@if $(CHECK_FOOTPRINT) --def $(ECO1)/final.def --start $(BUILD)/placed.def --gds $(ECO1)/final.gds \
-	     --abstract $(ECO1)/handoff/yucamane_irc.lef > $(BUILD)/logs/check_floorplan_final_bad.log; then \
+# The bad case is a copy of the final layout with one cell of the bottom row
+# moved onto the die's edge, in its DEF and GDS, and one capture register moved
+# away from its macro in the DEF; each fault must be reported.
+FLOORPLAN_BAD := $(BUILD)/floorplan_bad
+
+check-floorplan-final-bad: layout $(BUILD)/placed.def
+	@mkdir -p $(FLOORPLAN_BAD) $(BUILD)/logs
+	$(PYTHON_EXE) tests/floorplan_final_bad.py --def $(BUILD)/final.def --gds $(BUILD)/final.gds \
+	    --edits tests/cases/floorplan_final_bad.txt --out $(FLOORPLAN_BAD)
+	@if $(CHECK_FOOTPRINT) --def $(FLOORPLAN_BAD)/final.def --start $(BUILD)/placed.def --gds $(FLOORPLAN_BAD)/final.gds \
+	     --abstract $(HANDOFF)/yucamane_irc.lef > $(BUILD)/logs/check_floorplan_final_bad.log; then \
 	     cat $(BUILD)/logs/check_floorplan_final_bad.log; echo "check-floorplan-final-bad: the bad case passed"; \
 	     exit 1; fi
-	@for found in 'shapes of the DEF leave the die' "GDS's top cell has" 'of the abstract lie outside'; do \
-	     grep -q "^FAIL footprint: .*$$found" $(BUILD)/logs/check_floorplan_final_bad.log || \
+	@for found in 'cell shapes of the DEF leave the die' 'instances of the GDS draw past the die' \
+	              'registers: .* stands .* from u_grid_3.u_macro/dout0'; do \
+	     grep -q "^FAIL .*$$found" $(BUILD)/logs/check_floorplan_final_bad.log || \
 	     { cat $(BUILD)/logs/check_floorplan_final_bad.log; \
 	       echo "check-floorplan-final-bad: no failure '$$found'"; exit 1; }; done
-	@echo "check-floorplan-final-bad: the DEF, GDS and abstract of ECO 1 each fail the footprint check"
+	@echo "check-floorplan-final-bad: the cell on the edge and the far capture register are reported"
+
+# The pin-contact stage must stop on a contact whose point no met1 wire of
+# its net reaches (tests/pin_contacts_bad.tcl).
+pin-contacts-bad: $(BUILD)/9_eco.odb
+	@mkdir -p $(BUILD)/logs
+	@if $(LAYOUT) tests/pin_contacts_bad.tcl > $(BUILD)/logs/pin_contacts_bad.log 2>&1; then \
+	     tail -5 $(BUILD)/logs/pin_contacts_bad.log; echo "pin-contacts-bad: the stage took the contact"; exit 1; fi
+	@grep -q 'pin contacts: no met1 wire of the net reaches the contact' $(BUILD)/logs/pin_contacts_bad.log || \
+	     { tail -5 $(BUILD)/logs/pin_contacts_bad.log; echo "pin-contacts-bad: no stop on the contact"; exit 1; }
+	@echo "pin-contacts-bad: the stage stops on a contact that no met1 wire reaches"
 
 # The bad case holds one fault of each kind, and each must be reported.
 check-floorplan-bad: $(SRAM_LEF)
@@ -657,7 +508,7 @@ equivalence: $(BUILD)/placed.v
 	    $(SKY130_SLOW_LIB) $(SRAM_LIB) -- $(RTL_SKY130))
 
 early: $(BUILD)/placed.def
-	signoff run signoff/yucamane_irc.toml --early $(BUILD)/placed.def
+	signoff run next/signoff/yucamane_irc.toml --early $(BUILD)/placed.def --out build/signoff/next_early
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -666,7 +517,7 @@ clean-flow:
 # Tests
 # =============================================================================
 
-.PHONY: model-test bench early-ihp ci sim slots slots-bad eco1-slots
+.PHONY: model-test bench early-ihp ci sim slots slots-bad
 
 # One run of the testbench by hand (TEST=NAME, SEED=N). The kit's SRAM model
 # prints every access, so the run takes a quiet copy from the build folder.
@@ -680,7 +531,7 @@ $(SRAM_MODEL_QUIET): $(SRAM_KIT)/verilog/$(SRAM).v
 
 sim: $(SRAM_MODEL_QUIET)
 	@mkdir -p $(BUILD)/sim
-	sed -e 's|.*sky130_sram_macros/verilog/.*|$(SRAM_MODEL_QUIET)|' tb/files.f > $(BUILD)/sim/files.f
+	sed -e 's|.*sky130_sram_macros/verilog/.*|$(SRAM_MODEL_QUIET)|' -e 's|^rtl/|next/rtl/|' tb/files.f > $(BUILD)/sim/files.f
 	$(SIM) -f $(BUILD)/sim/files.f --top yucamane_irc_tb --seed $(SEED) +test=$(TEST) +seed=$(SEED) +period_ns=12.755
 
 model-test:
@@ -689,7 +540,7 @@ model-test:
 # Every run of the testbench with the schedule check bound into the RTL, to
 # build/verify/schedule. The design's own bench may not reach inside the
 # block, so the check has a source list of its own and no netlist run.
-SCHEDULE       ?= build/verify/schedule
+SCHEDULE       ?= $(BUILD)/verify/schedule
 SCHEDULE_RUNS  := workload:1 resets:3 vblank_min:4 windows:5 geometry:6 tables:8 regs:9
 SCHEDULE_LIMIT ?= 300
 
@@ -708,7 +559,7 @@ endef
 
 $(SCHEDULE)/files.f: tb/files.f tb/irc_schedule_check.sv $(SRAM_MODEL_QUIET)
 	@mkdir -p $(dir $@)
-	sed -e 's|.*sky130_sram_macros/verilog/.*|$(SRAM_MODEL_QUIET)|' tb/files.f > $@
+	sed -e 's|.*sky130_sram_macros/verilog/.*|$(SRAM_MODEL_QUIET)|' -e 's|^rtl/|next/rtl/|' tb/files.f > $@
 	echo tb/irc_schedule_check.sv >> $@
 
 slots: $(SCHEDULE)/files.f
@@ -721,48 +572,37 @@ slots: $(SCHEDULE)/files.f
 slots-bad: $(SCHEDULE)/files.f
 	@rm -rf $(SCHEDULE)/bad
 	@mkdir -p $(SCHEDULE)/bad
-	@cp -r rtl $(SCHEDULE)/bad/
+	@cp -r next/rtl $(SCHEDULE)/bad/
 	@patch -p1 -s -d $(SCHEDULE)/bad < tests/cases/select_stuck.patch
-	@sed -e 's|^rtl/|$(SCHEDULE)/bad/rtl/|' $(SCHEDULE)/files.f > $(SCHEDULE)/bad/files.f
+	@sed -e 's|^next/rtl/|$(SCHEDULE)/bad/rtl/|' $(SCHEDULE)/files.f > $(SCHEDULE)/bad/files.f
 	$(call schedule_runs,$(SCHEDULE)/bad,$(SCHEDULE)/bad/files.f,workload:1)
 	@bash tests/verdict.sh slots-bad BENCH $(SCHEDULE)/bad/workload \
 	    --expect 'SLOT ERROR: u_acc_a_lo select 1 in slot 1' \
 	    --expect 'SLOT ERROR: u_acc_a_lo select 1 with the pixel side in reset'
 
-# The same runs on the RTL with ECO 1
-eco1-slots: $(SCHEDULE)/files.f $(ECO1_SKY130)
-	@mkdir -p $(SCHEDULE)/eco1
-	@sed -e 's|^rtl/|$(ECO1_SOURCE)/rtl/|' $(SCHEDULE)/files.f > $(SCHEDULE)/eco1/files.f
-	$(call schedule_runs,$(SCHEDULE)/eco1,$(SCHEDULE)/eco1/files.f,$(SCHEDULE_RUNS))
-	@bash tests/verdict.sh eco1-slots BENCH --require '^SLOTS checking' \
-	    $(foreach run,$(SCHEDULE_RUNS),$(SCHEDULE)/eco1/$(firstword $(subst :, ,$(run))))
-
 bench:
-	signoff run signoff/yucamane_irc.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
+	signoff run next/signoff/yucamane_irc.toml --only lock,design,bench,coverage,mutants --out build/signoff/next_bench
 
 # The IHP reference is never placed, so its early sign-off reads the
 # synthesized netlist
 early-ihp: $(NETLIST_IHP)
-	signoff run signoff/yucamane_irc_ihp.toml --early $(NETLIST_IHP) --out build/signoff/ihp_early
+	signoff run next/signoff/yucamane_irc_ihp.toml --early $(NETLIST_IHP) --out build/signoff/next_ihp_early
 
 # Every landing: model, bench and mutants, the flow through placement with
 # its checks, equivalence of the placed netlist, and the early sign-off of
 # both kits.
 ci: model-test bench place check-floorplan check-floorplan-bad equivalence early synth-ihp early-ihp \
-    xsim xsim-bad slots-bad eco1-slots next-ci
+    xsim xsim-bad slots slots-bad
 
-# Sign-off of every level from the sources: the frozen layout, ECO 1 and
-# ECO 2 to GDS and their views, the project's own checks on them, the sign-off
-# command's release run on the layout of ECO 2, the IHP reference netlist,
-# and the slot-schedule check on the RTL with ECO 1. The record of the
-# sign-off figures holds those of ECO 2, so the earlier layouts are not
-# signed off here again.
+# Sign-off from the sources: the layout to GDS and its views, the project's
+# own checks on them, the sign-off command's release run, the IHP reference
+# netlist, and the slot-schedule check on the RTL
 .PHONY: signoff
-signoff: layout check-floorplan check-floorplan-bad scan-sim scan-sim-bad xsim xsim-bad \
-         xsim-final xsim-final-bad check-handoff-sdc check-handoff-sdc-bad check-scan-views check-scan-views-bad \
-         eco1-checks eco1-slots eco2-checks synth-ihp
-	signoff run signoff/yucamane_irc_eco2.toml --release --out build/signoff/release
-	signoff run signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size --out build/signoff/ihp
+signoff: layout check-floorplan check-floorplan-bad check-floorplan-final check-floorplan-final-bad \
+         scan-sim scan-sim-bad xsim xsim-bad xsim-final xsim-final-bad check-handoff-sdc check-handoff-sdc-bad \
+         check-scan-views check-scan-views-bad slots slots-bad synth-ihp
+	signoff run next/signoff/yucamane_irc.toml --release --out build/signoff/next_release
+	signoff run next/signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size --out build/signoff/next_ihp
 
 # =============================================================================
 # Scan shift and four-state simulations
@@ -770,7 +610,7 @@ signoff: layout check-floorplan check-floorplan-bad scan-sim scan-sim-bad xsim x
 
 .PHONY: scan-sim scan-sim-bad xsim xsim-bad xsim-final xsim-final-bad
 
-VERIFY        ?= build/verify
+VERIFY        ?= $(BUILD)/verify
 SCAN_DATABASE ?= $(BUILD)/9_eco.odb
 SIM_LIMIT     ?= 300
 
@@ -825,12 +665,12 @@ xsim: $(SRAM_MODEL_QUIET) $(XSIM_NETLIST)
 
 # A copy of the RTL without the resets of the register port's request level
 # and of the pixel side's VS flag
-XSIM_BAD_RTL = $(patsubst rtl/%,$(VERIFY)/xsim/bad/rtl/%,$(RTL_SKY130))
+XSIM_BAD_RTL = $(patsubst next/rtl/%,$(VERIFY)/xsim/bad/rtl/%,$(RTL_SKY130))
 
 xsim-bad: $(SRAM_MODEL_QUIET)
 	@rm -rf $(VERIFY)/xsim/bad
 	@mkdir -p $(VERIFY)/xsim/bad
-	@cp -r rtl $(VERIFY)/xsim/bad/
+	@cp -r next/rtl $(VERIFY)/xsim/bad/
 	@patch -p1 -s -d $(VERIFY)/xsim/bad < tests/cases/xsim_no_reset.patch
 	$(call run_bench,$(VERIFY)/xsim/bad,xsim_tb,$(XSIM_BAD_RTL) $(XSIM_MODELS) tests/xsim_tb.sv)
 	@bash tests/verdict.sh xsim-bad XSIM $(VERIFY)/xsim/bad \
@@ -855,19 +695,3 @@ xsim-final-bad: $(SRAM_MODEL_QUIET) $(XSIM_FINAL)
 	    tests/xsim_tb.sv +unchecked_scan_out)
 	@bash tests/verdict.sh xsim-final-bad XSIM $(VERIFY)/xsim/final_bad \
 	    --expect 'XSIM ERROR: reg_ack is [xXzZ]' --expect 'XSIM ERROR: vout_hs is [xXzZ]'
-
-# =============================================================================
-# Release 1.1
-# =============================================================================
-
-# Release 1.1 has its sources, scripts and build folder of its own, under
-# next/ and build/next, until it replaces release 1.0.1: make next-TARGET
-# runs TARGET of its Makefile. Every landing checks its slot schedule, its
-# placement with its floorplan checks and the routability of its placement.
-.PHONY: next-ci
-
-next-ci:
-	$(MAKE) -f next/Makefile slots slots-bad place check-floorplan check-floorplan-bad route-global
-
-next-%:
-	$(MAKE) -f next/Makefile $*

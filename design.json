@@ -1,8 +1,8 @@
 {
   "top": "yucamane_irc",
   "files": [
-    "rtl/*.sv",
-    "rtl/sky130/*.sv"
+    "next/rtl/*.sv",
+    "next/rtl/sky130/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -57,7 +57,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "Makefile",
+    "config": "next/Makefile",
     "sdc": [
       "constraints/yucamane_irc.sdc"
     ]

@@ -1,8 +1,8 @@
 {
   "top": "yucamane_irc",
   "files": [
-    "rtl/*.sv",
-    "rtl/ihp/*.sv"
+    "next/rtl/*.sv",
+    "next/rtl/ihp/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -57,7 +57,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "Makefile",
+    "config": "next/Makefile",
     "sdc": [
       "constraints/yucamane_irc.sdc"
     ]

@@ -1,10 +1,10 @@
 .. ===========================================================================
-.. floorplan.rst : outline, macros, channels, regions, pins and grid
+.. floorplan.rst : release 1.1 outline, channels, regions, pins and grid
 .. ===========================================================================
 
-=======================
-Yucamane-IRC floorplan
-=======================
+===================================
+Yucamane-IRC floorplan, release 1.1
+===================================
 
 1. Design
 =========
@@ -18,71 +18,58 @@ leaves on the east edge below the keep-out. The register port lies on the
 south edge at the foot of the east channel, and the test port at the foot of
 the west channel.
 
-The free slot beside the keep-out is the table area. It holds the current
-predictor and the pixel side of the compensator, each with its own tables.
-The four accumulator macros face the lower channel on both sides of the east
-channel, and the accumulator is placed in the east channel between them.
-The west channel is only wide enough for the control pins that face it, so
-the east channel takes the rest of the width. The grid macros hold the west
-column and the north-centre slot, and the grid side of the compensator and
-the relaxation stand in the upper channel where the grid macros' data pins
-meet. The register file and the register port stand in the east channel.
+Release 1.1 keeps the outline, the slots, the channel widths and the pin
+sides of release 1.0.1 and changes five things, each derived below. The
+core is inset from the die, so that no cell, rail, via or strap reaches past
+it (section 2). The placer is held to a lower density in the west channel
+beside u_grid_2 and in the lower channel across the centre column, which
+carry traffic between the macro groups (section 4.3). The pins are spread
+over their ranges (section 6). Every register at a port of the block, and
+every capture register at an SRAM's data output, is placed at its pin
+(section 6). The global route keeps back a share of each layer that the
+detailed router of release 1.0.1 was measured not to fill (section 10).
 
-The floorplan is made by the layout's floorplan stage from the synthesized
-netlist, so the outline follows the measured cell area. The figures below
-are those of the run recorded in "Consolidated east channel" (runs), at
-PRED_POINTS = 33.
-
-The placed layout is shown below. The grey area is the table area, and the
-dark square in its corner the keep-out. The picture is written by
-``make placed-picture`` and copied here.
-
-.. image:: floorplan_placed.png
+The figures below come from the trials recorded in "Release 1.1 floorplan"
+(runs), at PRED_POINTS = 33, and from the release's own build.
 
 2. Outline
 ==========
 
-The core and the die coincide. The core area is derived from the area of the
-standard cells at the first placement:
+The die is the frozen outline of 2,235.60 x 1,398.08 um. The core is inset
+from it by two sites (0.92 um) at the west and east and by one row
+(2.72 um) at the south and north. One rail width (0.48 um) would be enough,
+because the outer rails, their via stacks, the straps' ends and the cells'
+wells and implants then end at least 0.24 um inside the die. Whole sites and
+rows keep the rows on the same site and row grid as the die's origin.
 
-.. code-block:: text
-
-   core area   = cell area / 0.44 + macro area + keep-out area
-   core height = sqrt(core area / 1.6), rounded to whole rows of 2.72 um
-   core width  = core area / core height, rounded to whole sites of 0.46 um
-
-The cell area counts every cell of the netlist, with each flip-flop at the
-area of the scan flip-flop that replaces it before placement, and the 104
-SRAM pin drivers of section 9. Taps are not counted. The measured figures
-are given in the next table.
+The starting utilization is the cell area over the core less the macros and
+the keep-out, as the next table gives it.
 
 =================================  ==================
 Quantity                           Value
 =================================  ==================
-Cell area                          355,998 um2
+Cell area (scan flip-flops)        356,144 um2
 Macro area (8 x 683.1 x 416.54)    2,276,308 um2
 Keep-out area                      40,000 um2
-Core                               2,235.60 x 1,398.08 um
-Aspect ratio                       1.599
-Starting utilization               44.0%
+Die                                2,235.60 x 1,398.08 um
+Core                               (0.92, 2.72) to (2,234.68, 1,395.36) um
+Starting utilization               44.8%
 =================================  ==================
 
-The starting utilization is the cell area over the core less the macros and
-the keep-out. The floorplan check holds the placed design to it within one
-point, counting the netlist's own cells and leaving out taps and the
-buffers that placement adds.
+The cell area counts every cell of the netlist, with each flip-flop at the
+area of the scan flip-flop that replaces it, and the 104 SRAM pin drivers.
+The floorplan stage stops if the cells would fill more than 45% of the
+core. The floorplan check holds the placed design to 44% within one point.
+The inset costs 0.4 point against release 1.0.1's core of the whole die,
+and the register that the RTL gained a little more, so the block starts
+0.8 point over the requirements' 44%, within the check's tolerance.
 
 3. Macros
 =========
 
-Port 0 of the SRAM has its data, write-mask and two lowest address pins on
-the macro's south edge (met4), and its control pins (clk0, csb0, web0,
-addr0[8:2]) on its west edge (met3), 40 to 185 um above the south-west
-corner. Port 1 is tied off. Its inputs are clk1 and two addr1 pins on the
-north edge, five addr1 pins and csb1 on the east edge, and two addr1 pins on
-the south edge. Each macro is turned so that its port-0 data pins face a
-horizontal channel and its control pins face a vertical channel. The slots
-and orientations are listed in the next table.
+The slots and orientations are those of release 1.0.1, listed in the next
+table. Port 0 of each macro faces a horizontal channel with its data pins
+and a vertical channel with its control pins.
 
 =====  ==============  ===========  ===================  ===================
 Slot   Instance        Orientation  Data pins face       Control pins face
@@ -97,177 +84,235 @@ SC     u_acc_b_lo      R180         lower channel        east channel
 SE     u_acc_b_hi      MX           lower channel        east channel
 =====  ==============  ===========  ===================  ===================
 
-The north-east slot holds no macro, but the keep-out and the table area of
-section 5. No port-0 pin faces the block edge. The west column turns its
-control pins to the west channel, and the other five macros to the east
-channel.
-
-The accumulator macros stand in two pairs across the lower channel, the low
-words of both banks in the centre column and the high words in the east
-column. Within a pair the two macros have the same mirror, so bit i of bank
-A's word lies opposite bit i of bank B's, and the bank select and the shared
-write data run across the channel, not along it. Both pairs turn their data
-pins towards the east channel, where the accumulator combines the two
-halves. The grid macros take the west column and the north-centre slot, and
-three of them face the upper channel.
+The keep-out leaves the north-east slot free, so the slots can only be
+permuted among the other eight. Putting the four accumulator macros in the
+south-west quadrant, with the accumulator at the crossing of the west and
+lower channels, and the grid macros round the free slot, raised the global
+route's overflow after placement from 9,015 to 19,108 tracks (trial C1). The
+grid side of the compensator then reads two grid macros on the far side of
+the block, and the accumulator's two pairs need a west channel as wide as
+the east one, which the width does not allow.
 
 Each macro row is placed with its top edge 0.8 um above a multiple of
-6.9 um, the global-route grid of 15 met2 tracks, where SRAM columns have
-routed clean.
+6.9 um, the global-route grid of 15 met2 tracks. The outer rows and
+columns stand at least 3.4 um from the die's edge, as in release 1.0.1, so
+the inset core costs the channels nothing. No row fits between an outer
+macro and the core's edge, so the tie cell of each port-1 pin that faces
+the edge stands on the macro's far side, and its net runs about 410 um
+round the macro. The ECO stage's antenna repair holds these nets, as it
+did in release 1.0.1.
 
-The kit's LEF of the SRAM gives its inputs no antenna gate area. The layout
-and sign-off read a run-time copy that gives each input 0.06 um2, an
-assumed figure, so that long wires into the macro are judged at all. Each
-din0 net of an accumulator pair joins the facing pins of both banks, so
-its wire across the lower channel ends on two such gates.
+4. Channels
+===========
 
-4. Channels and margins
-=======================
+4.1 Widths
+----------
 
-4.1 Margins
------------
+The channel widths are those of release 1.0.1, given in the next table. The
+edge margins count from the die, so the inset core costs the channels
+nothing.
 
-The macros stand at least 3.4 um from the core edge. A margin holds no rows.
-It was sized for the tie routes of the port-1 pins that face the edge, at
-most six nets along one side of a macro, for which 3.4 um gives seven met2
-and five met3 tracks. The router also uses the margins for signal routes:
-in the final layout the top margin over u_grid_1 carries 10 video nets to
-the predictor, and the bottom margin under u_acc_b_lo six scan and test
-nets. A chip-level routing halo along these edges therefore needs routing
-blockages over the margins first. The supply needs no margin, because the met5 straps
-reach the SRAM supply pins inside the macro outline and the block has no
-ring. The bottom row is the lowest grid position with a margin of at least
-3.4 um and the top row the highest, which leaves 5.16 um below and 3.48 um
-above. The outer columns stand 3.68 um (8 sites) from the west and east
-edges.
+========================  ==========
+Space                     Width
+========================  ==========
+Lower channel             52.66 um
+Upper channel             87.16 um
+West channel              24.84 um
+East channel              154.10 um
+Bottom and top margins    5.16 and 3.48 um
+West and east margins     3.68 um
+========================  ==========
 
-4.2 Channels
-------------
+4.2 Demand against tracks
+-------------------------
 
-Between the outer rows, 1,394.60 - 421.70 - 2 x 416.54 = 139.82 um of
-height remain for the two horizontal channels, and between the outer
-columns 1,548.82 - 3.68 - 2 x 683.10 = 178.94 um of width remain for the two
-vertical channels. The middle row takes 0.36 of the height for the lower
-channel, rounded to the route grid, and the centre column takes 0.14 of the
-width for the west channel, rounded to a site:
+Each channel was cut across at the centre of each slot beside it, and the
+nets that cross each cut were counted in release 1.0.1's final layout (its
+routed wires) and in release 1.1's placement (nets with terminals on both
+sides of the cut). The capacity of a cut is its tracks on the two layers
+that run across it, less the reserve of section 10, less three met4 tracks
+for each strap. ``next/flow/channel_demand.py`` writes these tables. The
+next table gives the cuts whose demand exceeds half their capacity.
 
-.. code-block:: text
+=========================================  ========  ==========  ==========  ==========
+Cut                                        Capacity  1.0.1       1.1         Ratio 1.1
+                                                     (routed)    (placed)
+=========================================  ========  ==========  ==========  ==========
+Lower channel, centre column               180       68          95          0.53
+Lower channel, centre column, east end     180       208         186         1.03
+Upper channel, centre column               299       239         284         0.95
+Upper channel, centre column, east end     299       268         237         0.79
+Upper channel, east column                 299       153         168         0.56
+West channel, middle row                   67        72          48          0.72
+East channel, middle row                   418       325         257         0.62
+=========================================  ========  ==========  ==========  ==========
 
-   middle row top = bottom row top + 6.9 x round((416.54 + 0.36 x 139.82) / 6.9)
-   centre column  = west column + 683.1 + 0.14 x 178.94, rounded to a site
+The count from terminals overstates the routed crossings by 14% to 18%
+where both exist, and release 1.0.1 routed more nets than this capacity at
+two cuts, so a ratio near 1 is the limit of what has routed, not a
+prediction of failure. The east end of the lower channel carries the data
+of the accumulator's low pair to the accumulator in the east channel. The
+centre column's two channels together carry every net between the west
+half (video input, grid macros) and the east half (table area,
+accumulator, register file): the video stream (60 nets), the register
+file's grid window (32), the accumulator's low-pair data (45), the
+compensator's grid side, the relaxation and the memory schedule's
+addresses for the far macros. No slot permutation removes this traffic,
+because the video pins, the grid macros and the free slot are fixed by the
+outline.
 
-The resulting widths are given in the next table. The floorplan check
-derives the same figures from the placed core and fails on any channel
-below its own.
+4.3 Density caps
+----------------
 
-========================  ==========  ==========================================
-Space                     Width       Holds
-========================  ==========  ==========================================
-Lower channel             52.66 um    capture and pin registers of the
-                                      accumulator pairs and of u_grid_3, the
-                                      low-word side of the accumulator
-Upper channel             87.16 um    video input, grid capture registers, grid
-                                      side of the compensator, relaxation
-West channel              24.84 um    control pins of the west column, their
-                                      drivers, capture registers of u_grid_3,
-                                      part of the video input registers,
-                                      pixel reset synchronizer, test port
-East channel              154.10 um   accumulator, register file, register
-                                      port, memory schedule
-Bottom margin             5.16 um     tie routes
-Top margin                3.48 um     tie routes
-West and east margins     3.68 um     tie routes
-========================  ==========  ==========================================
+Cells that the placer puts into a channel that carries through traffic add
+their own nets where tracks are short. During global placement the placer
+is therefore held to 25% density in the west channel beside u_grid_2, to
+70% in the lower channel across the centre column (clear of the 12 um next
+to each macro edge, where the pin drivers and capture registers stand), and
+to 40% in the first 100 um of the lower channel in the east column, where
+it meets the crossing of the channels. The caps are lifted before
+legalization, which keeps the cells near their global places.
 
-The shares follow the traffic that the global and detailed routes showed.
-The west channel was given 24.84 um for the control pins of the west
-column and the grid data of u_grid_3 on their way to the upper channel, the
-least that leaves sites for the address drivers. The placer also puts the
-32 capture registers of u_grid_3, 20 of the video input registers, 23 of
-the second video stage's registers, the pixel reset synchronizer and seven
-pin registers of u_grid_2 and u_grid_3 there, so the channel is full: 33
-met4 wires cross it beside u_grid_2, on 27 tracks less two straps. The rest of the
-width makes the east channel a region of 154 um, where the accumulator sits
-between its two macro pairs instead of being spread along a channel. The
-upper channel carries the video stream and the data of three grid macros,
-and takes the larger share of the height. Every figure here comes from the
-trials recorded in "Consolidated east channel" (runs).
+The router's own routability check (a first detailed route of a copy of
+the design) judged each trial, on the placement and again on the global
+routes after the clock tree and their repair, where the detailed router
+starts. It found release 1.0.1 at 3.5 and 4.0 violations a net where
+violations lie, which its router closed, and the trials as in the next
+table.
 
-Every macro has a halo of 2 um. Soft blockages cover the four crossings of
-the channels, so that the placer leaves their mouths to the global routes.
+===============================================  ==========  ==========
+Trial                                            Placement   Routes
+===============================================  ==========  ==========
+Release 1.0.1's floorplan and netlist            3.5         4.0
+Inset core and edge registers, with a 15% cap    6.4
+across both of the centre column's channels
+Pins spread over their ranges                    5.0
+The same with the west channel at 25%            4.5
+The same with the lower channel at 30%           3.5         6.5
+The same with the lower channel at 50%           4.2         5.1
+The same with the lower channel at 70%           3.8         5.0
+The same without the lower channel's cap         4.5         7.7
+Release 1.1: 70% and the east corner at 40%      3.5         6.1
+===============================================  ==========  ==========
+
+The cap across both of the centre column's channels moved 2,048 cells out
+of them, most of them to the west end of the upper channel, where the
+router then found its worst spots, so it was dropped. Without the west
+channel's cap, the placer put the register file's grid-window multiplexer
+and part of the relaxation, 92 cells in all, into the west channel between
+u_grid_2's control pins and the upper channel, because their inputs come
+from all four grid macros. A tight cap on the lower channel pushed the
+accumulator's cells into the east channel, and the memory schedule and the
+register file north of it to the table area's entrance, where repair then
+piled its buffers and the detailed route stopped with 1,499 violations
+(30%). At 70% the detailed route came to 26 violations in one call of the
+router, all where the lower channel meets the east column, beside the soft
+blockage of the channels' crossing, and a second call and the router's
+mending pass left 14 there. With that corner held to 40% the first call
+left 9 and the second none ("Release 1.1 floorplan", runs). Another draw of
+the placer (seed 2) left 6 shorts at the mirror corner, where the centre
+column's macros end, which has no cap ("Release 1.1 layout", runs). The check on
+the routes after the clock tree read 6.1 for a layout that routed, so it
+ranks trials but does not foretell the detailed route.
 
 5. Table area
 =============
 
-The table area is a placement region of two boxes, given in the next table.
-It is the free slot beside the keep-out with the end of the upper channel
-below it, less a strip of 14 um along the top edge of u_acc_a_hi, which is
-left for the tie cells of that macro's second port.
+The table area is the region of release 1.0.1: the free slot beside the
+keep-out and the east end of the upper channel below it, less a strip of
+14 um along the top edge of u_acc_a_hi for the tie cells of that macro's
+second port. The placement stage fences into it the predictor and the
+compensator's pixel side with their tables, 21,133 cells of 252,318 um2, at
+67.4% of the area less the keep-out.
 
-===============================  =========================================
-Box                              Corners (um)
-===============================  =========================================
-East channel, north part         (1,394.72, 890.90) to (1,548.82, 1,398.08)
-Free slot and upper channel      (1,548.82, 904.90) to (2,235.60, 1,398.08)
-===============================  =========================================
+A second region at the west end of the upper channel, for the compensator's
+grid side and the relaxation near the grid macros' data pins, was tried and
+raised the global route's overflow after placement from 9,015 to between
+22,950 and 28,678 tracks (trials G0 to G400). Those units also talk to the
+accumulator's high words and the register file in the east, and to u_grid_3
+through the narrow west channel.
 
-The placement stage fences into it these cells, found by name: every cell of
-``u_predictor``, and the compensator's output-side registers (``gain*``,
-which takes in the gain tables, ``readback*``, ``scaled*``,
-``compensated*``, ``video_*``, ``vout_*`` and ``unity*``) with the cells of
-their input cones inside ``u_compensator``. Synthesis keeps the path of its
-unit in the name of every cell for this purpose. The fence holds 21,167
-cells of 252,406 um2, 67.0% of the area less the keep-out. Cells that
-placement adds inside the area (port buffers, repair buffers and tie cells)
-join the fence before each legalization, because a region is closed to all
-other cells.
+6. Pins and edge registers
+==========================
 
-The predictor holds its 891 table bits and the compensator its 2,304 gain
-bits beside the multiplexers that read them. The area is entered by the
-video stream, the gain index, the row sums, the frame registers and the
-table port of the register file, which carries one write and two read-backs
-of at most 12 bits. The register file stays outside, because its two
-memory-window registers belong beside the capture registers of the grid and
-accumulator macros. The read-back register of the gain tables must be
-fenced with them, or its multiplexer is held at the edge of the area with
-2,304 inputs.
-
-6. Pins
-=======
+6.1 Pins
+--------
 
 Signal pins lie on met3 on the west and east edges and on met2 on the south
-edge, one track apart at least. Their ranges are given in the next table.
+edge. Each group is spread evenly over its stretch of edge, in the order of
+its port names and on the layer's tracks, and kept 2 um (the macro halo)
+from the macros beside it, as the next table gives.
 
-==============================  ======  ==========================================
-Ports                           Edge    Range
-==============================  ======  ==========================================
-pix_clk, pix_rst_n, vin_*       west    upper channel, reaching down beside
-                                        u_grid_2 where the channel is shorter
-                                        than the pins need (889.66 to 978.06 um)
-vout_*                          east    upper channel to 3.4 um below the
-                                        keep-out (890.90 to 1,194.68 um)
-reg_*                           south   east channel (1,394.72 to 1,548.82 um)
-test_mode, scan_en, scan_*      south   west channel (686.78 to 711.62 um)
-==============================  ======  ==========================================
+==============================  ======  ============================  =========
+Ports                           Edge    Range (um)                    Pins
+==============================  ======  ============================  =========
+pix_clk, pix_rst_n, vin_*       west    892.90 to 976.06              65
+vout_*                          east    904.90 to 1,194.68            63
+reg_*                           south   1,396.72 to 1,546.82          85
+test_mode, scan_en, scan_*      south   688.78 to 709.62              18
+==============================  ======  ============================  =========
 
-The register port stands at the foot of the east channel, where the
-register file is placed. No pin lies on the north edge or beside the
-keep-out.
+Release 1.0.1 packed each group at one track pitch at the low end of its
+range, so vin_vs and vin_hs stood beside u_grid_2's corner and 21 vout pins
+beside the tie strip above u_acc_a_hi. The video output range starts at the
+table area's lower edge, since the output registers are fenced there.
+
+6.2 Edge registers
+------------------
+
+The register of a port is the register that the port reaches through
+buffers and inverters alone, or through one further gate where it reaches
+none so (inputs), or that drives it through buffers and inverters alone
+(outputs). The capture register of an SRAM output is the register that
+dout0 reaches through buffers and one gate, its enable's multiplexer.
+Before global placement the placement stage puts each of these 448
+registers 6 um inside its port, or 6 um outside the macro's edge at its
+pin, and holds it there while the rest is placed. Legalization then moves
+it by a few sites. Clocks, resets, the test ports, reg_wdata[31:16] (which
+no register takes, as the interface specification states) and reg_req
+(which enters the handshake's start logic four gates ahead of
+u_reg_port.hs_req) have no register of their own.
+
+The pin registers that drive the SRAMs' csb0, web0, addr0 and wmask0 are
+left to the placer. Their inputs carry the address arithmetic in the same
+clock, and placed at the pins of u_grid_3, across the block from that
+logic, they missed setup by 1.025 ns on the global routes after the clock
+tree (trial XLC30). The placer puts them beside that logic, up to 1,277 um
+of wire from the pins, and repair buffers those wires.
+
+The floorplan check finds every port and every port-0 pin of every SRAM,
+fails on one without its register, and measures each distance along the
+axes from the register's centre to its pin. It fails beyond the limits of
+the next table.
+
+==================  =========  ==================================================
+Registers           Limit      Basis
+==================  =========  ==================================================
+At block ports      100 um     The register port's 85 pins and registers share
+                               150 um of edge with the register file. 100 um of
+                               met2 or met3 from a buf_4 adds under 0.05 ns at
+                               ss, so a port's timing is its register's.
+Capture registers   40 um      The capture registers of one macro stand in two
+                               to four rows beside its 32 data pins, outside the
+                               2 um halo and the drivers' 10 um.
+SRAM inputs         none       Left to the placer, as above. The check prints
+                               the farthest.
+==================  =========  ==================================================
 
 7. Keep-out
 ===========
 
-The keep-out is the square of 200 um in the north-east corner of the core.
-It is a placement blockage and a routing blockage of met1 to met4. The rows
-end two sites short of it, so that it holds no tap and no rail, and the met5
-straps and supply pins stop at its edge. No signal pin lies on its edges.
+The keep-out is the square of 200 um in the north-east corner of the die. It
+is a placement blockage and a routing blockage of met1 to met4. The rows
+end two sites short of it, and the met5 straps stop at its edge. No signal
+pin lies on its edges.
 
 8. Power grid
 =============
 
-The grid is made of the layers in the next table. The supply nets are VDD
-and VSS, and the met5 straps are the block's supply pins, where the chip's
-straps join it.
+The grid is made of the layers in the next table. The straps stand where
+release 1.0.1 had them, on the die's coordinates, so the chip's met5 straps
+meet the block's at the same places.
 
 =======  ==========================  =======  ========  =================
 Layer    Use                         Width    Pitch     Where
@@ -275,99 +320,106 @@ Layer    Use                         Width    Pitch     Where
 met1     rails                       0.48 um  2.72 um   rows
 met4     straps                      1.6 um   27.14 um  channels and the
                                                         free slot
-met5     straps and pins             1.6 um   27.2 um   whole block but
+met5     straps and pins             1.6 um   27.2 um   whole core but
                                                         the keep-out
 =======  ==========================  =======  ========  =================
 
-The met4 straps stop at the macros' halos. Each SRAM has its vccd1 and vssd1
-pins on met4 along its east and west edges, which the met5 straps cross and
-reach through vias.
-
-8.1 The grid at the die's edge
-------------------------------
-
-The core area is the die, so the rows fill the die wherever no macro stands
-and the outer rails of the bottom and top rows are centred on the south and
-north edges, half their width outside. The grid joins every met4 strap to
-every rail it crosses, so in the frozen layout a via stack stood on each of
-those edge rails, centred on the edge, and the straps ran to the outer side
-of those rails, 0.24 um past the die. ECO 2 moved the 29 stacks inside the
-die and cut the straps and rails at the edge (runs, "ECO 2: supply shapes
-inside the die"); the frozen block's scripts are unchanged, so a rebuild of
-the frozen layout has the old edge.
-
-The cells of those rows and of the outer columns still draw past the die,
-as at every row edge: rails up to 0.24 um at the north and south edges and
-n-wells 0.19 um at the west and east. A metal-only change cannot move them.
-
-The next full layout must build the grid inside the die. It must inset the
-core from the die at every edge, by at least 0.48 um (one rail width: the
-outer rails, their via stacks, the straps' ends and the cells' rails,
-wells and implants then end at least 0.24 um inside), for example with
-``initialize_floorplan -die_area {0 0 W H} -core_area {0.92 2.72 W-0.92
-H-2.72}`` (two sites and one row, which keep the rows on the site and row
-grid), with the pins still on the die's edges. The grid generator then
-ends the straps at the core's outer rails, inside the die, and ``make
-check-floorplan-final`` must pass on that layout with no cell drawing past
-the die. The macros' edge margin is then counted from the core's edge.
+The grid is built in the core, so its outer rails lie 2.48 um inside the
+die at the south and north and its straps end on them. The met4 straps stop
+at the macros' halos, and the met5 straps reach each SRAM's met4 supply
+pins through vias.
 
 9. SRAM pin drivers
 ===================
 
-The SRAM's Liberty limits the slew at addr0 and wmask0 to 0.04 ns, which
-no sky130hd cell meets at ss. Each of these 13 pins of each macro therefore
-has a buffer of its own (sky130_fd_sc_hd__buf_8), which the floorplan stage
-puts on the nearest free site outside the macro's halo, at most 10 um from
-the pin, and fixes. Its input comes from the wrapper's own address or mask
-register. Sign-off holds these pins to the constraints' limit of 1.0 ns in
-place of the Liberty's.
-
-The other inputs of port 0 fall under the Liberty's default limit of
-0.5 ns, which neither timer applies to an input. From the clock tree on,
-the layout reads a copy of the Liberty that names this limit on din0, csb0
-and web0, so that repair holds them to it. Sign-off does not check it.
+Each of the 13 address and mask pins of each macro has a buf_8 of its own,
+placed and fixed by the floorplan stage on the nearest free site outside
+the macro's halo, at most 10 um from the pin (7.55 um at most here), as in
+release 1.0.1. Sign-off holds these pins to the constraints' limit of
+1.0 ns in place of the Liberty's 0.04 ns.
 
 10. Global route
 ================
 
-The placed design is routed globally on met1 to met4, with 20% of every
-layer's capacity kept back for detailed routing, before the clock tree is
-built. The clock nets are routed as plain nets. The router's summary with
-the overflow of each layer, its list of congested gcells and the timing on
-the routes are kept in the reports. The route overflows by 10,313 tracks,
-against 17,956 with the accumulator macros paired by bank, as recorded in
-"Consolidated east channel" (runs). Most of the overflow lies in the two
-channels of the centre column. After the clock tree the routing stages keep
-back 5%, and of the 4,451 tracks that then overflow, 399 lie in the west
-channel beside u_grid_2. The detailed router closes the rest, as section 3
-of that record shows.
+10.1 Reserves
+-------------
 
-The overflow is kept as a departure from the method of judging a floorplan
-at global route. No reserve or floorplan trial of that record reached zero,
-the outline and the slots are frozen at RTL freeze, and the detailed route
-converges to no violation from this global route, with sign-off's DRC and
-LVS clean. ``make check-route`` stays open for it.
+The global route keeps back on each layer the share of its tracks that the
+detailed router was measured not to fill. In release 1.0.1's final layout,
+which routed with no violation, the wires crossing each gcell edge of
+6.9 um outside the macros were counted on each layer. Where the router was
+busiest (the 99th percentile of edges), it filled the tracks as in the next
+table, and the reserve is one less that fill, but no less than 5%.
 
-The route converges from this placement only. A netlist one register
-larger placed 188 cells where the west channel meets the upper channel,
-against 33 here, overflowed by 7,472 tracks after the clock tree and left
-4,734 router violations beside u_grid_2 ("ECO 1: no accumulator access
-after the 960th line", runs). Changes after RTL freeze therefore go into
-the routed block as ECOs.
+=======  ======  ============  ==========  ==========
+Layer    Pitch   Fill, p99     Fill, max   Reserve
+=======  ======  ============  ==========  ==========
+met1     0.34    0.69          0.84        31%
+met2     0.46    0.87          1.00        13%
+met3     0.68    1.08          1.18        5%
+met4     0.92    1.33          1.60        5%
+=======  ======  ============  ==========  ==========
+
+Met1 is filled least, because the rails take a fifth of it and the cells'
+pins need the rest for access. Met3 and met4 are filled past their tracks,
+because the router lays wires off the tracks at the least pitch that the
+rules allow. The same reserves serve the global route after the clock tree
+and the guides of the detailed router.
+
+The fill measures what release 1.0.1's router filled where demand was
+highest, which is a lower bound of what it can fill. Its global route does
+not reach zero overflow at any reserve: release 1.0.1's own placement
+overflows by 8,713 tracks at these reserves, by 9,983 after its clock tree,
+and by 988 with no reserve at all, though its detailed route closed. Zero
+overflow is therefore not what separates a layout that routes from one that
+does not, and floorplans were judged by the router's routability check of
+section 4.3, against release 1.0.1's placement.
+
+10.2 Overflow
+-------------
+
+The next table gives the trials that decided something, with the overflow
+after placement and after the clock tree at the reserves of section 10.1.
+
+=========  =================================================  ==========  ==========
+Trial      Change from release 1.0.1's floorplan               Placement   Clock tree
+=========  =================================================  ==========  ==========
+1.0.1      none (release 1.0.1's own placement)                8,713       9,983
+E2         inset core, edge registers at their pins            9,015       11,929
+C1         accumulator macros in the south-west quadrant       19,108
+G0..G400   grid side and relaxation fenced at the west end     22,950 to
+           of the upper channel                                28,678
+W20, W26   west channel widened to 36 and 46 um                11,466,     16,137,
+                                                               13,143      16,418
+K2         met4 tracks at 0.69 um                              12,400
+E2P        E2 with the centre column's channels held to 15%    8,648       13,034
+XU3        spread pins, west channel at 25%, lower channel at  9,328       12,404
+           30%, no edge register at SRAM inputs
+1.1        release 1.1: lower channel at 70%, east corner at    8,174       10,936
+           40%
+=========  =================================================  ==========  ==========
+
+Three well-founded attempts at the overflow (another slot permutation, a
+region for the grid side, density caps), and the channel shares and track
+pitch tried besides, left it between 8,174 and 28,678 tracks, so ``make
+check-route`` stays open with its figure in the pending list. Most of what
+is left lies in the centre column's channels, which carry the traffic
+between the block's two halves (section 4.2). Removing it needs fewer nets
+across the centre column, which means moving function between the halves
+in the RTL, or more height for the horizontal channels.
 
 11. Build
 =========
 
 ``make floorplan`` makes the outline, the macros, the keep-out, the table
-area, the taps, the pins and the drivers, ``make place`` goes on through
-the power grid, the scan swap and placement, and ``make check-floorplan``
-holds the placed design to sections 2 to 7, and ``make
-check-floorplan-final`` the final layout (ECO 2), with the starting
-utilization of its placed cells, and its footprint: no shape of its DEF,
-of its GDS's top cell or of its LEF abstract outside the die, and supply
-pins on met5 only. ``make check-floorplan-final-bad`` runs that check on
-release 1.0's layout, which must fail it. ``make route-global`` routes the
-placement globally, and ``make check-route`` fails while any layer
-overflows or the router's summary can't be read. ``make placed-picture``
-draws the placement. Each stage runs again only when the contents of its
-inputs change.
+area, the density caps, the taps, the pins and the drivers, ``make place``
+goes on through the power grid, the scan swap and placement, ``make
+route-global`` routes the placement globally, ``make check-route`` fails
+while any layer overflows, and ``make check-floorplan`` holds the placed
+design to sections 2 to 7. ``make check-floorplan-final`` holds the final layout
+to the same sections and to its footprint: no shape of its DEF, no shape of
+its GDS (the top cell's own shapes and those that its cells draw) and no
+shape of its LEF abstract outside the die, supply pins on met5 only.
+``make check-floorplan-final-bad`` runs that check on a copy of the final layout
+with one cell moved onto the die's edge and one capture register moved away
+from its macro, and fails unless both are reported.

@@ -1,24 +1,23 @@
 .. ===========================================================================
-.. integration.rst : hard block data for chip integration
+.. integration.rst : hard block data of release 1.1 for chip integration
 .. ===========================================================================
 
-=================================
-Yucamane-IRC integration notes
-=================================
+==============================================
+Yucamane-IRC integration notes, release 1.1
+==============================================
 
 1. Design
 =========
 
 Yucamane-IRC is a hard block on sky130hd with eight SRAM macros, one flat
-level routed on met1 to met4 with its supply straps on met5. Release 1.0.1
-is the layout of ECO 2 (runs, "ECO 2: supply shapes inside the die"), a
-metal-only change of the supply shapes at the die's edge, which ``make
-eco2`` builds on the layout of ECO 1 (runs, "ECO 1: no accumulator access
-after the 960th line"), itself an ECO on the frozen block. Release 1.0 was
-ECO 1's layout; release 1.0.1 has the same cells, signal wires, pins,
-netlist and timing, and differs only in its footprint and abstract. Its
-views are written into ``build/flow/eco2/handoff`` and are listed in
-section 10. The
+level routed on met1 to met4 with its supply straps on met5. Release 1.1
+is a full layout of the RTL in the outline of releases 1.0 and 1.0.1, with
+its core inset from the die ("Release 1.1 layout", runs). Its views are
+written into ``build/next/handoff`` by ``make next-layout`` and are listed in
+section 10. Against release 1.0.1 the outline, the keep-out, the pin
+sides and the met5 straps' widths and centre lines are unchanged, and the
+pins' positions along their edges, the netlist and the timing views are
+new. The
 function, the ports and the register map are given in the specification and
 the interface specification.
 
@@ -26,8 +25,9 @@ the interface specification.
 =======================
 
 The block is a rectangle with its origin at the lower-left corner, placed
-in orientation N. The core and the die coincide, and the block has no
-supply ring.
+in orientation N. The core is inset from the die by 0.92 um at the west and
+east and by 2.72 um at the south and north, and the block has no supply
+ring.
 
 ==========================  =============================================
 Item                        Value
@@ -43,27 +43,15 @@ chip's process monitor. It holds no cell, pin, signal route or supply
 strap, and the LEF abstract leaves it open on every layer, so the chip can
 place and route the monitor there.
 
-Every supply shape, signal wire, via and pin of the block lies inside the
-die, in its DEF, in its GDS's top cell and in its LEF abstract (``make
-check-floorplan-final``). The abstract blocks every layer from nwell to
-met5 over the whole die up to its edges, the edge margins included, and
-leaves open only the keep-out; the signal pins lie on the edges within
-those blockages, and the supply pins are the met5 straps. So the chip's
-router cannot enter the edge margins, where the block's own signal routes
-run over u_grid_1 (top margin, 3.48 um) and under u_acc_b_lo (bottom
-margin, 5.16 um) (design review, finding F6).
-
-One departure remains at the edge (design review, finding F7). The
-standard cells of the block's outer rows and columns stand on the die's
-edge and draw their own shapes past it, as cells do past every row edge:
-461 cells, with met1 rails up to 0.24 um and li1, contacts and n-implant
-up to 0.19 um past the north and south edges, and n-well 0.19 um past the
-west and east edges. The abstract cannot show them, since they lie outside
-its SIZE. The chip must therefore keep its own shapes at least 0.24 um plus
-the layer's spacing from the north and south edges (0.38 um on met1), and
-its n-wells at least 0.19 um plus the n-well spacing (1.27 um), 1.46 um in
-all, from the west and east edges; a placement halo of 1.5 um round the
-block covers both.
+Every shape of the block lies inside the die, in its DEF, in its GDS (the
+top cell's own shapes and those that its cells draw) and in its LEF
+abstract (``make check-floorplan-final``), so the chip needs no halo for
+the block's own shapes. The abstract blocks every layer from nwell to met5
+over the whole die up to its edges, the edge margins included, and leaves
+open only the keep-out. The signal pins lie on the edges within those
+blockages, and the supply pins are the met5 straps. The chip's router
+cannot enter the edge margins, where the block's own signal routes may run
+(design review, finding F6).
 
 3. Pins
 =======
@@ -75,16 +63,20 @@ abstract.
 ======================================  ======  =====  =========================
 Ports                                   Edge    Layer  Range (um)
 ======================================  ======  =====  =========================
-pix_clk, pix_rst_n, vin_de, vin_hs,     west    met3   y = 889.63 to 977.65
+pix_clk, pix_rst_n, vin_de, vin_hs,     west    met3   y = 893.71 to 975.61
 vin_vs, vin_data[59:0]
-vout_de, vout_hs, vout_vs,              east    met3   y = 890.99 to 984.45
+vout_de, vout_hs, vout_vs,              east    met3   y = 907.31 to 1,192.53
 vout_data[59:0]
-test_mode, scan_en, scan_in[7:0],       south   met2   x = 686.94 to 711.46
+test_mode, scan_en, scan_in[7:0],       south   met2   x = 689.24 to 709.16
 scan_out[7:0]
-reg_clk, reg_rst_n, reg_req, reg_we,    south   met2   x = 1,394.88 to 1,548.66
+reg_clk, reg_rst_n, reg_req, reg_we,    south   met2   x = 1,397.64 to 1,545.90
 reg_addr, reg_wdata, reg_ack,
 reg_rdata
 ======================================  ======  =====  =========================
+
+The pins of each group are spread evenly over its range in the order of
+their names, and the register of every data port stands within 100 um of
+its pin (floorplan document, section 6).
 
 No signal pin lies on the north edge or beside the keep-out.
 
@@ -92,10 +84,11 @@ No signal pin lies on the north edge or beside the keep-out.
 =========
 
 The block's supply pins are its met5 straps. They run east to west across
-the whole block, and stop at x = 2,034.00 um above y = 1,198.08 um, below
-the keep-out. met5 is the top metal of sky130, so the chip's met5 straps
-must continue the block's at its west and east edges, with the width and
-positions below.
+the core, from x = 0.92 um to x = 2,234.68 um, 0.92 um inside the die's
+west and east edges, and stop at x = 2,034.00 um above y = 1,198.08 um,
+below the keep-out. met5 is the top metal of sky130, so the chip's met5
+straps must reach the block's over that 0.92 um at its west and east edges,
+with the width and centre lines below, which are those of release 1.0.1.
 
 =============  ===========  ============================  ========
 Net            Width        Centre lines (um)             Straps
@@ -163,9 +156,9 @@ In the chip, ``test_mode`` and ``scan_en`` must come from the test
 controller or be tied low, and must be static in functional mode. The
 block has eight scan chains between ``scan_in[i]`` and ``scan_out[i]``, of
 749 to 751 flip-flops, with three lockup latches where a chain passes from
-reg_clk to pix_clk. Chain 1 holds the register that ECO 1 adds,
-``u_sched.line_counted``, right after ``u_sched.landing[0]``. The chains
-are described in the scan views of section 10.
+reg_clk to pix_clk. The chains are stitched anew in each layout, so
+release 1.1's differ from release 1.0.1's. They are described in the scan
+views of section 10.
 
 8. Port budgets
 ===============
@@ -215,36 +208,33 @@ Gate areas lie between 0.126 and 0.990 um2 and diffusion areas between
 10. Views
 =========
 
-``make eco2`` writes the views of the release layout into
-``build/flow/eco2/handoff``, ``make eco1`` the same views of release 1.0's
-layout into ``build/flow/eco1/handoff``, and ``make views`` those of the
-frozen block into ``build/flow/handoff``. Every file is listed below with
-its corner, its mode and the target that writes it. Views are built, never
-committed.
+``make next-layout`` writes the views of release 1.1 into
+``build/next/handoff``. Every file is listed below with its corner, its
+mode and the target that writes it. Views are built, never committed.
 
 =======================================  =============  ======  ======================
 File                                     Corner         Mode    Target
 =======================================  =============  ======  ======================
-``yucamane_irc.gds``                     --             --      ``make eco2``
-``yucamane_irc.lef``                     --             --      ``make eco2``
-``yucamane_irc.v``                       --             --      ``make eco2``
-``yucamane_irc_ss_100C_1v60.spef``       ss_100C_1v60   both    ``make eco2``
-``yucamane_irc_tt_025C_1v80.spef``       tt_025C_1v80   both    ``make eco2``
-``yucamane_irc_ff_n40C_1v95.spef``       ff_n40C_1v95   both    ``make eco2``
-``yucamane_irc_func_ss_100C_1v60.lib``   ss_100C_1v60   func    ``make eco2``
-``yucamane_irc_func_tt_025C_1v80.lib``   tt_025C_1v80   func    ``make eco2``
-``yucamane_irc_func_ff_n40C_1v95.lib``   ff_n40C_1v95   func    ``make eco2``
-``yucamane_irc_shift_ss_100C_1v60.lib``  ss_100C_1v60   shift   ``make eco2``
-``yucamane_irc_shift_tt_025C_1v80.lib``  tt_025C_1v80   shift   ``make eco2``
-``yucamane_irc_shift_ff_n40C_1v95.lib``  ff_n40C_1v95   shift   ``make eco2``
-``yucamane_irc_func_ss_100C_1v60.sdc``   ss_100C_1v60   func    ``make eco2``
-``yucamane_irc_func_tt_025C_1v80.sdc``   tt_025C_1v80   func    ``make eco2``
-``yucamane_irc_func_ff_n40C_1v95.sdc``   ff_n40C_1v95   func    ``make eco2``
-``yucamane_irc_shift_ss_100C_1v60.sdc``  ss_100C_1v60   shift   ``make eco2``
-``yucamane_irc_shift_tt_025C_1v80.sdc``  tt_025C_1v80   shift   ``make eco2``
-``yucamane_irc_shift_ff_n40C_1v95.sdc``  ff_n40C_1v95   shift   ``make eco2``
-``yucamane_irc_scan.stil``               --             shift   ``make eco2``
-``yucamane_irc_scan.tsv``                --             shift   ``make eco2``
+``yucamane_irc.gds``                     --             --      ``make next-layout``
+``yucamane_irc.lef``                     --             --      ``make next-layout``
+``yucamane_irc.v``                       --             --      ``make next-layout``
+``yucamane_irc_ss_100C_1v60.spef``       ss_100C_1v60   both    ``make next-layout``
+``yucamane_irc_tt_025C_1v80.spef``       tt_025C_1v80   both    ``make next-layout``
+``yucamane_irc_ff_n40C_1v95.spef``       ff_n40C_1v95   both    ``make next-layout``
+``yucamane_irc_func_ss_100C_1v60.lib``   ss_100C_1v60   func    ``make next-layout``
+``yucamane_irc_func_tt_025C_1v80.lib``   tt_025C_1v80   func    ``make next-layout``
+``yucamane_irc_func_ff_n40C_1v95.lib``   ff_n40C_1v95   func    ``make next-layout``
+``yucamane_irc_shift_ss_100C_1v60.lib``  ss_100C_1v60   shift   ``make next-layout``
+``yucamane_irc_shift_tt_025C_1v80.lib``  tt_025C_1v80   shift   ``make next-layout``
+``yucamane_irc_shift_ff_n40C_1v95.lib``  ff_n40C_1v95   shift   ``make next-layout``
+``yucamane_irc_func_ss_100C_1v60.sdc``   ss_100C_1v60   func    ``make next-layout``
+``yucamane_irc_func_tt_025C_1v80.sdc``   tt_025C_1v80   func    ``make next-layout``
+``yucamane_irc_func_ff_n40C_1v95.sdc``   ff_n40C_1v95   func    ``make next-layout``
+``yucamane_irc_shift_ss_100C_1v60.sdc``  ss_100C_1v60   shift   ``make next-layout``
+``yucamane_irc_shift_tt_025C_1v80.sdc``  tt_025C_1v80   shift   ``make next-layout``
+``yucamane_irc_shift_ff_n40C_1v95.sdc``  ff_n40C_1v95   shift   ``make next-layout``
+``yucamane_irc_scan.stil``               --             shift   ``make next-layout``
+``yucamane_irc_scan.tsv``                --             shift   ``make next-layout``
 =======================================  =============  ======  ======================
 
 10.1 Parasitics and timing models
@@ -290,9 +280,8 @@ at 1 and both clocks are pulsed in phase.
 11. Checks of the views
 =======================
 
-The checks below run in ``make signoff`` on the views of the frozen block,
-of ECO 1 and of the release layout. Each bad case must be reported, or its
-target fails.
+The checks below run in ``make signoff`` on the views of the release
+layout. Each bad case must be reported, or its target fails.
 
 ===============================  ===========================================
 Target                           Check
@@ -318,30 +307,33 @@ Target                           Check
                                  (``tests/cases/scan_netlist_bad.tsv``) is
                                  reported.
 ``check-floorplan-final``        No shape of the release layout's DEF, of
-                                 its GDS's top cell or of its abstract lies
-                                 outside the die, and the abstract's supply
-                                 pins are on met5 only. The cells' own
-                                 shapes past the die are measured, not
-                                 judged.
-``check-floorplan-final-bad``    Release 1.0's layout (ECO 1) fails it in
-                                 its DEF, its GDS and its abstract.
+                                 its GDS (the top cell's own and its cells')
+                                 or of its abstract lies outside the die,
+                                 the abstract's supply pins are on met5
+                                 only, and every data port's register and
+                                 every capture register stands within its
+                                 reach of its pin.
+``check-floorplan-final-bad``    A copy of the release layout with one cell
+                                 moved onto the die's edge and one capture
+                                 register moved away from its macro
+                                 (``tests/cases/floorplan_final_bad.txt``)
+                                 fails it.
 ===============================  ===========================================
 
 12. Figures and estimates
 =========================
 
-The figures below are sign-off's, from the release run on the release
-layout ("Release 1.0.1", runs), which found them equal to those of whole
-run 1 of ECO 2.
+The figures below are sign-off's, from whole run 1 on the layout of
+release 1.1 ("Release 1.1 layout", runs, section 4).
 
 =================================  ==========================================
 Figure                             Value
 =================================  ==========================================
-Setup WNS, func at ss              +0.529 ns
-Hold WNS, shift at ff              +0.084 ns
-pix_clk mean arrival at registers  3.85 ns at ss, 2.14 at tt, 1.39 at ff
-reg_clk mean arrival at registers  3.72 ns at ss, 2.06 at tt, 1.37 at ff
-Power in the bench's workload      76.4 mW, of it 34.5 mW in the SRAMs
+Setup WNS, func at ss              +0.711 ns
+Hold WNS, shift at ff              +0.076 ns
+pix_clk mean arrival at registers  3.46 ns at ss, 1.93 at tt, 1.27 at ff
+reg_clk mean arrival at registers  3.52 ns at ss, 1.95 at tt, 1.31 at ff
+Power in the bench's workload      77.8 mW, of it 34.5 mW in the SRAMs
 Static IR drop                     0.023% (0.42 mV) on each rail, fed at
                                    every met5 supply pin
 =================================  ==========================================
@@ -368,12 +360,16 @@ that power in.
 14. Open items
 ==============
 
-- The global route of the block overflows (10,313 tracks at placement and
-  4,451 after the clock tree), which is kept as a departure because the
-  detailed route closes with no violation (floorplan document, section
-  10).
-- The channels are at track capacity, so an ECO that reroutes many nets
-  will be hard to close. ECO 1 rerouted 234 nets and closed.
-- The standard cells' own shapes past the die's edges, of section 2, which
-  only a new layout with its core inset from the die removes (floorplan
-  document, section 8.1).
+- Release 1.1 is not signed off yet: its whole runs fail the kit's DRC
+  deck on four contact markers at two flip-flops (runs, "Release 1.1
+  layout", section 4), and its release run from a clean checkout has not
+  been made.
+
+- The global route of the block overflows (8,174 tracks at placement and
+  10,936 after the clock tree at the reserves that the floorplan document
+  derives), which is kept as a departure because the detailed route closes
+  with no violation (floorplan document, section 10).
+- The channels carry what they were measured to route. An ECO that
+  reroutes many nets may be hard to close.
+- The pin registers of the SRAM inputs stand beside their address logic,
+  up to 1,241 um from their pins (floorplan document, section 6.2).

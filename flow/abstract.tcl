@@ -2,8 +2,8 @@
 # abstract.tcl : LEF abstract of the routed block
 # =============================================================================
 
-source flow/settings.tcl
-source flow/common.tcl
+source next/flow/settings.tcl
+source next/flow/common.tcl
 
 read_views
 read_db $build/9_eco.odb
@@ -81,6 +81,7 @@ foreach line $output {
 set kept {}
 set pin ""
 set supply 0
+set supply_layers 0
 set dropping 0
 set moved 0
 foreach line $output {
@@ -90,6 +91,7 @@ foreach line $output {
     if {$supply && [regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
         set dropping [expr {$layer ne "met5"}]
         if {$dropping} continue
+        incr supply_layers
     }
     if {$supply && [regexp {^\s*END\s*$} $line]} { set dropping 0 }
     if {$dropping} {
@@ -110,8 +112,8 @@ foreach line $output {
     }
     lappend kept $line
 }
-if {$moved == 0} {
-    error "abstract: no supply shape below met5 was found in $lef"
+if {$supply_layers == 0} {
+    error "abstract: no supply pin on met5 was found in $lef"
 }
 
 set file [open $lef w]

@@ -5,6 +5,7 @@
 """Holds a placed DEF and the layout settings to the floorplan targets."""
 
 import argparse
+import fnmatch
 import math
 import pathlib
 import re
@@ -146,26 +147,26 @@ def tcl_round(value):
     return math.floor(value + 0.5) if value >= 0 else -math.floor(-value + 0.5)
 
 
-def macro_rows(settings, core_height, macro_height):
+def macro_rows(settings, die_height, macro_height):
     """The top edges of the bottom, middle and top macro rows, as the floorplan derives them."""
     margin = float(settings["edge_margin"])
     grid = float(settings["macro_grid"])
     offset = float(settings["macro_top_offset"])
     share = float(settings["lower_channel_share"])
     bottom = offset + grid * math.ceil((margin + macro_height - offset) / grid - 1e-9)
-    top = offset + grid * math.floor((core_height - margin - offset) / grid + 1e-9)
+    top = offset + grid * math.floor((die_height - margin - offset) / grid + 1e-9)
     channels = top - bottom - 2 * macro_height
     middle = bottom + grid * tcl_round((macro_height + share * channels) / grid)
     return bottom, middle, top
 
 
-def macro_columns(settings, core_width, macro_width):
+def macro_columns(settings, die_width, macro_width):
     """The left edges of the west, centre and east macro columns, as the floorplan derives them."""
     margin = float(settings["edge_margin"])
     site = float(settings["site_width"])
     share = float(settings["west_channel_share"])
     west = site * math.ceil(margin / site - 1e-9)
-    east = site * math.floor((core_width - margin - macro_width) / site + 1e-9)
+    east = site * math.floor((die_width - margin - macro_width) / site + 1e-9)
     centre = site * tcl_round((west + macro_width + share * (east - west - 2 * macro_width)) / site)
     return west, centre, east
 
@@ -200,7 +201,12 @@ def check(design, settings, sizes, start=None):
             macro_area += area
         elif master != settings["tap_master"] and not FLOW_BUFFER.match(component["name"]):
             cell_area += area
-    free_area = width * height - macro_area - keepout_size ** 2
+    for name, value in (("width", width), ("height", height)):
+        if abs(value - float(settings[f"die_{name}"])) > 0.005:
+            failures.append(f"utilization: the die's {name} {value:.2f} um is not the outline's "
+                            f"{settings[f'die_{name}']} um")
+    core_area = (width - 2 * float(settings["core_inset_x"])) * (height - 2 * float(settings["core_inset_y"]))
+    free_area = core_area - macro_area - keepout_size ** 2
     utilization = cell_area / free_area
     target = float(settings["start_utilization"])
     tolerance = float(settings["utilization_tolerance"])
@@ -311,6 +317,174 @@ def check(design, settings, sizes, start=None):
                 failures.append(f"layers: signal {route['net']} routed on {layer}")
                 break
 
+    return failures
+
+
+# =============================================================================
+# Edge registers
+# =============================================================================
+
+PASSING = re.compile(r"__(buf|bufbuf|inv|clkbuf|clkinv|clkdlybuf4s\d+|dlygate4sd\d|dlymetal6s\ds)_")
+SEQUENTIAL = re.compile(r"__(e?s?df|s?edf|dl)")
+SRAM_PINS = re.compile(r"^(csb0|web0|addr0|wmask0|dout0)")
+
+
+def lef_pin_centres(paths, macro):
+    """Centre of each pin's first shape in a macro's LEF, about its origin."""
+    for path in paths:
+        text = pathlib.Path(path).read_text()
+        found = re.search(rf"^\s*MACRO\s+{re.escape(macro)}\s*$(.*?)^\s*END\s+{re.escape(macro)}\s*$", text, re.S | re.M)
+        if not found:
+            continue
+        centres = {}
+        for pin in re.finditer(r"^\s*PIN\s+(\S+)\s*$(.*?)^\s*END\s+\1\s*$", found.group(1), re.S | re.M):
+            rect = re.search(r"RECT\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)\s+(-?[\d.]+)", pin.group(2))
+            if rect:
+                x0, y0, x1, y1 = (float(v) for v in rect.groups())
+                centres[pin.group(1)] = ((x0 + x1) / 2, (y0 + y1) / 2)
+        return centres
+    return {}
+
+
+def net_terminals(path):
+    """The terminals of every net of a DEF, as (instance, pin) pairs."""
+    text = path.read_text()
+    nets = {}
+    for entry in section(text, "NETS").split(";\n"):
+        name = re.search(r"-\s+(\S+)", entry)
+        if name:
+            head = re.split(r"\+\s+(?:ROUTED|FIXED|COVER|USE)", entry)[0]
+            nets[name.group(1)] = re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", head)
+    return nets
+
+
+def edge_registers(design, nets, sizes, settings, lef_paths):
+    """Each port of the block and each port-0 input or output pin of an SRAM, with the
+    registers found at it and their distances from it."""
+    components = {c["name"]: c for c in design["components"]}
+    pins = {}
+    for pin in design["pins"]:
+        box = pin["box"]
+        pins.setdefault(pin["name"], ((box[0] + box[2]) / 2, (box[1] + box[3]) / 2))
+    driver = {}
+    loads = {}
+    terminals_of = {}
+    for net, terminals in nets.items():
+        for instance, pin in terminals:
+            instance = instance.replace("\\", "")
+            if instance == "PIN":
+                continue
+            terminals_of.setdefault(instance, {})[pin] = net
+            if pin in ("X", "Y", "Q", "Q_N", "GCLK", "HI", "LO") or pin.startswith("dout"):
+                driver[net] = (instance, pin)
+            else:
+                loads.setdefault(net, []).append((instance, pin))
+
+    def master(instance):
+        return components[instance]["master"]
+
+    def output(instance):
+        return [net for pin, net in terminals_of[instance].items() if pin in ("X", "Y")]
+
+    def buffered(net, depth=0):
+        found = [net]
+        for instance, pin in loads.get(net, []):
+            if PASSING.search(master(instance)) and depth < 50:
+                for out in output(instance):
+                    found += buffered(out, depth + 1)
+        return found
+
+    def after(net):
+        found = []
+        for reached in buffered(net):
+            found += [instance for instance, pin in loads.get(reached, [])
+                      if SEQUENTIAL.search(master(instance)) and pin == "D"]
+        return found
+
+    def beyond(net):
+        found = after(net)
+        if found:
+            return found
+        for reached in buffered(net):
+            for instance, pin in loads.get(reached, []):
+                kind = master(instance)
+                if SEQUENTIAL.search(kind) or PASSING.search(kind) or kind == settings["sram_master"]:
+                    continue
+                for out in output(instance):
+                    found += after(out)
+        return found
+
+    def back(net, depth=0):
+        source = driver.get(net)
+        if source is None:
+            return []
+        instance, pin = source
+        if SEQUENTIAL.search(master(instance)):
+            return [instance]
+        if PASSING.search(master(instance)) and depth < 50:
+            return back(terminals_of[instance].get("A", ""), depth + 1)
+        return []
+
+    def centre(instance):
+        component = components[instance]
+        width, height = sizes[component["master"]]
+        return component["x"] + width / 2, component["y"] + height / 2
+
+    exempt = settings["edge_register_exempt"]
+    found = []
+    sram = settings["sram_master"]
+    offsets = lef_pin_centres(lef_paths, sram)
+    width, height = sizes[sram]
+    for net, terminals in nets.items():
+        for instance, pin in terminals:
+            instance = instance.replace("\\", "")
+            if instance == "PIN":
+                if pin not in pins or any(fnmatch.fnmatchcase(pin, pattern) for pattern in exempt):
+                    continue
+                registers = back(net) if net in driver else beyond(net)
+                found.append((pin, [(r, abs(centre(r)[0] - pins[pin][0]) + abs(centre(r)[1] - pins[pin][1]))
+                                    for r in registers]))
+            elif components.get(instance, {}).get("master") == sram and SRAM_PINS.match(pin):
+                macro = components[instance]
+                if pin not in offsets:
+                    found.append((f"{instance}/{pin}", []))
+                    continue
+                local = rotate([offsets[pin][0], offsets[pin][1]] * 2, macro["orient"])
+                shift = rotate([0, 0, width, height], macro["orient"])
+                px = macro["x"] + local[0] - shift[0]
+                py = macro["y"] + local[1] - shift[1]
+                registers = beyond(net) if pin.startswith("dout") else back(net)
+                found.append((f"{instance}/{pin}", [(r, abs(centre(r)[0] - px) + abs(centre(r)[1] - py))
+                                                   for r in registers]))
+    return found
+
+
+def check_registers(design, nets, sizes, settings, lef_paths):
+    """Every port and SRAM pin with its register, ports and capture registers within reach."""
+    failures = []
+    limits = {"port": float(settings["port_register_reach"]), "capture": float(settings["pin_register_reach"]),
+              "SRAM input": None}
+    worst = {kind: (0.0, "") for kind in limits}
+    counts = {kind: 0 for kind in limits}
+    for pin, registers in edge_registers(design, nets, sizes, settings, lef_paths):
+        kind = "port" if "/" not in pin else ("capture" if "/dout0" in pin else "SRAM input")
+        counts[kind] += 1
+        if not registers:
+            failures.append(f"registers: no register found at {pin}")
+        elif kind != "port" and len(registers) != 1:
+            failures.append(f"registers: {len(registers)} registers at {pin}")
+        for register, distance in registers:
+            if distance > worst[kind][0]:
+                worst[kind] = (distance, f"{register} at {pin}")
+            if limits[kind] is not None and distance > limits[kind]:
+                failures.append(f"registers: {register} stands {distance:.1f} um from {pin}, "
+                                f"over the {limits[kind]:.0f} um of a {kind} register")
+    for kind, limit in limits.items():
+        bound = f"limit {limit:.0f} um" if limit is not None else "no limit (floorplan document, section 6)"
+        print(f"{kind} registers: {counts[kind]} pins, farthest {worst[kind][0]:.1f} um ({worst[kind][1]}), {bound}")
+    if counts["capture"] + counts["SRAM input"] != 47 * 8:
+        failures.append(f"registers: {counts['capture'] + counts['SRAM input']} SRAM pins read, "
+                        "not the 47 port-0 pins of 8 macros")
     return failures
 
 
@@ -498,7 +672,6 @@ def gds_footprint(path, die, failures):
             own += left.count()
             failures.append(f"footprint: the GDS's top cell has {left.count()} shapes on "
                             f"{layout.get_info(index)} outside the die, within {left.bbox().to_dtype(layout.dbu)}")
-    placed_outside = 0
     reach = {}
     cells = 0
     for instance in top.each_inst():
@@ -515,13 +688,10 @@ def gds_footprint(path, die, failures):
                            extent.right - box.right, extent.top - box.top) * layout.dbu
             name = str(layout.get_info(index))
             reach[name] = max(reach.get(name, 0.0), distance)
-            if distance > 0.5:
-                placed_outside += 1
-    print(f"GDS: {own} shapes of the top cell outside the die")
-    print(f"GDS, not judged: {cells} instances draw past the die, by layer (um): "
-          + ", ".join(f"{layer} {value:.3f}" for layer, value in sorted(reach.items())))
-    if placed_outside:
-        failures.append(f"footprint: {placed_outside} instance layers reach more than 0.5 um past the die")
+    print(f"GDS: {own} shapes of the top cell outside the die, {cells} instances drawing past it")
+    if cells:
+        failures.append(f"footprint: {cells} instances of the GDS draw past the die, by layer (um): "
+                        + ", ".join(f"{layer} {value:.3f}" for layer, value in sorted(reach.items())))
 
 
 def lef_footprint(path, failures):
@@ -592,6 +762,7 @@ def main():
         if not start["components"]:
             sys.exit(f"check_floorplan: {args.start} has no placed components")
     failures = check(design, settings, sizes, start)
+    failures += check_registers(design, net_terminals(args.def_file), sizes, settings, args.lef)
     if args.footprint:
         die = def_footprint(args.def_file, args.tech_lef, sizes, failures)
         gds_footprint(args.gds, die, failures)

@@ -94,3 +94,154 @@ proc join_regions {} {
         }
     }
 }
+
+# =============================================================================
+# Edge registers
+# =============================================================================
+
+proc passes_through {inst} {
+    set master [[$inst getMaster] getName]
+    expr {[regexp {__(buf|inv|clkbuf|clkinv)_} $master] && ![[$inst getMaster] isSequential]}
+}
+
+proc output_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+proc input_iterm {inst} {
+    foreach iterm [$inst getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getSigType] eq "SIGNAL"} { return $iterm }
+    }
+    return ""
+}
+
+# Registers that a net reaches through buffers and inverters only, forward
+# to their inputs or back to the one that drives it. With gates set, one
+# cell of logic may stand in the way too, as the enable of a capture
+# register or the handshake's gate in front of the register port.
+proc buffered_nets {net} {
+    set nets [list $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isInputSignal] && [passes_through $inst]} {
+            set out [output_iterm $inst]
+            if {$out ne "" && [$out getNet] ne "NULL"} {
+                lappend nets {*}[buffered_nets [$out getNet]]
+            }
+        }
+    }
+    return $nets
+}
+
+proc registers_beyond {net} {
+    set found [registers_after $net]
+    if {[llength $found]} {
+        return $found
+    }
+    foreach reached [buffered_nets $net] {
+        foreach iterm [$reached getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isSequential] || [$master isBlock] || [passes_through $inst]} continue
+            set out [output_iterm $inst]
+            if {$out ne "" && [$out getNet] ne "NULL"} {
+                lappend found {*}[registers_after [$out getNet]]
+            }
+        }
+    }
+    return $found
+}
+
+proc registers_after {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+            if {[[$iterm getMTerm] getName] eq "D"} {
+                lappend found $inst
+            }
+        } elseif {[passes_through $inst]} {
+            set out [output_iterm $inst]
+            if {$out ne "" && [$out getNet] ne "NULL"} {
+                lappend found {*}[registers_after [$out getNet]]
+            }
+        }
+    }
+    return $found
+}
+
+proc register_before {net} {
+    foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isSequential]} {
+            return $inst
+        }
+        if {[passes_through $inst]} {
+            set in [input_iterm $inst]
+            if {$in ne "" && [$in getNet] ne "NULL"} {
+                return [register_before [$in getNet]]
+            }
+        }
+    }
+    return ""
+}
+
+# Each register at a port of the block and each capture register at an
+# SRAM's data output, with the point where it must stand: a little inside
+# the port, or a little outside the macro's edge at the pin.
+proc edge_registers {offset} {
+    global sram_master edge_register_exempt
+    set block [ord::get_db_block]
+    set result {}
+    foreach bterm [$block getBTerms] {
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} continue
+        set exempt 0
+        foreach pattern $edge_register_exempt {
+            if {[string match $pattern [$bterm getName]]} { set exempt 1 }
+        }
+        if {$exempt} continue
+        set box [$bterm getBBox]
+        set die [$block getDieArea]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set step [dbu $offset]
+        if {$x <= [$die xMin]} { incr x $step } elseif {$x >= [$die xMax]} { incr x -$step } \
+            elseif {$y <= [$die yMin]} { incr y $step } else { incr y -$step }
+        if {[$bterm getIoType] eq "INPUT"} {
+            set registers [registers_beyond $net]
+        } else {
+            set registers [register_before $net]
+        }
+        foreach inst $registers {
+            lappend result [list $inst [$bterm getName] $x $y]
+        }
+    }
+    foreach sram [$block getInsts] {
+        if {[[$sram getMaster] getName] ne $sram_master} continue
+        set macro [$sram getBBox]
+        foreach iterm [$sram getITerms] {
+            set pin [[$iterm getMTerm] getName]
+            set net [$iterm getNet]
+            if {$net eq "NULL" || ![string match dout0* $pin]} continue
+            set box [$iterm getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            set step [dbu $offset]
+            if {$x - [$macro xMin] < [dbu 1]} { set x [expr {[$macro xMin] - $step}] } \
+                elseif {[$macro xMax] - $x < [dbu 1]} { set x [expr {[$macro xMax] + $step}] } \
+                elseif {$y - [$macro yMin] < [dbu 1]} { set y [expr {[$macro yMin] - $step}] } \
+                else { set y [expr {[$macro yMax] + $step}] }
+            foreach inst [registers_beyond $net] {
+                lappend result [list $inst "[$sram getName]/$pin" $x $y]
+            }
+        }
+    }
+    return $result
+}

@@ -2,12 +2,13 @@
 # eco.tcl : repair on extracted parasitics, fill, final views
 # =============================================================================
 
-source flow/settings.tcl
-source flow/settings_route.tcl
-source flow/common.tcl
-source flow/corners.tcl
-source flow/extraction.tcl
+source next/flow/settings.tcl
+source next/flow/settings_route.tcl
+source next/flow/common.tcl
+source next/flow/corners.tcl
+source next/flow/extraction.tcl
 source tools/router.tcl
+source next/flow/pin_contacts.tcl
 
 set ::clock_tree_built 1
 load_corners $build/8_route.odb
@@ -111,8 +112,22 @@ proc repeat_long_nets {} {
         if {![llength $far]} continue
         set x [microns [expr {($driver_x + $sum_x / [llength $far]) / 2}]]
         set y [microns [expr {($driver_y + $sum_y / [llength $far]) / 2}]]
+
+        # A load that is kept untouched, such as a clock gate, takes the
+        # repeater on its input all the same, and stays untouched itself.
+        set kept {}
+        foreach pin $far {
+            set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+            if {[$inst isDoNotTouch]} {
+                $inst setDoNotTouch 0
+                lappend kept $inst
+            }
+        }
         insert_buffer -buffer_cell $repeater_master -load_pins $far -location [list $x $y] \
             -buffer_name long_net_repeater -net_name long_net
+        foreach inst $kept {
+            $inst setDoNotTouch 1
+        }
         puts "eco: repeater on $name for [llength $far] loads at ([format %.1f $x], [format %.1f $y])"
         incr added
     }
@@ -127,7 +142,7 @@ proc repeat_long_nets {} {
 # diffusion gets one diode for each tenth of the limit over the margin,
 # since each adds only about a sixth to it.
 proc add_diodes {pins} {
-    global block diode_master antenna_check_margin
+    global block diode_master antenna_check_margin repeater_master
     set master [[ord::get_db] findMaster $diode_master]
     set added 0
     foreach entry $pins {
@@ -140,6 +155,19 @@ proc add_diodes {pins} {
         set gate [$inst findITerm [string range $pin_name [expr {$split + 1}] end]]
         if {$gate eq "NULL" || [$gate getNet] eq "NULL"} { error "add_diodes: $pin_name is not connected" }
         lassign [$gate getAvgXY] - x y
+
+        # The check credits no diode to an SRAM input, whose metal is judged
+        # against its gate area alone. Such a pin that shares its net gets a
+        # buffer of its own beside it, so that its net holds only its own stub.
+        if {[[$inst getMaster] isBlock]} {
+            if {[llength [[$gate getNet] getITerms]] > 2} {
+                insert_buffer -buffer_cell $repeater_master -load_pins [get_pins [$inst getName]/[[$gate getMTerm] getName]] \
+                    -location [list [microns $x] [microns $y]] -buffer_name antenna_buffer -net_name antenna_net
+                puts "eco: buffer at $pin_name for its antenna"
+                incr added
+            }
+            continue
+        }
         set count 1
         if {$limit > 1000} {
             set count [expr {max(1, int(ceil(($share - 1 + $antenna_check_margin / 100.0) / 0.1)))}]
@@ -259,6 +287,12 @@ while 1 {
 }
 
 # =============================================================================
+# Router contacts inside metal-1 pins
+# =============================================================================
+
+set pin_contacts [remove_pin_contacts]
+
+# =============================================================================
 # Fill and supplies
 # =============================================================================
 
@@ -302,6 +336,7 @@ puts $report [format "%-32s %8s" "router's antenna violations" $antennas]
 puts $report [format "%-32s %8s" "repair rounds" $rounds]
 puts $report [format "%-32s %8s" "antenna passes" $antenna_passes]
 puts $report [format "%-32s %8s" "router calls" $route_calls]
+puts $report [format "%-32s %8s" "contacts taken out of pins" $pin_contacts]
 puts $report "\nTurns (check: limit misses, antenna pins, setup, hold; repair or antenna: number,\
     cells changed, repeaters, diodes)"
 foreach entry $round_log { puts $report "  $entry" }

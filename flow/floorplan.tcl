@@ -2,8 +2,8 @@
 # floorplan.tcl : outline, macros, keep-out, table area, pins, drivers
 # =============================================================================
 
-source flow/settings.tcl
-source flow/common.tcl
+source next/flow/settings.tcl
+source next/flow/common.tcl
 
 read_views
 read_verilog $netlist
@@ -40,7 +40,7 @@ puts "floorplan: [llength $sram_drivers] SRAM pin drivers"
 # =============================================================================
 
 # Flip-flops count at the area of their scan twins, which replace them before
-# the first placement.
+# the first placement. The die is the frozen outline.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -58,13 +58,19 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
 }
 
+# The core is inset from the die, so that no rail, via, strap or cell
+# reaches past the die's edge.
 set keepout_area [expr {$keepout_size * $keepout_size}]
-set core_area    [expr {$cell_area / $start_utilization + $macro_area + $keepout_area}]
-set core_height  [expr {round(sqrt($core_area / $aspect_ratio) / $row_height) * $row_height}]
-set core_width   [expr {round($core_area / $core_height / $site_width) * $site_width}]
-
-initialize_floorplan -die_area [list 0 0 $core_width $core_height] \
-    -core_area [list 0 0 $core_width $core_height] -site $site
+set core_x0 $core_inset_x
+set core_y0 $core_inset_y
+set core_x1 [expr {$die_width - $core_inset_x}]
+set core_y1 [expr {$die_height - $core_inset_y}]
+set free_area [expr {($core_x1 - $core_x0) * ($core_y1 - $core_y0) - $macro_area - $keepout_area}]
+if {$cell_area / $free_area > $start_utilization + $utilization_tolerance} {
+    error "floorplan: [format %.0f $cell_area] um2 of cells fill more than the core allows"
+}
+initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x0 $core_y0 $core_x1 $core_y1] -site $site
 source $platform_dir/make_tracks.tcl
 
 # =============================================================================
@@ -76,10 +82,10 @@ set macro_width  [microns [$sram_master_db getWidth]]
 set macro_height [microns [$sram_master_db getHeight]]
 
 # Macro rows, top edges on the route grid. The outer rows stand as close to
-# the core edges as the margin allows, and the middle row shares the height
+# the die's edges as the margin allows, and the middle row shares the height
 # left between them out to the two horizontal channels.
 set bottom_top [expr {$macro_top_offset + $macro_grid * ceil(($edge_margin + $macro_height - $macro_top_offset) / $macro_grid)}]
-set upper_top  [expr {$macro_top_offset + $macro_grid * floor(($core_height - $edge_margin - $macro_top_offset) / $macro_grid)}]
+set upper_top  [expr {$macro_top_offset + $macro_grid * floor(($die_height - $edge_margin - $macro_top_offset) / $macro_grid)}]
 set channels   [expr {$upper_top - $bottom_top - 2 * $macro_height}]
 set middle_top [expr {$bottom_top + $macro_grid * round(($macro_height + $lower_channel_share * $channels) / $macro_grid)}]
 set row_y [dict create \
@@ -90,7 +96,7 @@ set row_y [dict create \
 # Macro columns, the outer ones a margin from the edge and the centre one
 # sharing the width left between them out to the two vertical channels
 set west_x   [expr {$site_width * ceil($edge_margin / $site_width)}]
-set east_x   [expr {$site_width * floor(($core_width - $edge_margin - $macro_width) / $site_width)}]
+set east_x   [expr {$site_width * floor(($die_width - $edge_margin - $macro_width) / $site_width)}]
 set centre_x [expr {$site_width * round(($west_x + $macro_width + $west_channel_share * ($east_x - $west_x - 2 * $macro_width)) / $site_width)}]
 set column_x [dict create W $west_x C $centre_x E $east_x]
 
@@ -99,7 +105,7 @@ set upper_channel [expr {[dict get $row_y N] - $middle_top}]
 set west_channel  [expr {$centre_x - $west_x - $macro_width}]
 set east_channel  [expr {$east_x - $centre_x - $macro_width}]
 if {min($lower_channel, $upper_channel, $west_channel, $east_channel) < 2 * $macro_halo} {
-    error "floorplan: the macros do not fit a core of $core_width x $core_height um"
+    error "floorplan: the macros do not fit the core"
 }
 
 set placed_slots {}
@@ -129,8 +135,8 @@ if {[llength [lsort -unique $placed_slots]] != [llength $sram_instances]} {
 # Keep-out
 # =============================================================================
 
-set keepout_box [list [expr {$core_width - $keepout_size}] [expr {$core_height - $keepout_size}] \
-                      $core_width $core_height]
+set keepout_box [list [expr {$die_width - $keepout_size}] [expr {$die_height - $keepout_size}] \
+                      $die_width $die_height]
 create_blockage -region $keepout_box
 foreach layer {met1 met2 met3 met4} {
     odb::dbObstruction_create $block [[$db getTech] findLayer $layer] \
@@ -172,9 +178,9 @@ foreach sram $sram_instances {
     set x1 [expr {[microns [$box xMax]] + $macro_halo}]
     set y1 [expr {[microns [$box yMax]] + $macro_halo}]
     if {$y0 < $reach} { set y0 0 }
-    if {$core_height - $y1 < $reach} { set y1 $core_height }
+    if {$die_height - $y1 < $reach} { set y1 $die_height }
     if {$x0 < $reach} { lappend margin_boxes [list 0 $y0 $x0 $y1]; set x0 0 }
-    if {$core_width - $x1 < $reach} { lappend margin_boxes [list $x1 $y0 $core_width $y1]; set x1 $core_width }
+    if {$die_width - $x1 < $reach} { lappend margin_boxes [list $x1 $y0 $die_width $y1]; set x1 $die_width }
     create_blockage -region [list $x0 $y0 $x1 $y1]
 }
 foreach margin $margin_boxes {
@@ -203,6 +209,27 @@ foreach x [list [expr {$west_x + $macro_width}] [expr {$centre_x + $macro_width}
     }
 }
 
+# The lower channel's stretch across the centre column carries the data of
+# the accumulator's low pair to the accumulator, and the placer may fill it
+# only up to a lower density, clear of the drivers and registers along the
+# macros' edges. Placement lifts both caps after global placement.
+set lower_channel_box [list $centre_x [expr {$bottom_top + $sram_driver_reach + $macro_halo}] \
+    [expr {$centre_x + $macro_width}] [expr {[dict get $row_y M] - $sram_driver_reach - $macro_halo}]]
+create_blockage -region $lower_channel_box -max_density $lower_channel_density
+
+# Where the lower channel meets the east column, beside the soft blockage of
+# the channels' crossing, the accumulator's cells crowd the corners of its
+# high pair, so the placer is held to a lower density there too.
+set east_corner_box [list $east_x $bottom_top [expr {$east_x + $corner_reach}] [dict get $row_y M]]
+create_blockage -region $east_corner_box -max_density $east_corner_density
+
+# The west channel beside the middle row carries the grid data of u_grid_3
+# north, and the placer is kept from filling it with logic that merely sits
+# between the grid macros. Its own drivers and pin registers are placed
+# before the cap applies.
+set west_channel_box [list [expr {$west_x + $macro_width}] [dict get $row_y M] $centre_x $middle_top]
+create_blockage -region $west_channel_box -max_density $west_channel_density
+
 # =============================================================================
 # Table area
 # =============================================================================
@@ -213,8 +240,8 @@ foreach x [list [expr {$west_x + $macro_width}] [expr {$centre_x + $macro_width}
 # top edge of the macro below stays outside, for the tie cells of that
 # macro's second port.
 set table_area_boxes [list \
-    [list [expr {$centre_x + $macro_width}] $middle_top $east_x $core_height] \
-    [list $east_x [expr {$middle_top + $capture_strip}] $core_width $core_height]]
+    [list [expr {$centre_x + $macro_width}] $middle_top $east_x $core_y1] \
+    [list $east_x [expr {$middle_top + $capture_strip}] $core_x1 $core_y1]]
 set table_area [odb::dbRegion_create $block table_area]
 foreach box $table_area_boxes {
     odb::dbBox_create $table_area {*}[lmap value $box { dbu $value }]
@@ -225,28 +252,51 @@ odb::dbGroup_create $table_area table_area
 # Pins
 # =============================================================================
 
-# Video in enters the upper channel, reaching down beside the macro only where
-# the channel is too narrow for its pins.
+# Each group of ports is spread evenly over its stretch of edge, on the
+# layer's tracks, in the order of its port names, and kept a halo away from
+# the macros beside it.
+proc spread_pins {patterns layer side low high} {
+    set tech  [[ord::get_db] getTech]
+    set die   [[ord::get_db_block] getDieArea]
+    set pitch [microns [[$tech findLayer $layer] getPitch]]
+    set names {}
+    foreach port [get_ports $patterns] {
+        lappend names [get_full_name $port]
+    }
+    set names [lsort -dictionary $names]
+    set step [expr {($high - $low) / [llength $names]}]
+    if {$step < $pitch} {
+        error "floorplan: [llength $names] pins do not fit on $layer between $low and $high um"
+    }
+    set index 0
+    foreach name $names {
+        set along [expr {$low + $step * ($index + 0.5)}]
+        set along [expr {$pitch / 2 + $pitch * round(($along - $pitch / 2) / $pitch)}]
+        switch $side {
+            west  { set location [list 0 $along] }
+            east  { set location [list [microns [$die xMax]] $along] }
+            south { set location [list $along 0] }
+        }
+        place_pin -pin_name $name -layer $layer -location $location -force_to_die_boundary
+        incr index
+    }
+}
+
+# Video in enters the upper channel, and video out leaves it beside the table
+# area, below the keep-out.
 set upper_channel_bottom $middle_top
 set upper_channel_top    [dict get $row_y N]
-set west_pins   [get_ports $west_ports]
-set west_pitch  [microns [[[$db getTech] findLayer $pin_layer_horizontal] getPitch]]
-set west_length [expr {2 * $west_pitch * [llength $west_pins]}]
-set west_bottom [expr {min($upper_channel_bottom, $upper_channel_top - $west_length)}]
-set_io_pin_constraint -pin_names $west_pins -region left:$west_bottom-$upper_channel_top
-set_io_pin_constraint -pin_names [get_ports $east_ports] \
-    -region right:$upper_channel_bottom-[expr {$core_height - $keepout_size - $edge_margin}]
-set_io_pin_constraint -pin_names [get_ports $test_ports] \
-    -region bottom:[expr {$west_x + $macro_width}]-$centre_x
+spread_pins $west_ports $pin_layer_horizontal west \
+    [expr {$upper_channel_bottom + $macro_halo}] [expr {$upper_channel_top - $macro_halo}]
+spread_pins $east_ports $pin_layer_horizontal east \
+    [expr {$middle_top + $capture_strip}] [expr {$die_height - $keepout_size - $edge_margin}]
 
 # The register port stands at the foot of the east channel, where the
-# register file is placed.
-set_io_pin_constraint -pin_names [get_ports $register_ports] \
-    -region bottom:[expr {$centre_x + $macro_width}]-$east_x
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-    -min_distance 1 -min_distance_in_tracks \
-    -exclude top:* \
-    -exclude right:[expr {$core_height - $keepout_size}]-$core_height
+# register file is placed, and the test port at the foot of the west channel.
+spread_pins $register_ports $pin_layer_vertical south \
+    [expr {$centre_x + $macro_width + $macro_halo}] [expr {$east_x - $macro_halo}]
+spread_pins $test_ports $pin_layer_vertical south \
+    [expr {$west_x + $macro_width + $macro_halo}] [expr {$centre_x - $macro_halo}]
 
 # =============================================================================
 # Place the SRAM pin drivers
@@ -320,26 +370,29 @@ foreach entry $sram_drivers {
 # Record
 # =============================================================================
 
-set free_area [expr {$core_width * $core_height - $macro_area - $keepout_area}]
 set report [open $build/reports/floorplan.rpt w]
 puts $report "cell_area_um2          [format %.1f $cell_area]"
 puts $report "macro_area_um2         [format %.1f $macro_area]"
 puts $report "keepout_area_um2       [format %.1f $keepout_area]"
-puts $report "core_width_um          [format %.2f $core_width]"
-puts $report "core_height_um         [format %.2f $core_height]"
-puts $report "aspect_ratio           [format %.3f [expr {$core_width / $core_height}]]"
+puts $report "die_width_um           [format %.2f $die_width]"
+puts $report "die_height_um          [format %.2f $die_height]"
+puts $report "core_box_um            [format "%.2f %.2f %.2f %.2f" $core_x0 $core_y0 $core_x1 $core_y1]"
+puts $report "aspect_ratio           [format %.3f [expr {$die_width / $die_height}]]"
 puts $report "start_utilization      [format %.4f [expr {$cell_area / $free_area}]]"
 puts $report "lower_channel_um       [format %.2f $lower_channel]"
 puts $report "upper_channel_um       [format %.2f $upper_channel]"
 puts $report "west_channel_um        [format %.2f $west_channel]"
 puts $report "east_channel_um        [format %.2f $east_channel]"
 puts $report "bottom_margin_um       [format %.2f [dict get $row_y S]]"
-puts $report "top_margin_um          [format %.2f [expr {$core_height - $upper_top}]]"
+puts $report "top_margin_um          [format %.2f [expr {$die_height - $upper_top}]]"
 puts $report "west_margin_um         [format %.2f $west_x]"
-puts $report "east_margin_um         [format %.2f [expr {$core_width - $east_x - $macro_width}]]"
+puts $report "east_margin_um         [format %.2f [expr {$die_width - $east_x - $macro_width}]]"
 foreach box $table_area_boxes {
     puts $report "table_area_box_um      [join [lmap value $box { format %.2f $value }]]"
 }
+puts $report "lower_channel_box_um   [join [lmap value $lower_channel_box { format %.2f $value }]]"
+puts $report "west_channel_box_um    [join [lmap value $west_channel_box { format %.2f $value }]]"
+puts $report "east_corner_box_um     [join [lmap value $east_corner_box { format %.2f $value }]]"
 puts $report "sram_pin_drivers       [llength $sram_drivers]"
 puts $report "sram_driver_farthest   [format %.2f $farthest]"
 close $report

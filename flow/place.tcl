@@ -2,8 +2,8 @@
 # place.tcl : table area, port buffers, placement, placed timing
 # =============================================================================
 
-source flow/settings.tcl
-source flow/common.tcl
+source next/flow/settings.tcl
+source next/flow/common.tcl
 
 load_stage $build/3_scan.odb
 
@@ -69,10 +69,59 @@ close $report
 buffer_ports -buffer_cell $port_buffer_master
 join_regions
 
+# Edge registers
+# Each register at a port of the block, and each capture register at an
+# SRAM's data output, is put just inside its port or outside the macro's edge
+# at its pin, and held there through global placement. The pin registers of
+# the SRAM inputs are left to the placer, because their inputs carry the
+# address arithmetic in the same clock.
+set edge_registers [edge_registers $register_offset]
+set anchored {}
+foreach entry $edge_registers {
+    lassign $entry inst pin x y
+    if {[dict exists $anchored [$inst getName]]} continue
+    set master [$inst getMaster]
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus FIRM
+    dict set anchored [$inst getName] $inst
+}
+puts "place: [dict size $anchored] registers anchored at ports and SRAM outputs"
+
 # Global placement, buffering left to repair_design because the placer's own
 # repair put buffers inside the macros, which legalization moved by 330 um
 global_placement -timing_driven -density $place_density -random_seed $place_seed \
     -keep_resize_below_overflow 0
+# The channels' density caps serve global placement only, since
+# legalization refuses the fixed taps under them.
+foreach blockage [$block getBlockages] {
+    if {[$blockage getMaxDensity] > 0} {
+        odb::dbBlockage_destroy $blockage
+    }
+}
+foreach inst [dict values $anchored] {
+    $inst setPlacementStatus PLACED
+}
+
+# Synchronizers
+# Each first stage goes beside the second stage that it feeds, and their net
+# gets no buffer, so that the first stage's output has the whole period to
+# settle.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set first 0
+    foreach pattern $sync_first_stages {
+        if {[string match $pattern $name]} { set first 1 }
+    }
+    if {!$first} continue
+    set net [[$inst findITerm Q] getNet]
+    set second [registers_after $net]
+    if {[llength $second] != 1} {
+        error "place: synchronizer stage $name feeds [llength $second] flip-flops"
+    }
+    set location [[lindex $second 0] getLocation]
+    $inst setLocation [expr {[lindex $location 0] - [[$inst getMaster] getWidth]}] [lindex $location 1]
+    $net setDoNotTouch 1
+}
 save_stage 4_1_global
 write_def $build/global.def
 
@@ -91,6 +140,14 @@ repair_design -max_wire_length $max_wire_length
 join_regions
 detailed_placement
 check_placement
+
+# The scan chains are stitched through the synchronizers' nets next, and
+# the stitch stage holds them again.
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+    }
+}
 
 save_stage 4_place
 write_def $build/placed.def

@@ -2,8 +2,8 @@
 # power.tcl : rails, channel straps, met5 straps and SRAM supply vias
 # =============================================================================
 
-source flow/settings.tcl
-source flow/common.tcl
+source next/flow/settings.tcl
+source next/flow/common.tcl
 
 load_stage $build/1_floorplan.odb
 
@@ -19,17 +19,22 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # The met5 straps and pins stop at the keep-out edge. A met5 blockage over the
 # keep-out trims them and is removed once the grid stands, because the
 # keep-out itself blocks met1 to met4 only.
-set keepout_box [list [expr {[microns [[$block getCoreArea] xMax]] - $keepout_size}] \
-                      [expr {[microns [[$block getCoreArea] yMax]] - $keepout_size}] \
-                      [microns [[$block getCoreArea] xMax]] [microns [[$block getCoreArea] yMax]]]
+set die_box     [$block getDieArea]
+set keepout_box [list [expr {[microns [$die_box xMax]] - $keepout_size}] \
+                      [expr {[microns [$die_box yMax]] - $keepout_size}] \
+                      [microns [$die_box xMax]] [microns [$die_box yMax]]]
 set met5_blockage [odb::dbObstruction_create $block [$tech findLayer met5] \
                        {*}[lmap value $keepout_box { dbu $value }]]
 
 # Core grid
 define_pdn_grid -name core -voltage_domains CORE -pins met5
 add_pdn_stripe -grid core -layer met1 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer met4 -width $met4_width -pitch $met4_pitch -offset [expr {$met4_pitch / 2}]
-add_pdn_stripe -grid core -layer met5 -width $met5_width -pitch $met5_pitch -offset [expr {$met5_pitch / 2}]
+# The straps keep their places on the die, where release 1.0.1 had them,
+# though the grid's offsets count from the inset core.
+add_pdn_stripe -grid core -layer met4 -width $met4_width -pitch $met4_pitch \
+    -offset [expr {$met4_pitch / 2 - $core_inset_x}]
+add_pdn_stripe -grid core -layer met5 -width $met5_width -pitch $met5_pitch \
+    -offset [expr {$met5_pitch / 2 - $core_inset_y}]
 add_pdn_connect -grid core -layers {met1 met4}
 add_pdn_connect -grid core -layers {met4 met5}
 

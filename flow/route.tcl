@@ -2,11 +2,12 @@
 # route.tcl : detailed routes and their record
 # =============================================================================
 
-source flow/settings.tcl
-source flow/settings_route.tcl
-source flow/common.tcl
-source flow/corners.tcl
+source next/flow/settings.tcl
+source next/flow/settings_route.tcl
+source next/flow/common.tcl
+source next/flow/corners.tcl
 source tools/router.tcl
+source tools/mend.tcl
 
 set ::clock_tree_built 1
 load_corners $build/7_route_guides.odb
@@ -26,20 +27,36 @@ if {$start_slack < $route_least_slack} {
 
 # Antennas that the routes still break are cured with metal bridges alone,
 # because the router's own diodes loaded nets that had no slew to spare.
-puts "route limit: $route_time_limit s"
-detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 $router_cure_bridges \
-    -droute_time_limit $route_time_limit
+# Where a call stops with violations left, the next goes on from its wires.
+puts "route start"
+for {set call 1} {$call <= $route_call_limit} {incr call} {
+    puts "route limit: $route_time_limit s"
+    detailed_route -output_drc $build/reports/route_drc.rpt -verbose 1 $router_cure_bridges \
+        -droute_time_limit $route_time_limit
+    drt::check_drc -output_file $build/reports/route_check.rpt
+    set check [open $build/reports/route_check.rpt]
+    set violations [regexp -all -line {^violation type:} [read $check]]
+    close $check
+    if {$violations == 0} break
+}
+
+# The last few markers, where calls no longer remove them, go to the
+# router's mending pass.
+if {$violations > 0 && $violations <= $route_mend_limit} {
+    puts "route: mending $violations violations"
+    router_finish
+    drt::check_drc -output_file $build/reports/route_check.rpt
+    set check [open $build/reports/route_check.rpt]
+    set violations [regexp -all -line {^violation type:} [read $check]]
+    close $check
+    puts "route: $violations violations left after mending"
+}
 
 save_stage 8_route
 
 # =============================================================================
 # Record
 # =============================================================================
-
-drt::check_drc -output_file $build/reports/route_check.rpt
-set check [open $build/reports/route_check.rpt]
-set violations [regexp -all -line {^violation type:} [read $check]]
-close $check
 set antennas [check_antennas -report_file $build/reports/route_antennas.rpt]
 
 extract_corners $build/route

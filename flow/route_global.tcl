@@ -2,13 +2,15 @@
 # route_global.tcl : global route, congestion and timing on routes
 # =============================================================================
 
-source flow/settings.tcl
-source flow/common.tcl
+source next/flow/settings.tcl
+source next/flow/common.tcl
 
 load_stage $build/4_place.odb
 
 set_routing_layers -signal $min_routing_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+foreach {layer reserve} $route_reserves {
+    set_global_routing_layer_adjustment $layer $reserve
+}
 
 # The route is kept where it overflows, so that the congested gcells can be
 # read from the report. The router's own summary, with the overflow of each
@@ -17,6 +19,11 @@ tee -file $build/reports/route_global.rpt [list global_route -allow_congestion -
     -congestion_report_file $build/reports/route_congestion.rpt]
 
 save_stage 4_route_global
+
+# The router's own check of the placement, whose summary names the
+# violations that a first detailed route leaves a net
+source tools/routability.tcl
+report_routability $build/reports/routability.rpt $build/reports/routability_gcells.rpt
 
 # Timing on the global routes at ss
 estimate_parasitics -global_routing

@@ -40,12 +40,19 @@ set dont_use {
 # Floorplan
 # =============================================================================
 
+set die_width             2235.60
+set die_height            1398.08
 set start_utilization     0.44
 set utilization_tolerance 0.01
-set aspect_ratio          1.6
 set keepout_size          200.0
 
-# Least distance from a macro to the core edge, which carries only the tie
+# The core is inset by two sites and one row, so that the outer rails, their
+# vias, the straps' ends and the cells' wells and implants stay inside the
+# die (section 8.1 of the floorplan document).
+set core_inset_x          0.92
+set core_inset_y          2.72
+
+# Least distance from a macro to the die's edge, which carries only the tie
 # routes of the port-1 pins that face the edge
 set edge_margin           3.4
 
@@ -56,6 +63,15 @@ set edge_margin           3.4
 # works between its two macro pairs.
 set lower_channel_share   0.36
 set west_channel_share    0.14
+
+# Highest placement density, in percent, in the west channel beside the
+# middle row, in the lower channel across the centre column and in the
+# lower channel's first stretch of the east column, during global placement
+# (section 4.3 of the floorplan document)
+set west_channel_density  25
+set lower_channel_density 70
+set east_corner_density   40
+set corner_reach          100.0
 
 # Macro rows sit with their top edge this far above a multiple of the
 # global-route grid (15 met2 tracks), where SRAM columns routed clean.
@@ -117,6 +133,10 @@ set scan_enable_port      scan_en
 set clock_gate_master     sky130_fd_sc_hd__sdlclkp_*
 set clock_gate_count      6
 
+# First stages of the synchronizers, each placed beside its second stage and
+# kept right ahead of it in a chain
+set sync_first_stages     {*_sync.stage1*}
+
 # =============================================================================
 # Placement
 # =============================================================================
@@ -127,6 +147,22 @@ set min_routing_layer     met1
 set max_routing_layer     met4
 set max_wire_length       800
 set port_buffer_master    sky130_fd_sc_hd__buf_4
+
+# Each register of a port, or capture register of an SRAM, is put this far
+# inside its port or outside the macro's edge before global placement
+set register_offset       6.0
+
+# Ports that have no register of their own: clocks, resets, test ports,
+# write-data bits 31:16, which no register takes, and reg_req, which enters
+# the handshake's start logic four gates ahead of u_reg_port.hs_req
+set edge_register_exempt  {pix_clk reg_clk pix_rst_n reg_rst_n test_mode scan_en scan_in* scan_out*
+                           reg_wdata?1[6-9]? reg_wdata?2[0-9]? reg_wdata?3[01]? reg_req}
+
+# Farthest that the register of a port, or the capture register of an SRAM
+# output, may stand from it, in um along the axes (section 6 of the
+# floorplan document)
+set port_register_reach   100.0
+set pin_register_reach    40.0
 
 # Cells fenced into the table area beside the keep-out: the predictor, and
 # the registers of the compensator's pixel side with its gain tables, which
@@ -140,4 +176,11 @@ set pixel_side_registers  {u_compensator.gain* u_compensator.readback* u_compens
 # Global route
 # =============================================================================
 
-set route_adjustment      0.2
+# Share of each layer's tracks that the global route leaves to the detailed
+# router (section 10 of the floorplan document)
+set route_reserves {
+    met1 0.31
+    met2 0.13
+    met3 0.05
+    met4 0.05
+}

@@ -27,9 +27,6 @@ set scan_out_port          scan_out
 set lockup_master          sky130_fd_sc_hd__dlxtn_1
 set scan_port_buffer       sky130_fd_sc_hd__buf_4
 
-# First stages of the synchronizers, each kept right ahead of its second
-# stage in a chain
-set sync_first_stages      {*_sync.stage1*}
 
 # Chains run up one half of their strip and back down the other, in bands
 # of eight rows.
@@ -83,16 +80,8 @@ set route_cap_margin       20
 # Detailed routing starts from global routes within this setup slack
 set route_least_slack      -0.30
 
-# Global-route capacity left free on each layer. The global route at this
-# reserve still overflows in the centre column's channels, and the detailed
-# router closes them within its time limit (runs, "Consolidated east
-# channel").
-set layer_adjustments {
-    met1 0.05
-    met2 0.05
-    met3 0.05
-    met4 0.05
-}
+# Global-route capacity left free on each layer, as at placement
+set layer_adjustments $route_reserves
 
 # Wall time after which the detailed router stops with violations left. A
 # route that does not close restarts from its own wires while they gain, and
@@ -101,8 +90,15 @@ set layer_adjustments {
 # five times slower end the same way, by convergence.
 set route_time_limit       3600
 
+# Calls of the detailed router, each going on from the wires of the last,
+# while violations are left
+set route_call_limit       2
+
+# Most violations left to the router's mending pass after its calls
+set route_mend_limit       200
+
 # Most rounds of repair on the routed database
-set eco_rounds             3
+set eco_rounds             5
 
 # =============================================================================
 # Extraction

@@ -2,9 +2,9 @@
 # stitch.tcl : scan chains by location, lockup latches, scan_en tree
 # =============================================================================
 
-source flow/settings.tcl
-source flow/settings_route.tcl
-source flow/common.tcl
+source next/flow/settings.tcl
+source next/flow/settings_route.tcl
+source next/flow/common.tcl
 
 load_stage $build/4_place.odb
 
@@ -354,6 +354,12 @@ set_placement_padding -masters $tie_master -left 1 -right 1
 join_regions
 detailed_placement
 check_placement
+
+# The net from each synchronizer's first stage to its second gets no buffer
+# in the repairs that follow.
+foreach first [dict keys $second_stage] {
+    [[[$block findInst $first] findITerm Q] getNet] setDoNotTouch 1
+}
 
 save_stage 5_stitch
 

@@ -1,12 +1,12 @@
 # =============================================================================
-# yucamane_irc_ihp.toml : sign-off of the IHP reference netlist
+# yucamane_irc_ihp.toml : IHP reference netlist, release 1.1
 # =============================================================================
 
 include = "signoff/yucamane_irc_ihp.limits.toml"
-design  = "designs/yucamane_irc_ihp.json"
+design  = "next/designs/yucamane_irc_ihp.json"
 
 [files]
-synth = "build/flow/synth_ihp/yucamane_irc.v"
+synth = "build/next/synth_ihp/yucamane_irc.v"
 
 # Modes
 [[mode]]
