@@ -1,5 +1,5 @@
 # =============================================================================
-# Makefile : release 1.1, from the RTL to sign-off
+# Makefile : from the RTL to sign-off
 # =============================================================================
 
 SHELL := /bin/bash
@@ -8,7 +8,7 @@ SHELL := /bin/bash
 include tools/tools.mk
 
 PRED_POINTS ?= 33
-BUILD       ?= build/next
+BUILD       ?= build/flow
 STAMPS      := $(BUILD)/stamps
 
 # =============================================================================
@@ -32,11 +32,11 @@ IHP_TECH_LEF    := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/sg13g2_tech.lef
 # Sources
 # =============================================================================
 
-RTL_COMMON ?= $(sort $(wildcard next/rtl/*.sv))
-RTL_SKY130 ?= $(RTL_COMMON) $(sort $(wildcard next/rtl/sky130/*.sv))
-RTL_IHP    ?= $(RTL_COMMON) $(sort $(wildcard next/rtl/ihp/*.sv))
+RTL_COMMON ?= $(sort $(wildcard rtl/*.sv))
+RTL_SKY130 ?= $(RTL_COMMON) $(sort $(wildcard rtl/sky130/*.sv))
+RTL_IHP    ?= $(RTL_COMMON) $(sort $(wildcard rtl/ihp/*.sv))
 SDC        := constraints/yucamane_irc.sdc
-LAYOUT_TCL := next/flow/settings.tcl next/flow/common.tcl
+LAYOUT_TCL := flow/settings.tcl flow/common.tcl
 
 NETLIST     := $(BUILD)/synth/yucamane_irc.v
 NETLIST_IHP := $(BUILD)/synth_ihp/yucamane_irc.v
@@ -92,10 +92,10 @@ endef
 sram-views: $(SRAM_LEF) $(SRAM_LIB) $(SRAM_LIB_LIMITED)
 
 $(STAMPS)/views.hash: FORCE
-	$(call stamp,views,next/flow/sram_views.py $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib,)
+	$(call stamp,views,flow/sram_views.py $(SRAM_KIT)/lef/$(SRAM).lef $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib,)
 
 $(SRAM_LEF) $(SRAM_LIB) $(SRAM_LIB_LIMITED) &: $(STAMPS)/views.hash
-	python3 next/flow/sram_views.py --lef $(SRAM_KIT)/lef/$(SRAM).lef \
+	python3 flow/sram_views.py --lef $(SRAM_KIT)/lef/$(SRAM).lef \
 	    --lib $(SRAM_KIT)/lib/$(SRAM)_TT_1p8V_25C.lib --out $(BUILD)/views
 
 # =============================================================================
@@ -137,38 +137,38 @@ place:     $(BUILD)/4_place.odb
 route-global: $(BUILD)/4_route_global.odb
 
 $(STAMPS)/floorplan.hash: FORCE $(NETLIST) $(SRAM_LEF) $(SRAM_LIB)
-	$(call stamp,floorplan,next/flow/floorplan.tcl $(LAYOUT_TCL) $(SDC) $(NETLIST) $(SRAM_LEF) $(SRAM_LIB),)
+	$(call stamp,floorplan,flow/floorplan.tcl $(LAYOUT_TCL) $(SDC) $(NETLIST) $(SRAM_LEF) $(SRAM_LIB),)
 
 $(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.hash
-	$(call timed,floorplan,$(LAYOUT) next/flow/floorplan.tcl)
+	$(call timed,floorplan,$(LAYOUT) flow/floorplan.tcl)
 	$(call matched,floorplan)
 
 $(STAMPS)/power.hash: FORCE $(BUILD)/1_floorplan.odb
-	$(call stamp,power,next/flow/power.tcl $(LAYOUT_TCL) $(BUILD)/1_floorplan.odb,)
+	$(call stamp,power,flow/power.tcl $(LAYOUT_TCL) $(BUILD)/1_floorplan.odb,)
 
 $(BUILD)/2_power.odb: $(STAMPS)/power.hash
-	$(call timed,power,$(LAYOUT) next/flow/power.tcl)
+	$(call timed,power,$(LAYOUT) flow/power.tcl)
 
 $(STAMPS)/scan.hash: FORCE $(BUILD)/2_power.odb
-	$(call stamp,scan,next/flow/scan.tcl $(LAYOUT_TCL) $(BUILD)/2_power.odb,)
+	$(call stamp,scan,flow/scan.tcl $(LAYOUT_TCL) $(BUILD)/2_power.odb,)
 
 $(BUILD)/3_scan.odb: $(STAMPS)/scan.hash
-	$(call timed,scan,$(LAYOUT) next/flow/scan.tcl)
+	$(call timed,scan,$(LAYOUT) flow/scan.tcl)
 
 $(STAMPS)/place.hash: FORCE $(BUILD)/3_scan.odb
-	$(call stamp,place,next/flow/place.tcl $(LAYOUT_TCL) $(SDC) $(BUILD)/3_scan.odb,)
+	$(call stamp,place,flow/place.tcl $(LAYOUT_TCL) $(SDC) $(BUILD)/3_scan.odb,)
 
 $(BUILD)/4_place.odb $(BUILD)/placed.def $(BUILD)/placed.v &: $(STAMPS)/place.hash
-	$(call timed,place,$(LAYOUT) next/flow/place.tcl)
+	$(call timed,place,$(LAYOUT) flow/place.tcl)
 	$(call matched,place)
 	@head -2 $(BUILD)/reports/place_timing.rpt
 
 # Global route of the placement, judged for congestion before the clock tree
 $(STAMPS)/route_global.hash: FORCE $(BUILD)/4_place.odb
-	$(call stamp,route_global,next/flow/route_global.tcl tools/routability.tcl $(LAYOUT_TCL) $(SDC) $(BUILD)/4_place.odb,)
+	$(call stamp,route_global,flow/route_global.tcl tools/routability.tcl $(LAYOUT_TCL) $(SDC) $(BUILD)/4_place.odb,)
 
 $(BUILD)/4_route_global.odb: $(STAMPS)/route_global.hash
-	$(call timed,route_global,$(LAYOUT) next/flow/route_global.tcl)
+	$(call timed,route_global,$(LAYOUT) flow/route_global.tcl)
 	@echo "route overflow $$($(ROUTE_OVERFLOW) $(BUILD)/reports/route_global.rpt)"
 	@echo "routability: $$($(ROUTABILITY) $(BUILD)/reports/routability.rpt)"
 	@head -2 $(BUILD)/reports/route_global_timing.rpt
@@ -179,8 +179,8 @@ $(BUILD)/4_route_global.odb: $(STAMPS)/route_global.hash
 
 .PHONY: stitch cts route-guides route eco gds views layout layout-picture
 
-ROUTE_TCL := next/flow/settings_route.tcl next/flow/corners.tcl $(LAYOUT_TCL) $(SRAM_LIB_LIMITED)
-OPEN_TCL  := next/flow/extraction.tcl next/flow/extract.tcl next/flow/antennas.tcl next/flow/antenna_margin.py
+ROUTE_TCL := flow/settings_route.tcl flow/corners.tcl $(LAYOUT_TCL) $(SRAM_LIB_LIMITED)
+OPEN_TCL  := flow/extraction.tcl flow/extract.tcl flow/antennas.tcl flow/antenna_margin.py
 
 stitch:       $(BUILD)/5_stitch.odb
 cts:          $(BUILD)/6_cts.odb
@@ -189,42 +189,42 @@ route:        $(BUILD)/8_route.odb
 eco:          $(BUILD)/final.def
 
 $(STAMPS)/stitch.hash: FORCE $(BUILD)/4_place.odb
-	$(call stamp,stitch,next/flow/stitch.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/4_place.odb,)
+	$(call stamp,stitch,flow/stitch.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/4_place.odb,)
 
 $(BUILD)/5_stitch.odb $(BUILD)/scan_chains.tsv &: $(STAMPS)/stitch.hash
-	$(call timed,stitch,$(LAYOUT) next/flow/stitch.tcl)
+	$(call timed,stitch,$(LAYOUT) flow/stitch.tcl)
 
 $(STAMPS)/cts.hash: FORCE $(BUILD)/5_stitch.odb
-	$(call stamp,cts,next/flow/cts.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/5_stitch.odb,)
+	$(call stamp,cts,flow/cts.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/5_stitch.odb,)
 
 $(BUILD)/6_cts.odb: $(STAMPS)/cts.hash
-	$(call timed,cts,$(LAYOUT) next/flow/cts.tcl)
+	$(call timed,cts,$(LAYOUT) flow/cts.tcl)
 	$(call matched,cts)
 	@head -3 $(BUILD)/reports/cts_timing.rpt
 
 $(STAMPS)/route_guides.hash: FORCE $(BUILD)/6_cts.odb
-	$(call stamp,route_guides,next/flow/route_guides.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/6_cts.odb,)
+	$(call stamp,route_guides,flow/route_guides.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/6_cts.odb,)
 
 $(BUILD)/7_route_guides.odb: $(STAMPS)/route_guides.hash
-	$(call timed,route_guides,$(LAYOUT) next/flow/route_guides.tcl)
+	$(call timed,route_guides,$(LAYOUT) flow/route_guides.tcl)
 	$(call matched,route_guides)
 	@head -6 $(BUILD)/reports/route_guides_timing.rpt
 
 $(STAMPS)/route.hash: FORCE $(BUILD)/7_route_guides.odb
-	$(call stamp,route,next/flow/route.tcl tools/router.tcl tools/mend.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/7_route_guides.odb,)
+	$(call stamp,route,flow/route.tcl tools/router.tcl tools/mend.tcl $(ROUTE_TCL) $(SDC) $(BUILD)/7_route_guides.odb,)
 
 $(BUILD)/8_route.odb: $(STAMPS)/route.hash
-	$(call timed,route,$(LAYOUT) next/flow/route.tcl)
+	$(call timed,route,$(LAYOUT) flow/route.tcl)
 	$(call matched,route)
 	@$(ROUTE_RECORD) $(BUILD)/logs/route.log | tee $(BUILD)/reports/route_record.rpt
 	@head -7 $(BUILD)/reports/route_timing.rpt
 
 # Repair of the routed database on extracted parasitics, as an ECO round
 $(STAMPS)/eco.hash: FORCE $(BUILD)/8_route.odb
-	$(call stamp,eco,next/flow/eco.tcl next/flow/pin_contacts.tcl tools/router.tcl $(OPEN_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/8_route.odb,)
+	$(call stamp,eco,flow/eco.tcl flow/pin_contacts.tcl tools/router.tcl $(OPEN_TCL) $(ROUTE_TCL) $(SDC) $(BUILD)/8_route.odb,)
 
 $(BUILD)/9_eco.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/eco.hash
-	$(call timed,eco,$(LAYOUT) next/flow/eco.tcl)
+	$(call timed,eco,$(LAYOUT) flow/eco.tcl)
 	$(call matched,eco)
 	@$(ROUTE_RECORD) $(BUILD)/logs/eco.log | tee $(BUILD)/reports/eco_route_record.rpt
 	@head -8 $(BUILD)/reports/eco_timing.rpt
@@ -241,10 +241,10 @@ PYTHON_EXE      ?= python3
 gds: $(BUILD)/final.gds $(BUILD)/final.png
 
 $(STAMPS)/gds.hash: FORCE $(BUILD)/final.def
-	$(call stamp,gds,next/flow/gds.py $(BUILD)/final.def $(SKY130_LYT) $(SKY130_CELL_GDS) $(SRAM_GDS) $(SRAM_LEF),)
+	$(call stamp,gds,flow/gds.py $(BUILD)/final.def $(SKY130_LYT) $(SKY130_CELL_GDS) $(SRAM_GDS) $(SRAM_LEF),)
 
 $(BUILD)/final.gds: $(STAMPS)/gds.hash
-	$(call timed,gds,$(PYTHON_EXE) next/flow/gds.py --def $(BUILD)/final.def --lyt $(SKY130_LYT) \
+	$(call timed,gds,$(PYTHON_EXE) flow/gds.py --def $(BUILD)/final.def --lyt $(SKY130_LYT) \
 	    --lef $(SKY130_TECH_LEF) $(SKY130_CELL_LEF) $(SRAM_LEF) \
 	    --gds $(SKY130_CELL_GDS) $(SRAM_GDS) --out $@)
 
@@ -252,10 +252,10 @@ placed-picture: $(BUILD)/placed.png
 
 # Drawn at 1 um a pixel, since the viewer leaves out cells narrower than a
 # pixel, and then scaled down to a small picture
-$(BUILD)/placed.png: $(BUILD)/placed.def next/flow/picture.tcl
+$(BUILD)/placed.png: $(BUILD)/placed.def flow/picture.tcl
 	$(call timed,placed_picture,env QT_QPA_PLATFORM=offscreen PICTURE_TECH_LEF=$(SKY130_TECH_LEF) \
 	    PICTURE_CELL_LEF=$(SKY130_CELL_LEF) PICTURE_SRAM_LEF=$(SRAM_LEF) PICTURE_DEF=$(BUILD)/placed.def \
-	    PICTURE_RESOLUTION=1 PICTURE_FILE=$(BUILD)/placed_full.png openroad -no_init -exit next/flow/picture.tcl)
+	    PICTURE_RESOLUTION=1 PICTURE_FILE=$(BUILD)/placed_full.png openroad -no_init -exit flow/picture.tcl)
 	convert $(BUILD)/placed_full.png -resize 900x -colors 64 $@
 
 # The small picture of the block that the README shows
@@ -265,12 +265,12 @@ doc/layout.png: $(BUILD)/final.png
 	convert $< -resize 600x -colors 64 $@
 
 $(STAMPS)/picture.hash: FORCE $(BUILD)/final.def
-	$(call stamp,picture,next/flow/picture.tcl $(BUILD)/final.def $(SRAM_LEF),)
+	$(call stamp,picture,flow/picture.tcl $(BUILD)/final.def $(SRAM_LEF),)
 
 $(BUILD)/final.png: $(STAMPS)/picture.hash
 	$(call timed,picture,env QT_QPA_PLATFORM=offscreen PICTURE_TECH_LEF=$(SKY130_TECH_LEF) \
 	    PICTURE_CELL_LEF=$(SKY130_CELL_LEF) PICTURE_SRAM_LEF=$(SRAM_LEF) PICTURE_DEF=$(BUILD)/final.def \
-	    PICTURE_RESOLUTION=2 PICTURE_FILE=$@ openroad -no_init -exit next/flow/picture.tcl)
+	    PICTURE_RESOLUTION=2 PICTURE_FILE=$@ openroad -no_init -exit flow/picture.tcl)
 
 # =============================================================================
 # Hand-off views
@@ -307,54 +307,54 @@ views: $(HANDOFF)/yucamane_irc.gds $(HANDOFF)/yucamane_irc.lef $(HANDOFF)/yucama
 
 # Parasitics of each corner, for both modes
 $(STAMPS)/handoff_spef.hash: FORCE $(BUILD)/final.def $(SRAM_LEF)
-	$(call stamp,handoff_spef,next/flow/extract.tcl next/flow/extraction.tcl next/flow/settings.tcl next/flow/settings_route.tcl \
+	$(call stamp,handoff_spef,flow/extract.tcl flow/extraction.tcl flow/settings.tcl flow/settings_route.tcl \
 	    $(BUILD)/final.def $(SRAM_LEF),)
 
 $(HANDOFF_SPEF): $(HANDOFF)/yucamane_irc_%.spef: $(STAMPS)/handoff_spef.hash
 	@mkdir -p $(HANDOFF)
 	$(call timed,extract_$*,env EXTRACT_DEF=$(BUILD)/final.def EXTRACT_CORNER=$* EXTRACT_SPEF=$@ \
-	    $(OPENROAD) next/flow/extract.tcl)
+	    $(OPENROAD) flow/extract.tcl)
 
 # The project's constraints on the final netlist, one corner a session as in
 # sign-off, give the reference pins of the port budgets and the constraints
 # as written that the hand-off SDC must match. The sign-off helper runs in
 # the open timer, because the layout tool's delays chose another pix_clk pin.
 $(STAMPS)/handoff_sdc.hash: FORCE $(BUILD)/final.v $(HANDOFF_SPEF) $(SRAM_LIB)
-	$(call stamp,handoff_sdc,next/flow/written_sdc.tcl next/flow/settings.tcl next/flow/settings_route.tcl $(SDC) $(SDC_HELPER) \
+	$(call stamp,handoff_sdc,flow/written_sdc.tcl flow/settings.tcl flow/settings_route.tcl $(SDC) $(SDC_HELPER) \
 	    $(BUILD)/final.v $(HANDOFF_SPEF) $(SRAM_LEF) $(SRAM_LIB),)
 
 $(REFERENCES): $(HANDOFF_WORK)/%.references: $(STAMPS)/handoff_sdc.hash
 	@mkdir -p $(HANDOFF_WORK)
 	$(call timed,references_$*,env FLOW_NETLIST=$(BUILD)/final.v VIEW_CORNER=$(call view_corner,$*) \
 	    SIGNOFF_MODE=$(call view_mode,$*) REFERENCE_PINS=$@ WRITTEN_SDC=$(HANDOFF_WORK)/$*.project.sdc \
-	    $(OPENROAD) next/flow/written_sdc.tcl)
+	    $(OPENROAD) flow/written_sdc.tcl)
 	$(call matched,references_$*)
 
 $(STAMPS)/handoff_generator.hash: FORCE
-	$(call stamp,handoff_generator,next/flow/handoff_sdc.py $(SDC),)
+	$(call stamp,handoff_generator,flow/handoff_sdc.py $(SDC),)
 
 $(HANDOFF_SDC): $(HANDOFF)/yucamane_irc_%.sdc: $(HANDOFF_WORK)/%.references $(STAMPS)/handoff_generator.hash
-	python3 next/flow/handoff_sdc.py --sdc $(SDC) --mode $(call view_mode,$*) --corner $(call view_corner,$*) \
+	python3 flow/handoff_sdc.py --sdc $(SDC) --mode $(call view_mode,$*) --corner $(call view_corner,$*) \
 	    --references $< --out $@
 
 $(VIEW_SDC): $(HANDOFF_WORK)/%.views.sdc: $(HANDOFF_WORK)/%.references $(STAMPS)/handoff_generator.hash
-	python3 next/flow/handoff_sdc.py --sdc $(SDC) --mode $(call view_mode,$*) --corner $(call view_corner,$*) \
+	python3 flow/handoff_sdc.py --sdc $(SDC) --mode $(call view_mode,$*) --corner $(call view_corner,$*) \
 	    --references $< --out $@ --no-drivers
 
 # Timing models, each view in a session of its own
 $(STAMPS)/handoff_views.hash: FORCE $(BUILD)/9_eco.odb $(SRAM_LEF) $(SRAM_LIB)
-	$(call stamp,handoff_views,next/flow/views.tcl $(ROUTE_TCL) $(BUILD)/9_eco.odb $(SRAM_LEF) $(SRAM_LIB),)
+	$(call stamp,handoff_views,flow/views.tcl $(ROUTE_TCL) $(BUILD)/9_eco.odb $(SRAM_LEF) $(SRAM_LIB),)
 
 $(HANDOFF_LIB): $(HANDOFF)/yucamane_irc_%.lib: $(HANDOFF_WORK)/%.views.sdc $(STAMPS)/handoff_views.hash
 	$(call timed,views_$*,env VIEW_CORNER=$(call view_corner,$*) VIEW_MODE=$(call view_mode,$*) VIEW_SDC=$< \
-	    $(LAYOUT) next/flow/views.tcl)
+	    $(LAYOUT) flow/views.tcl)
 	$(call matched,views_$*)
 
 # Scan chains traced in the final netlist, which must match the stitch record
 $(STAMPS)/handoff_scan.hash: FORCE $(BUILD)/final.v $(SCAN_CHAINS) $(SRAM_LEF)
-	$(call stamp,handoff_scan,next/flow/scan_views.py $(BUILD)/final.v $(SCAN_CHAINS) $(SKY130_CELL_LEF) $(SRAM_LEF),)
+	$(call stamp,handoff_scan,flow/scan_views.py $(BUILD)/final.v $(SCAN_CHAINS) $(SKY130_CELL_LEF) $(SRAM_LEF),)
 
-SCAN_VIEWS = python3 next/flow/scan_views.py --lef $(SKY130_CELL_LEF) $(SRAM_LEF)
+SCAN_VIEWS = python3 flow/scan_views.py --lef $(SKY130_CELL_LEF) $(SRAM_LEF)
 
 $(HANDOFF_SCAN) &: $(STAMPS)/handoff_scan.hash
 	@mkdir -p $(HANDOFF)
@@ -362,11 +362,11 @@ $(HANDOFF_SCAN) &: $(STAMPS)/handoff_scan.hash
 	    --stil $(HANDOFF)/yucamane_irc_scan.stil --tsv $(HANDOFF)/yucamane_irc_scan.tsv
 
 $(STAMPS)/abstract.hash: FORCE $(BUILD)/9_eco.odb $(SRAM_LEF)
-	$(call stamp,abstract,next/flow/abstract.tcl $(LAYOUT_TCL) $(BUILD)/9_eco.odb $(SRAM_LEF),)
+	$(call stamp,abstract,flow/abstract.tcl $(LAYOUT_TCL) $(BUILD)/9_eco.odb $(SRAM_LEF),)
 
 $(HANDOFF)/yucamane_irc.lef: $(STAMPS)/abstract.hash
 	@mkdir -p $(HANDOFF)
-	$(call timed,abstract,$(LAYOUT) next/flow/abstract.tcl)
+	$(call timed,abstract,$(LAYOUT) flow/abstract.tcl)
 
 $(HANDOFF)/yucamane_irc.gds: $(BUILD)/final.gds
 	@mkdir -p $(HANDOFF)
@@ -384,11 +384,11 @@ $(HANDOFF)/yucamane_irc.v: $(BUILD)/final.v
 # same as the project's constraints with the sign-off helper.
 $(WRITTEN_SDC): $(HANDOFF_WORK)/%.handoff.sdc: $(HANDOFF)/yucamane_irc_%.sdc
 	$(call timed,handoff_sdc_$*,env FLOW_NETLIST=$(BUILD)/final.v FLOW_SDC=$< VIEW_CORNER=$(call view_corner,$*) \
-	    WRITTEN_SDC=$@ $(OPENROAD) next/flow/written_sdc.tcl)
+	    WRITTEN_SDC=$@ $(OPENROAD) flow/written_sdc.tcl)
 	$(call matched,handoff_sdc_$*)
 
 check-handoff-sdc: $(WRITTEN_SDC) $(REFERENCES)
-	python3 next/flow/check_handoff_sdc.py \
+	python3 flow/check_handoff_sdc.py \
 	    $(foreach view,$(VIEWS),--compare $(view) $(HANDOFF_WORK)/$(view).project.sdc $(HANDOFF_WORK)/$(view).handoff.sdc)
 
 # The bad case is the func view at ss with the video output budget raised
@@ -401,8 +401,8 @@ check-handoff-sdc-bad: $(HANDOFF)/yucamane_irc_func_ss_100C_1v60.sdc $(HANDOFF_W
 	@cp $< $(HANDOFF_BAD)/yucamane_irc_func_ss_100C_1v60.sdc
 	@patch -s $(HANDOFF_BAD)/yucamane_irc_func_ss_100C_1v60.sdc < tests/cases/handoff_sdc_bad.patch
 	$(call timed,handoff_sdc_bad,env FLOW_NETLIST=$(BUILD)/final.v FLOW_SDC=$(HANDOFF_BAD)/yucamane_irc_func_ss_100C_1v60.sdc \
-	    VIEW_CORNER=ss_100C_1v60 WRITTEN_SDC=$(HANDOFF_BAD)/func_ss_100C_1v60.handoff.sdc $(OPENROAD) next/flow/written_sdc.tcl)
-	@if python3 next/flow/check_handoff_sdc.py --differences $(HANDOFF_BAD)/differences.txt \
+	    VIEW_CORNER=ss_100C_1v60 WRITTEN_SDC=$(HANDOFF_BAD)/func_ss_100C_1v60.handoff.sdc $(OPENROAD) flow/written_sdc.tcl)
+	@if python3 flow/check_handoff_sdc.py --differences $(HANDOFF_BAD)/differences.txt \
 	     --compare func_ss_100C_1v60 $(HANDOFF_WORK)/func_ss_100C_1v60.project.sdc \
 	     $(HANDOFF_BAD)/func_ss_100C_1v60.handoff.sdc > $(HANDOFF_BAD)/check.log 2>&1; then \
 	     cat $(HANDOFF_BAD)/check.log; echo "check-handoff-sdc-bad: the bad case passed"; exit 1; fi
@@ -440,7 +440,7 @@ layout: eco gds views
 # Checks
 # =============================================================================
 
-CHECK_FLOORPLAN = python3 next/flow/check_floorplan.py --settings next/flow/settings.tcl \
+CHECK_FLOORPLAN = python3 flow/check_floorplan.py --settings flow/settings.tcl \
                   --lef $(SKY130_CELL_LEF) $(SRAM_LEF)
 
 check-floorplan: $(BUILD)/placed.def
@@ -449,7 +449,7 @@ check-floorplan: $(BUILD)/placed.def
 # The final layout, with the starting utilization of its placed cells, its
 # edge registers and its footprint: no shape of its DEF, of its GDS or of its
 # abstract outside the die, and supply pins on met5 only
-CHECK_FOOTPRINT = $(PYTHON_EXE) next/flow/check_floorplan.py --settings next/flow/settings.tcl \
+CHECK_FOOTPRINT = $(PYTHON_EXE) flow/check_floorplan.py --settings flow/settings.tcl \
                   --lef $(SKY130_CELL_LEF) $(SRAM_LEF) --footprint --tech-lef $(SKY130_TECH_LEF)
 
 check-floorplan-final: layout $(BUILD)/placed.def
@@ -508,7 +508,7 @@ equivalence: $(BUILD)/placed.v
 	    $(SKY130_SLOW_LIB) $(SRAM_LIB) -- $(RTL_SKY130))
 
 early: $(BUILD)/placed.def
-	signoff run next/signoff/yucamane_irc.toml --early $(BUILD)/placed.def --out build/signoff/next_early
+	signoff run signoff/yucamane_irc.toml --early $(BUILD)/placed.def --out build/signoff/early
 
 clean-flow:
 	rm -rf $(BUILD)
@@ -531,7 +531,7 @@ $(SRAM_MODEL_QUIET): $(SRAM_KIT)/verilog/$(SRAM).v
 
 sim: $(SRAM_MODEL_QUIET)
 	@mkdir -p $(BUILD)/sim
-	sed -e 's|.*sky130_sram_macros/verilog/.*|$(SRAM_MODEL_QUIET)|' -e 's|^rtl/|next/rtl/|' tb/files.f > $(BUILD)/sim/files.f
+	sed -e 's|.*sky130_sram_macros/verilog/.*|$(SRAM_MODEL_QUIET)|' -e 's|^rtl/|rtl/|' tb/files.f > $(BUILD)/sim/files.f
 	$(SIM) -f $(BUILD)/sim/files.f --top yucamane_irc_tb --seed $(SEED) +test=$(TEST) +seed=$(SEED) +period_ns=12.755
 
 model-test:
@@ -559,7 +559,7 @@ endef
 
 $(SCHEDULE)/files.f: tb/files.f tb/irc_schedule_check.sv $(SRAM_MODEL_QUIET)
 	@mkdir -p $(dir $@)
-	sed -e 's|.*sky130_sram_macros/verilog/.*|$(SRAM_MODEL_QUIET)|' -e 's|^rtl/|next/rtl/|' tb/files.f > $@
+	sed -e 's|.*sky130_sram_macros/verilog/.*|$(SRAM_MODEL_QUIET)|' -e 's|^rtl/|rtl/|' tb/files.f > $@
 	echo tb/irc_schedule_check.sv >> $@
 
 slots: $(SCHEDULE)/files.f
@@ -572,27 +572,27 @@ slots: $(SCHEDULE)/files.f
 slots-bad: $(SCHEDULE)/files.f
 	@rm -rf $(SCHEDULE)/bad
 	@mkdir -p $(SCHEDULE)/bad
-	@cp -r next/rtl $(SCHEDULE)/bad/
+	@cp -r rtl $(SCHEDULE)/bad/
 	@patch -p1 -s -d $(SCHEDULE)/bad < tests/cases/select_stuck.patch
-	@sed -e 's|^next/rtl/|$(SCHEDULE)/bad/rtl/|' $(SCHEDULE)/files.f > $(SCHEDULE)/bad/files.f
+	@sed -e 's|^rtl/|$(SCHEDULE)/bad/rtl/|' $(SCHEDULE)/files.f > $(SCHEDULE)/bad/files.f
 	$(call schedule_runs,$(SCHEDULE)/bad,$(SCHEDULE)/bad/files.f,workload:1)
 	@bash tests/verdict.sh slots-bad BENCH $(SCHEDULE)/bad/workload \
 	    --expect 'SLOT ERROR: u_acc_a_lo select 1 in slot 1' \
 	    --expect 'SLOT ERROR: u_acc_a_lo select 1 with the pixel side in reset'
 
 bench:
-	signoff run next/signoff/yucamane_irc.toml --only lock,design,bench,coverage,mutants --out build/signoff/next_bench
+	signoff run signoff/yucamane_irc.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
 # The IHP reference is never placed, so its early sign-off reads the
 # synthesized netlist
 early-ihp: $(NETLIST_IHP)
-	signoff run next/signoff/yucamane_irc_ihp.toml --early $(NETLIST_IHP) --out build/signoff/next_ihp_early
+	signoff run signoff/yucamane_irc_ihp.toml --early $(NETLIST_IHP) --out build/signoff/ihp_early
 
 # Every landing: model, bench and mutants, the flow through placement with
-# its checks, equivalence of the placed netlist, and the early sign-off of
-# both kits.
-ci: model-test bench place check-floorplan check-floorplan-bad equivalence early synth-ihp early-ihp \
-    xsim xsim-bad slots slots-bad
+# its checks and the global route's overflow, equivalence of the placed
+# netlist, and the early sign-off of both kits.
+ci: model-test bench place check-floorplan check-floorplan-bad route-global equivalence early synth-ihp \
+    early-ihp xsim xsim-bad slots slots-bad
 
 # Sign-off from the sources: the layout to GDS and its views, the project's
 # own checks on them, the sign-off command's release run, the IHP reference
@@ -600,9 +600,9 @@ ci: model-test bench place check-floorplan check-floorplan-bad equivalence early
 .PHONY: signoff
 signoff: layout check-floorplan check-floorplan-bad check-floorplan-final check-floorplan-final-bad \
          scan-sim scan-sim-bad xsim xsim-bad xsim-final xsim-final-bad check-handoff-sdc check-handoff-sdc-bad \
-         check-scan-views check-scan-views-bad slots slots-bad synth-ihp
-	signoff run next/signoff/yucamane_irc.toml --release --out build/signoff/next_release
-	signoff run next/signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size --out build/signoff/next_ihp
+         check-scan-views check-scan-views-bad pin-contacts-bad slots slots-bad synth-ihp
+	signoff run signoff/yucamane_irc.toml --release --out build/signoff/release
+	signoff run signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size --out build/signoff/ihp
 
 # =============================================================================
 # Scan shift and four-state simulations
@@ -665,12 +665,12 @@ xsim: $(SRAM_MODEL_QUIET) $(XSIM_NETLIST)
 
 # A copy of the RTL without the resets of the register port's request level
 # and of the pixel side's VS flag
-XSIM_BAD_RTL = $(patsubst next/rtl/%,$(VERIFY)/xsim/bad/rtl/%,$(RTL_SKY130))
+XSIM_BAD_RTL = $(patsubst rtl/%,$(VERIFY)/xsim/bad/rtl/%,$(RTL_SKY130))
 
 xsim-bad: $(SRAM_MODEL_QUIET)
 	@rm -rf $(VERIFY)/xsim/bad
 	@mkdir -p $(VERIFY)/xsim/bad
-	@cp -r next/rtl $(VERIFY)/xsim/bad/
+	@cp -r rtl $(VERIFY)/xsim/bad/
 	@patch -p1 -s -d $(VERIFY)/xsim/bad < tests/cases/xsim_no_reset.patch
 	$(call run_bench,$(VERIFY)/xsim/bad,xsim_tb,$(XSIM_BAD_RTL) $(XSIM_MODELS) tests/xsim_tb.sv)
 	@bash tests/verdict.sh xsim-bad XSIM $(VERIFY)/xsim/bad \

@@ -1,8 +1,8 @@
 {
   "top": "yucamane_irc",
   "files": [
-    "next/rtl/*.sv",
-    "next/rtl/sky130/*.sv"
+    "rtl/*.sv",
+    "rtl/sky130/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -57,7 +57,7 @@
   ],
   "platform": "sky130hd",
   "flow": {
-    "config": "next/Makefile",
+    "config": "Makefile",
     "sdc": [
       "constraints/yucamane_irc.sdc"
     ]

@@ -1,8 +1,8 @@
 {
   "top": "yucamane_irc",
   "files": [
-    "next/rtl/*.sv",
-    "next/rtl/ihp/*.sv"
+    "rtl/*.sv",
+    "rtl/ihp/*.sv"
   ],
   "inc": [],
   "clocks": [
@@ -57,7 +57,7 @@
   ],
   "platform": "ihp-sg13g2",
   "flow": {
-    "config": "next/Makefile",
+    "config": "Makefile",
     "sdc": [
       "constraints/yucamane_irc.sdc"
     ]

@@ -33,7 +33,8 @@ R4    high      VS 16 clocks after line 959 flips the bank while    Frame bounda
 R5    medium    A memory-window read with no video never finds a    Served in any clock in which the macro's port 0 is  bench ``windows``
                 slot, so reg_ack never comes.                       free; worst-case latency stated.
 R6    medium    A line of 1,281 clocks addresses ladder 320, which  Ladder and row counts saturate; no memory access    bench ``geometry``; ``make
-                aliases into band 6 of the grid.                    beyond ladder 319 or row 959 (ECO 1, section 4).    eco1-slots``
+                aliases into band 6 of the grid.                    beyond ladder 319 or row 959 (ECO 1, section 4;     slots``
+                                                                    in the RTL from release 1.1).
 R7    medium    SRAM address and mask pins allow 40 ps of slew,     Per-macro address and mask registers with a         sign-off electrical check; first
                 which no cell meets at ss over a shared net.        dedicated driver near each pin; pins listed with    placed timing run record
                                                                     their reason; SDC limit that the drivers meet.
@@ -157,10 +158,13 @@ frame the accumulator still reads and writes its current bank in slots 0
 and 2 of every window, against the fix of row R6. The frame is broken then
 and its banks unspecified, so no port shows it. ECO 1 fixes it. The
 scheduler takes each line's accumulator requests only when the line is not
-an extra line (``eco/eco1/rtl.patch``), and ``make eco1-slots`` passes in
+an extra line (``eco/eco1/rtl.patch`` at commit b2d069f), and ``make
+eco1-slots`` passed in
 every run on the patched copy of the RTL. The frozen RTL keeps the miss,
 and its routed block takes the fix as a gate-level patch ("ECO 1: no
-accumulator access after the 960th line", runs).
+accumulator access after the 960th line", runs). Release 1.1 holds the fix
+in its RTL (``rtl/irc_mem_sched.sv``), where ``make slots`` passes every
+run.
 
 5. Footprint after release 1.0
 ==============================
@@ -240,7 +244,25 @@ F5    The capture registers stand within 14 um of their pins. The pin registers 
       of wire from their pins (floorplan document, section 6.2).
 F6    The margins keep their widths and may still carry signal routes. The core's inset adds 0.92 um at the
       west and east and 2.72 um at the south and north with no cells.
-F7    The core is inset from the die. On release 1.1's final layout ``make next-check-floorplan-final``, which
+F7    The core is inset from the die. On release 1.1's final layout ``make check-floorplan-final``, which
       now judges the GDS's cells too, finds no shape of the DEF, the GDS or the abstract past the die, and its
       bad case fails.
 ====  ==========================================================================================================
+
+7. First sign-off of release 1.1
+================================
+
+Release 1.1's first whole sign-off run passed every check but the kit's DRC
+deck, which found the finding below. It came from the layout, not from a
+review.
+
+====  ========  ==================================================  ==================================================  =====================================
+Row   Severity  Failing case                                        Fix                                                 Covered by
+====  ========  ==================================================  ==================================================  =====================================
+D1    high      4 markers of ct.1_b in two sdfstp_1 flip-flops: the The ECO stage takes a router contact out of a met1  sign-off ``drc`` (release run);
+                platform's cell abstract lists SET_B's li1 shape    pin where a met1 wire of the net already reaches    ``make pin-contacts-bad``
+                and the contact of its right pad, not that of its   its point, and keeps the contact's met1 as a patch
+                left pad, so the router reached the pin on li1      (``flow/pin_contacts.tcl``; record "Release 1.1
+                with a contact of its own 0.125 um beside the       layout"). It found the two contacts, and the DEF
+                cell's, and the two cuts merged.                    changed in them alone.
+====  ========  ==================================================  ==================================================  =====================================

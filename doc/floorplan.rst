@@ -131,7 +131,7 @@ nets that cross each cut were counted in release 1.0.1's final layout (its
 routed wires) and in release 1.1's placement (nets with terminals on both
 sides of the cut). The capacity of a cut is its tracks on the two layers
 that run across it, less the reserve of section 10, less three met4 tracks
-for each strap. ``next/flow/channel_demand.py`` writes these tables. The
+for each strap. ``flow/channel_demand.py`` writes these tables. The
 next table gives the cuts whose demand exceeds half their capacity.
 
 =========================================  ========  ==========  ==========  ==========

@@ -13,7 +13,7 @@ Yucamane-IRC is a hard block on sky130hd with eight SRAM macros, one flat
 level routed on met1 to met4 with its supply straps on met5. Release 1.1
 is a full layout of the RTL in the outline of releases 1.0 and 1.0.1, with
 its core inset from the die ("Release 1.1 layout", runs). Its views are
-written into ``build/next/handoff`` by ``make next-layout`` and are listed in
+written into ``build/flow/handoff`` by ``make layout`` and are listed in
 section 10. Against release 1.0.1 the outline, the keep-out, the pin
 sides and the met5 straps' widths and centre lines are unchanged, and the
 pins' positions along their edges, the netlist and the timing views are
@@ -208,33 +208,33 @@ Gate areas lie between 0.126 and 0.990 um2 and diffusion areas between
 10. Views
 =========
 
-``make next-layout`` writes the views of release 1.1 into
-``build/next/handoff``. Every file is listed below with its corner, its
+``make layout`` writes the views of release 1.1 into
+``build/flow/handoff``. Every file is listed below with its corner, its
 mode and the target that writes it. Views are built, never committed.
 
 =======================================  =============  ======  ======================
 File                                     Corner         Mode    Target
 =======================================  =============  ======  ======================
-``yucamane_irc.gds``                     --             --      ``make next-layout``
-``yucamane_irc.lef``                     --             --      ``make next-layout``
-``yucamane_irc.v``                       --             --      ``make next-layout``
-``yucamane_irc_ss_100C_1v60.spef``       ss_100C_1v60   both    ``make next-layout``
-``yucamane_irc_tt_025C_1v80.spef``       tt_025C_1v80   both    ``make next-layout``
-``yucamane_irc_ff_n40C_1v95.spef``       ff_n40C_1v95   both    ``make next-layout``
-``yucamane_irc_func_ss_100C_1v60.lib``   ss_100C_1v60   func    ``make next-layout``
-``yucamane_irc_func_tt_025C_1v80.lib``   tt_025C_1v80   func    ``make next-layout``
-``yucamane_irc_func_ff_n40C_1v95.lib``   ff_n40C_1v95   func    ``make next-layout``
-``yucamane_irc_shift_ss_100C_1v60.lib``  ss_100C_1v60   shift   ``make next-layout``
-``yucamane_irc_shift_tt_025C_1v80.lib``  tt_025C_1v80   shift   ``make next-layout``
-``yucamane_irc_shift_ff_n40C_1v95.lib``  ff_n40C_1v95   shift   ``make next-layout``
-``yucamane_irc_func_ss_100C_1v60.sdc``   ss_100C_1v60   func    ``make next-layout``
-``yucamane_irc_func_tt_025C_1v80.sdc``   tt_025C_1v80   func    ``make next-layout``
-``yucamane_irc_func_ff_n40C_1v95.sdc``   ff_n40C_1v95   func    ``make next-layout``
-``yucamane_irc_shift_ss_100C_1v60.sdc``  ss_100C_1v60   shift   ``make next-layout``
-``yucamane_irc_shift_tt_025C_1v80.sdc``  tt_025C_1v80   shift   ``make next-layout``
-``yucamane_irc_shift_ff_n40C_1v95.sdc``  ff_n40C_1v95   shift   ``make next-layout``
-``yucamane_irc_scan.stil``               --             shift   ``make next-layout``
-``yucamane_irc_scan.tsv``                --             shift   ``make next-layout``
+``yucamane_irc.gds``                     --             --      ``make layout``
+``yucamane_irc.lef``                     --             --      ``make layout``
+``yucamane_irc.v``                       --             --      ``make layout``
+``yucamane_irc_ss_100C_1v60.spef``       ss_100C_1v60   both    ``make layout``
+``yucamane_irc_tt_025C_1v80.spef``       tt_025C_1v80   both    ``make layout``
+``yucamane_irc_ff_n40C_1v95.spef``       ff_n40C_1v95   both    ``make layout``
+``yucamane_irc_func_ss_100C_1v60.lib``   ss_100C_1v60   func    ``make layout``
+``yucamane_irc_func_tt_025C_1v80.lib``   tt_025C_1v80   func    ``make layout``
+``yucamane_irc_func_ff_n40C_1v95.lib``   ff_n40C_1v95   func    ``make layout``
+``yucamane_irc_shift_ss_100C_1v60.lib``  ss_100C_1v60   shift   ``make layout``
+``yucamane_irc_shift_tt_025C_1v80.lib``  tt_025C_1v80   shift   ``make layout``
+``yucamane_irc_shift_ff_n40C_1v95.lib``  ff_n40C_1v95   shift   ``make layout``
+``yucamane_irc_func_ss_100C_1v60.sdc``   ss_100C_1v60   func    ``make layout``
+``yucamane_irc_func_tt_025C_1v80.sdc``   tt_025C_1v80   func    ``make layout``
+``yucamane_irc_func_ff_n40C_1v95.sdc``   ff_n40C_1v95   func    ``make layout``
+``yucamane_irc_shift_ss_100C_1v60.sdc``  ss_100C_1v60   shift   ``make layout``
+``yucamane_irc_shift_tt_025C_1v80.sdc``  tt_025C_1v80   shift   ``make layout``
+``yucamane_irc_shift_ff_n40C_1v95.sdc``  ff_n40C_1v95   shift   ``make layout``
+``yucamane_irc_scan.stil``               --             shift   ``make layout``
+``yucamane_irc_scan.tsv``                --             shift   ``make layout``
 =======================================  =============  ======  ======================
 
 10.1 Parasitics and timing models

@@ -90,13 +90,14 @@ cell. The figures come from the runs ``make synth``, ``make place`` and
 ``make synth-ihp`` at PRED_POINTS 33 of the run recorded in "Table
 locality" (runs), the placed slack from "Consolidated east channel" and the
 routed slack from run 6 of "Closure of the routed block". The ECO 1 row
-comes from the synthesis of the patched RTL in ``make eco1`` and from
+comes from the synthesis of the patched RTL by ``make eco1`` at commit
+b2d069f (release 1.0.1) and from
 whole run 1 of "ECO 1: no accumulator access after the 960th line".
 
-The rows of release 1.1 come from ``make next-synth``, ``make next-place``
-and ``make next-synth-ihp`` on the RTL of release 1.1 (``next/rtl``). Its
+The rows of release 1.1 come from ``make synth``, ``make place``
+and ``make synth-ihp`` on the RTL of release 1.1 (``rtl``). Its
 IHP netlist also holds only sg13g2 cells and the eight macros, and passes
 every run of the bench at gate level (``signoff run
-next/signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size``:
+signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size``:
 bench and gatesim from four start states, size 36,463 cells without buffers
 and ties).

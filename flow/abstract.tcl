@@ -2,8 +2,8 @@
 # abstract.tcl : LEF abstract of the routed block
 # =============================================================================
 
-source next/flow/settings.tcl
-source next/flow/common.tcl
+source flow/settings.tcl
+source flow/common.tcl
 
 read_views
 read_db $build/9_eco.odb

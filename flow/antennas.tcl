@@ -2,7 +2,7 @@
 # antennas.tcl : antenna ratios of every gate pin in a DEF
 # =============================================================================
 
-source next/flow/settings.tcl
+source flow/settings.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef

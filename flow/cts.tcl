@@ -2,10 +2,10 @@
 # cts.tcl : clock trees, port budgets on the tree, setup and hold repair
 # =============================================================================
 
-source next/flow/settings.tcl
-source next/flow/settings_route.tcl
-source next/flow/common.tcl
-source next/flow/corners.tcl
+source flow/settings.tcl
+source flow/settings_route.tcl
+source flow/common.tcl
+source flow/corners.tcl
 
 load_corners $build/5_stitch.odb
 

@@ -2,13 +2,13 @@
 # eco.tcl : repair on extracted parasitics, fill, final views
 # =============================================================================
 
-source next/flow/settings.tcl
-source next/flow/settings_route.tcl
-source next/flow/common.tcl
-source next/flow/corners.tcl
-source next/flow/extraction.tcl
+source flow/settings.tcl
+source flow/settings_route.tcl
+source flow/common.tcl
+source flow/corners.tcl
+source flow/extraction.tcl
 source tools/router.tcl
-source next/flow/pin_contacts.tcl
+source flow/pin_contacts.tcl
 
 set ::clock_tree_built 1
 load_corners $build/8_route.odb

@@ -2,9 +2,9 @@
 # extract.tcl : one corner's parasitics from a DEF, as sign-off reads them
 # =============================================================================
 
-source next/flow/settings.tcl
-source next/flow/settings_route.tcl
-source next/flow/extraction.tcl
+source flow/settings.tcl
+source flow/settings_route.tcl
+source flow/extraction.tcl
 
 read_lef $tech_lef
 read_lef $cell_lef

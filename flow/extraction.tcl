@@ -27,7 +27,7 @@ proc extract_corners_open {prefix} {
         set spef ${prefix}_$corner.spef
         file delete $spef
         set command [list env EXTRACT_DEF=$prefix.def EXTRACT_CORNER=$corner EXTRACT_SPEF=$spef \
-                         openroad -no_splash -no_init -threads 1 -exit next/flow/extract.tcl]
+                         openroad -no_splash -no_init -threads 1 -exit flow/extract.tcl]
         dict set runs $corner [open "|$command >& ${prefix}_$corner.log" w]
     }
     set failed {}
@@ -48,8 +48,8 @@ proc extract_corners_open {prefix} {
 proc antenna_pins_open {prefix margin} {
     write_def $prefix.def
     file delete $prefix.rpt
-    open_tool next/flow/antennas.tcl $prefix.log [list ANTENNA_DEF=$prefix.def ANTENNA_REPORT=$prefix.rpt]
-    puts [exec python3 next/flow/antenna_margin.py --report $prefix.rpt --margin $margin --out $prefix.tsv]
+    open_tool flow/antennas.tcl $prefix.log [list ANTENNA_DEF=$prefix.def ANTENNA_REPORT=$prefix.rpt]
+    puts [exec python3 flow/antenna_margin.py --report $prefix.rpt --margin $margin --out $prefix.tsv]
     set pins {}
     set table [open $prefix.tsv]
     foreach line [split [string trimright [read $table] \n] \n] {

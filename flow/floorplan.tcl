@@ -2,8 +2,8 @@
 # floorplan.tcl : outline, macros, keep-out, table area, pins, drivers
 # =============================================================================
 
-source next/flow/settings.tcl
-source next/flow/common.tcl
+source flow/settings.tcl
+source flow/common.tcl
 
 read_views
 read_verilog $netlist

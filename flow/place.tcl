@@ -2,8 +2,8 @@
 # place.tcl : table area, port buffers, placement, placed timing
 # =============================================================================
 
-source next/flow/settings.tcl
-source next/flow/common.tcl
+source flow/settings.tcl
+source flow/common.tcl
 
 load_stage $build/3_scan.odb
 

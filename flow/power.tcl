@@ -2,8 +2,8 @@
 # power.tcl : rails, channel straps, met5 straps and SRAM supply vias
 # =============================================================================
 
-source next/flow/settings.tcl
-source next/flow/common.tcl
+source flow/settings.tcl
+source flow/common.tcl
 
 load_stage $build/1_floorplan.odb
 

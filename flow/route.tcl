@@ -2,10 +2,10 @@
 # route.tcl : detailed routes and their record
 # =============================================================================
 
-source next/flow/settings.tcl
-source next/flow/settings_route.tcl
-source next/flow/common.tcl
-source next/flow/corners.tcl
+source flow/settings.tcl
+source flow/settings_route.tcl
+source flow/common.tcl
+source flow/corners.tcl
 source tools/router.tcl
 source tools/mend.tcl
 

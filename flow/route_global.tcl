@@ -2,8 +2,8 @@
 # route_global.tcl : global route, congestion and timing on routes
 # =============================================================================
 
-source next/flow/settings.tcl
-source next/flow/common.tcl
+source flow/settings.tcl
+source flow/common.tcl
 
 load_stage $build/4_place.odb
 

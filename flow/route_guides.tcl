@@ -2,10 +2,10 @@
 # route_guides.tcl : global routes, repair on them, antennas
 # =============================================================================
 
-source next/flow/settings.tcl
-source next/flow/settings_route.tcl
-source next/flow/common.tcl
-source next/flow/corners.tcl
+source flow/settings.tcl
+source flow/settings_route.tcl
+source flow/common.tcl
+source flow/corners.tcl
 
 set ::clock_tree_built 1
 load_corners $build/6_cts.odb

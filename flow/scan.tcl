@@ -2,8 +2,8 @@
 # scan.tcl : plain flip-flops swapped for their scan twins
 # =============================================================================
 
-source next/flow/settings.tcl
-source next/flow/common.tcl
+source flow/settings.tcl
+source flow/common.tcl
 
 load_stage $build/2_power.odb
 

@@ -2,9 +2,9 @@
 # stitch.tcl : scan chains by location, lockup latches, scan_en tree
 # =============================================================================
 
-source next/flow/settings.tcl
-source next/flow/settings_route.tcl
-source next/flow/common.tcl
+source flow/settings.tcl
+source flow/settings_route.tcl
+source flow/common.tcl
 
 load_stage $build/4_place.odb
 

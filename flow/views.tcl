@@ -2,10 +2,10 @@
 # views.tcl : Liberty view of one mode and corner
 # =============================================================================
 
-source next/flow/settings.tcl
-source next/flow/settings_route.tcl
-source next/flow/common.tcl
-source next/flow/corners.tcl
+source flow/settings.tcl
+source flow/settings_route.tcl
+source flow/common.tcl
+source flow/corners.tcl
 
 set corner  $::env(VIEW_CORNER)
 set mode    $::env(VIEW_MODE)

@@ -2,8 +2,8 @@
 # written_sdc.tcl : constraints of one corner as the timer reads them
 # =============================================================================
 
-source next/flow/settings.tcl
-source next/flow/settings_route.tcl
+source flow/settings.tcl
+source flow/settings_route.tcl
 
 set corner $::env(VIEW_CORNER)
 
@@ -33,7 +33,7 @@ write_sdc -no_timestamp -digits 6 $::env(WRITTEN_SDC)
 # resolves it with this corner alone loaded
 if {[info exists ::env(REFERENCE_PINS)]} {
     set file [open $::env(REFERENCE_PINS) w]
-    puts $file "# Written by next/flow/written_sdc.tcl at $corner"
+    puts $file "# Written by flow/written_sdc.tcl at $corner"
     foreach clock [lsort [lmap clock [all_clocks] { get_name $clock }]] {
         set words [at_mean_arrival $clock]
         set at [lsearch -exact $words -reference_pin]

@@ -102,10 +102,9 @@ Trim report (``reports/eco_trim.rpt`` of the ECO's build folder):
    of them narrowed or moved along the strap         3
    supply shapes outside the die after the ECO       0
 
-.. image:: ../doc/eco2_edge.png
-   :width: 900
-
-The picture (``make layout-picture``, ``flow/picture_edge.py``) shows met1
+The picture (``doc/eco2_edge.png`` at commit b2d069f, made there by ``make
+layout-picture`` with ``flow/picture_edge.py``; both left the repository with
+release 1.1) shows met1
 (blue), met2 (red), met3 (green), met4 (violet) and the cuts within 2 um
 of the stack at x = 1,533.41 um on the north edge, before the ECO (left)
 and after it (right), with the die's edge as a white line. After the ECO

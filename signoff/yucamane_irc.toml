@@ -1,13 +1,13 @@
 # =============================================================================
-# yucamane_irc.toml : sign-off of the sky130 block, release 1.1
+# yucamane_irc.toml : sign-off of the sky130 block
 # =============================================================================
 
 include = ["signoff/yucamane_irc.limits.toml", "signoff/yucamane_irc_block.toml"]
-design  = "next/design.json"
+design  = "design.json"
 
-# The build folder of release 1.1
+# The build folder
 [vars]
-build = "build/next"
+build = "build/flow"
 
 [files]
 synth = "$build/synth/yucamane_irc.v"

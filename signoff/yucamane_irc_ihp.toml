@@ -1,12 +1,12 @@
 # =============================================================================
-# yucamane_irc_ihp.toml : IHP reference netlist, release 1.1
+# yucamane_irc_ihp.toml : IHP reference netlist
 # =============================================================================
 
 include = "signoff/yucamane_irc_ihp.limits.toml"
-design  = "next/designs/yucamane_irc_ihp.json"
+design  = "designs/yucamane_irc_ihp.json"
 
 [files]
-synth = "build/next/synth_ihp/yucamane_irc.v"
+synth = "build/flow/synth_ihp/yucamane_irc.v"
 
 # Modes
 [[mode]]

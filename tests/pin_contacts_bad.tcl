@@ -6,9 +6,9 @@
 # point where no met1 wire of its net ends, so that the contact would be the
 # wire's only join to the pin there. The stage must stop on it.
 
-source next/flow/settings.tcl
-source next/flow/common.tcl
-source next/flow/pin_contacts.tcl
+source flow/settings.tcl
+source flow/common.tcl
+source flow/pin_contacts.tcl
 
 read_db $build/9_eco.odb
 set block [ord::get_db_block]
