@@ -531,7 +531,7 @@ $(SRAM_MODEL_QUIET): $(SRAM_KIT)/verilog/$(SRAM).v
 
 sim: $(SRAM_MODEL_QUIET)
 	@mkdir -p $(BUILD)/sim
-	sed -e 's|.*sky130_sram_macros/verilog/.*|$(SRAM_MODEL_QUIET)|' -e 's|^rtl/|rtl/|' tb/files.f > $(BUILD)/sim/files.f
+	sed -e 's|.*sky130_sram_macros/verilog/.*|$(SRAM_MODEL_QUIET)|' tb/files.f > $(BUILD)/sim/files.f
 	$(SIM) -f $(BUILD)/sim/files.f --top yucamane_irc_tb --seed $(SEED) +test=$(TEST) +seed=$(SEED) +period_ns=12.755
 
 model-test:
@@ -559,7 +559,7 @@ endef
 
 $(SCHEDULE)/files.f: tb/files.f tb/irc_schedule_check.sv $(SRAM_MODEL_QUIET)
 	@mkdir -p $(dir $@)
-	sed -e 's|.*sky130_sram_macros/verilog/.*|$(SRAM_MODEL_QUIET)|' -e 's|^rtl/|rtl/|' tb/files.f > $@
+	sed -e 's|.*sky130_sram_macros/verilog/.*|$(SRAM_MODEL_QUIET)|' tb/files.f > $@
 	echo tb/irc_schedule_check.sv >> $@
 
 slots: $(SCHEDULE)/files.f
