@@ -323,14 +323,15 @@ Target                           Check
 12. Figures and estimates
 =========================
 
-The figures below are sign-off's, from whole run 1 on the layout of
-release 1.1 ("Release 1.1 layout", runs, section 4).
+The figures below are sign-off's, from the release run of release 1.1
+("Release 1.1", runs), and equal those of whole run 3 ("Release 1.1
+layout", runs, section 5).
 
 =================================  ==========================================
 Figure                             Value
 =================================  ==========================================
 Setup WNS, func at ss              +0.711 ns
-Hold WNS, shift at ff              +0.076 ns
+Hold WNS, func and shift at ff     +0.076 ns
 pix_clk mean arrival at registers  3.46 ns at ss, 1.93 at tt, 1.27 at ff
 reg_clk mean arrival at registers  3.52 ns at ss, 1.95 at tt, 1.31 at ff
 Power in the bench's workload      77.8 mW, of it 34.5 mW in the SRAMs
@@ -360,15 +361,12 @@ that power in.
 14. Open items
 ==============
 
-- Release 1.1 is not signed off yet: its whole runs fail the kit's DRC
-  deck on four contact markers at two flip-flops (runs, "Release 1.1
-  layout", section 4), and its release run from a clean checkout has not
-  been made.
-
 - The global route of the block overflows (8,174 tracks at placement and
   10,936 after the clock tree at the reserves that the floorplan document
   derives), which is kept as a departure because the detailed route closes
-  with no violation (floorplan document, section 10).
+  with no violation (floorplan document, section 10). Another draw of the
+  placer left 6 router shorts at one channel crossing, so a new layout of
+  a changed netlist may need a density cap there first.
 - The channels carry what they were measured to route. An ECO that
   reroutes many nets may be hard to close.
 - The pin registers of the SRAM inputs stand beside their address logic,

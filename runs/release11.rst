@@ -150,14 +150,11 @@ from its left edge. There the router's contact from li1 to met1 on net27468
 lands on a pin of the cell, and the deck reads it together with a contact
 of the cell's own, offset by less than a contact's width, as one cut
 longer than its 0.17 um. The router's own check passed it; whether the
-cell's LEF gives the router that contact was not read. A first guess took two contacts of the net
+cell's LEF gives the router that contact was not read then (section 5). A first guess took two contacts of the net
 itself for the cause, and the ECO stage routed the net again from nothing
 at its end: whole run 2 (commit d6b775c), stopped once its DRC check had
 run, found the same four markers at the same places, because the router chose the same access point on that
-pin. That change was taken back. The markers stay open, and the record
-that the runs wrote stays out of the repository, whose
-``runs/signoff.csv`` holds release 1.0.1's figures until release 1.1
-replaces it.
+pin. That change was taken back. Section 5 gives the cause and the fix.
 
 The run's figures against those of release 1.0.1's release run are in the
 next table.
@@ -171,14 +168,86 @@ Power in the workload               77.8 mW             76.4 mW
 Static IR drop                      0.023%              0.023%
 Wire length                         2.381 m             2.233 m
 Cells placed                        35,594              35,432
-Clock insertion at ss               3.52 ns             3.85 ns
+Clock insertion at ss, pix_clk      3.46 ns             3.85 ns
+Clock insertion at ss, reg_clk      3.52 ns             3.72 ns
 Clock skew at ss                    0.525 ns            0.416 ns
 ==================================  ==================  ==================
+
+A first version of this table gave 3.52 against 3.85 ns as the clock
+insertion: the sign-off command's ``clock_latency_ns``, which names
+reg_clk's arrival in release 1.1's report and pix_clk's in release
+1.0.1's. The two rows above take each clock's arrival from both reports.
 
 Setup gains 0.182 ns. Wire length grows by 6.6%, with 162 more cells
 placed, and power by 1.4 mW, most of it in the wires' switching. The
 registers now held at the ports and capture pins put their long wires on
 their other side, and the pins are spread wider, which is the likely cause;
 the two were not measured apart. Hold loses 8 ps and the skew at ss grows
-by 0.109 ns while the insertion shrinks by 0.34 ns; the clock tree was not
-analysed for the cause.
+by 0.109 ns while pix_clk's insertion shrinks by 0.39 ns; the clock tree
+was not analysed for the cause at first. Section 5 reads both.
+
+5. The contacts inside SET_B, and whole run 3
+=============================================
+
+The cause of the four ct.1_b markers was read in the cell's abstract and
+layout. The platform's merged cell LEF gives sdfstp_1's SET_B pin its met1
+strip with two pads, its li1 shape under the left pad (6.64 to 7.065 um by
+1.445 to 1.765 um) and the contact of its right pad (8.94 to 9.11 um), but
+not the contact of its left pad, which the cell's layout draws at 6.64 to
+6.81 um by 1.445 to 1.615 um. In the routed database, net27468 reached
+SET_B of both flip-flops with a met1 wire from 6.85 to 7.13 um and, at its
+end, a li1-met1 contact of the router's own at 6.85 um, whose cut (6.765 to
+6.935 um) overlaps the cell's unlisted one: together they read as one cut
+0.295 um long. The route stage's own database held no such contact; the
+ECO stage's incremental route made them.
+
+A contact inside a met1 pin joins two shapes of the pin that the cell
+joins itself, so ``flow/pin_contacts.tcl`` takes each such contact out of
+the wire where a met1 wire of the net reaches its point, and keeps the
+contact's met1 shape as a patch. A first version dropped the met1 shape
+too, and the router's check then found two met1 spacing markers at the
+same places, the notches that the contact's met1 had filled. With the
+patch, the ECO stage (commit 1453370) found exactly the two contacts in
+the whole design, the final DEF changed in those two lines alone, and the
+stage ended with 0 router violations, setup +0.711 ns and hold +0.076 ns as
+before. ``tests/pin_contacts_bad.tcl`` adds a contact where no met1 wire
+ends, and the step stops on it.
+
+Whole run 3 (``signoff run signoff/yucamane_irc.toml --record``, on the
+layout of commit 1453370, from the tree of the switch to release 1.1)
+ended:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 460 s
+   PASS  lvs          10 of 10 items passed, 525 s
+   PASS  drc          3 of 3 items passed, 746 s
+   PASS  ir           2 of 2 items passed, 993 s
+   PASS  gatesim      14 of 14 items passed, 1102 s
+   SIGNOFF PASS yucamane_irc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote its 18 figures to ``runs/signoff.csv``. Every figure of the table
+in section 4 is the same as in whole run 1.
+
+The figures that got worse were then read further:
+
+- Hold: the worst hold path at ff is ``u_regs.u_request_sync.stage1`` to
+  ``stage2`` (+0.076 ns in both modes), a synchronizer whose stages stand
+  side by side on a net that the repairs may not buffer, so that the first
+  stage has the whole period to settle. In release 1.0.1 the worst was in
+  shift mode, +0.084 ns, and func mode held +0.145 ns.
+- Power: the sign-off command's split gives 0.76 mW more in the clock
+  tree (13.41 against 12.65 mW), 0.63 mW more in combinational logic (6.43
+  against 5.80 mW) and 0.07 mW more in registers; the macros' share is the
+  same. Wire capacitance at ss is 540 pF against 499 pF (+8%), and vias
+  452,081 against 403,151.
+- Clock tree: OpenSTA's ``report_clock_latency`` on the hand-off views at
+  ss in func mode (netlist, SPEF and the mode's SDC, with the SRAM's
+  run-time Liberty copy) gives pix_clk's leaves between 3.108 and 3.986 ns
+  in release 1.1 and between 3.559 and 4.370 ns in release 1.0.1: a tree
+  0.4 ns shorter with a spread 67 ps wider. Release 1.1's earliest leaf is
+  a capture register at an SRAM's pins (``u_grid_2.rdata[27]``) and its
+  latest is in the relaxation unit (``u_relaxation.next_drop[1]``).
+  reg_clk's spread is 0.428 ns against 0.488 ns. The sign-off command's
+  skew figure is its own measure, and the tree builder's 0.15 ns bound
+  held in neither release.

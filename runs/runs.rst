@@ -35,12 +35,14 @@ ECO 1, whole run 1                sign-off        +0.53 ns  0.00 ns   +0.08 ns  
 Release 1.0                       sign-off        +0.53 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
 ECO 2, whole run 1                sign-off        +0.53 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
 Release 1.0.1                     sign-off        +0.53 ns  0.00 ns   +0.08 ns  n/a            0      3.126 mm2
-Release 1.1 floorplan, E2         detailed route  +0.35 ns  0.00 ns   +0.05 ns  9,015 tracks   5,493  3.126 mm2
-Release 1.1 floorplan, cap 30%    detailed route  +0.23 ns  0.00 ns   +0.06 ns  9,328 tracks   1,499  3.126 mm2
-Release 1.1 layout                ECO stage       +0.73 ns  0.00 ns   +0.08 ns  8,174 tracks   0      3.126 mm2
-Release 1.1 layout, frozen RTL    detailed route  +0.35 ns  0.00 ns   +0.06 ns  8,802 tracks   0      3.126 mm2
-Release 1.1 layout, whole run 1   sign-off        +0.71 ns  0.00 ns   +0.08 ns  n/a            4      3.126 mm2
-Release 1.1 layout, whole run 2   sign-off, part  +0.71 ns  0.00 ns   +0.08 ns  n/a            4      3.126 mm2
+Release 1.1 floorplan, E2         detailed route  +0.35 ns  0.00 ns   +0.05 ns  9,015 tracks   5,493  3.111 mm2
+Release 1.1 floorplan, cap 30%    detailed route  +0.23 ns  0.00 ns   +0.06 ns  9,328 tracks   1,499  3.111 mm2
+Release 1.1 layout                ECO stage       +0.73 ns  0.00 ns   +0.08 ns  8,174 tracks   0      3.111 mm2
+Release 1.1 layout, frozen RTL    detailed route  +0.35 ns  0.00 ns   +0.06 ns  8,802 tracks   0      3.111 mm2
+Release 1.1 layout, whole run 1   sign-off        +0.71 ns  0.00 ns   +0.08 ns  n/a            4      3.111 mm2
+Release 1.1 layout, whole run 2   sign-off, part  +0.71 ns  0.00 ns   +0.08 ns  n/a            4      3.111 mm2
+Release 1.1 layout, whole run 3   sign-off        +0.71 ns  0.00 ns   +0.08 ns  n/a            0      3.111 mm2
+Release 1.1                       sign-off        +0.71 ns  0.00 ns   +0.08 ns  n/a            0      3.111 mm2
 ================================  ==============  ========  ========  ========  =============  =====  =========
 
 The overflow is the global placer's density overflow for runs that stopped
@@ -59,12 +61,12 @@ after the antenna repair, the overflow that of the global route after the
 clock tree, and the DRC figure the violations that the detailed router
 left when it stopped.
 
-``runs/signoff.csv`` holds the main figures of whole run 1 of "ECO 2:
-supply shapes inside the die", written by ``signoff run
-signoff/yucamane_irc_eco2.toml --record``, against which later whole runs
-are compared. Before it, the file held those of whole run 1 of "ECO 1: no
-accumulator access after the 960th line", which differ only in the hold
-slack (0.084494 ns).
+``runs/signoff.csv`` holds the main figures of whole run 3 of "Release 1.1
+layout", written by ``signoff run signoff/yucamane_irc.toml --record``,
+against which later whole runs are compared. Before release 1.1 it held
+those of whole run 1 of "ECO 2: supply shapes inside the die", and before
+that those of whole run 1 of "ECO 1: no accumulator access after the 960th
+line".
 
 For the rows of release 1.1 the overflow is the global route's after
 placement at the reserves of its floorplan document, section 10.1, and the
@@ -72,6 +74,7 @@ slack that of the global routes after their repair, but for "Release 1.1
 layout" (the ECO stage's own, on the open extractor's parasitics), the
 frozen RTL's row (the detailed routes') and the whole runs (sign-off's).
 DRC is the detailed router's count, and for the whole runs the kit's deck,
-which found 4 markers of rule ct.1_b in each. Whole run 2 was stopped once
-its DRC check had run, since it only had to show whether a new route of
-net27468 removed the markers.
+which found 4 markers of rule ct.1_b in whole runs 1 and 2 and none in
+whole run 3 and the release run. Whole run 2 was stopped once its DRC
+check had run, since it only had to show whether a new route of net27468
+removed the markers. The area of release 1.1's rows is its inset core.
