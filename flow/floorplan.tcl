@@ -214,14 +214,20 @@ foreach x [list [expr {$west_x + $macro_width}] [expr {$centre_x + $macro_width}
 # only up to a lower density, clear of the drivers and registers along the
 # macros' edges. Placement lifts both caps after global placement.
 set lower_channel_box [list $centre_x [expr {$bottom_top + $sram_driver_reach + $macro_halo}] \
-    [expr {$centre_x + $macro_width}] [expr {[dict get $row_y M] - $sram_driver_reach - $macro_halo}]]
+    [expr {$centre_x + $macro_width - $corner_reach}] [expr {[dict get $row_y M] - $sram_driver_reach - $macro_halo}]]
 create_blockage -region $lower_channel_box -max_density $lower_channel_density
 
-# Where the lower channel meets the east column, beside the soft blockage of
-# the channels' crossing, the accumulator's cells crowd the corners of its
-# high pair, so the placer is held to a lower density there too.
+# Where the lower channel meets the east channel, beside the soft blockage
+# of the channels' crossing, the placer is held to a lower density on both
+# sides: on the east, where the accumulator's cells crowd the corners of its
+# high pair, and on the west, beside the centre column's macros, where
+# another draw of the placer left router shorts. The lower channel's own
+# cap ends where the west corner's begins.
 set east_corner_box [list $east_x $bottom_top [expr {$east_x + $corner_reach}] [dict get $row_y M]]
 create_blockage -region $east_corner_box -max_density $east_corner_density
+set west_corner_box [list [expr {$centre_x + $macro_width - $corner_reach}] $bottom_top \
+    [expr {$centre_x + $macro_width}] [dict get $row_y M]]
+create_blockage -region $west_corner_box -max_density $west_corner_density
 
 # The west channel beside the middle row carries the grid data of u_grid_3
 # north, and the placer is kept from filling it with logic that merely sits
@@ -393,6 +399,7 @@ foreach box $table_area_boxes {
 puts $report "lower_channel_box_um   [join [lmap value $lower_channel_box { format %.2f $value }]]"
 puts $report "west_channel_box_um    [join [lmap value $west_channel_box { format %.2f $value }]]"
 puts $report "east_corner_box_um     [join [lmap value $east_corner_box { format %.2f $value }]]"
+puts $report "west_corner_box_um     [join [lmap value $west_corner_box { format %.2f $value }]]"
 puts $report "sram_pin_drivers       [llength $sram_drivers]"
 puts $report "sram_driver_farthest   [format %.2f $farthest]"
 close $report

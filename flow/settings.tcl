@@ -71,6 +71,7 @@ set west_channel_share    0.14
 set west_channel_density  25
 set lower_channel_density 70
 set east_corner_density   40
+set west_corner_density   40
 set corner_reach          100.0
 
 # Macro rows sit with their top edge this far above a multiple of the
@@ -143,6 +144,8 @@ set sync_first_stages     {*_sync.stage1*}
 
 set place_density         0.60
 set place_seed            1
+# Another draw of the placer, for a perturbation run into its own build
+if {[info exists ::env(PLACE_SEED)]} { set place_seed $::env(PLACE_SEED) }
 set min_routing_layer     met1
 set max_routing_layer     met4
 set max_wire_length       800
