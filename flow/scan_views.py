@@ -14,6 +14,7 @@ import sys
 SCAN_FLOP = re.compile(r"sky130_fd_sc_hd__s?e?df\w*")
 LOCKUP_LATCH = re.compile(r"sky130_fd_sc_hd__dlxtn_\d+")
 BUFFER = re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|bufbuf|dlygate4sd\d|dlymetal6s\ds|clkdlybuf4s\d+)_\d+")
+INVERTER = re.compile(r"sky130_fd_sc_hd__(inv|clkinv)_\d+")
 CLOCK_STAGES = {
     re.compile(r"sky130_fd_sc_hd__(buf|clkbuf|bufbuf|clkdlybuf4s\d+|inv|clkinv)_\d+"): "A",
     re.compile(r"sky130_fd_sc_hd__s?dlclkp_\d+"): "CLK",
@@ -279,20 +280,44 @@ class Tracer:
                         pending.append(output)
         return nets
 
-    # Scan data inputs, lockup latch inputs and scan_out ports behind a net
+    # Nets behind a net through buffers and inverters, each with the count of
+    # inverters passed modulo 2, since repair may put a pair of inverters on a
+    # flip-flop's output that also feeds the next scan input
+    def data_nets(self, net):
+        nets = {net: 0}
+        pending = [net]
+        while pending:
+            current = pending.pop()
+            for load in self.netlist.loads[current]:
+                if not load.instance or load.pin != "A":
+                    continue
+                master = self.netlist.master(load.instance)
+                if BUFFER.fullmatch(master):
+                    output, parity = self.netlist.net(load.instance, "X"), nets[current]
+                elif INVERTER.fullmatch(master):
+                    output, parity = self.netlist.net(load.instance, "Y"), 1 - nets[current]
+                else:
+                    continue
+                if output and output not in nets:
+                    nets[output] = parity
+                    pending.append(output)
+        return nets
+
+    # Scan data inputs, lockup latch inputs and scan_out ports behind a net,
+    # each with the parity of the inverters before it
     def scan_loads(self, net):
         found = []
-        for buffered in self.buffered_nets(net):
+        for buffered, parity in self.data_nets(net).items():
             for load in self.netlist.loads[buffered]:
                 if load.instance is None:
                     if load.pin.startswith(SCAN_OUT + "["):
-                        found.append(load)
+                        found.append((load, parity))
                     continue
                 master = self.netlist.master(load.instance)
                 if load.pin == "SCD" and SCAN_FLOP.fullmatch(master):
-                    found.append(load)
+                    found.append((load, parity))
                 elif load.pin == "D" and LOCKUP_LATCH.fullmatch(master):
-                    found.append(load)
+                    found.append((load, parity))
         return found
 
     def clock(self, net, what):
@@ -330,10 +355,14 @@ class Tracer:
                 failures.append(f"FAIL break: chain {index} stops after {flops} flip-flops, on net {net}")
                 return rows
             if len(loads) > 1:
-                names = ", ".join(f"{load.instance or 'port'}/{load.pin}" for load in loads)
+                names = ", ".join(f"{load.instance or 'port'}/{load.pin}" for load, _ in loads)
                 failures.append(f"FAIL fork: chain {index} after {flops} flip-flops reaches {names}")
                 return rows
-            load = loads[0]
+            load, parity = loads[0]
+            if parity:
+                failures.append(f"FAIL inverted: chain {index} after {flops} flip-flops reaches "
+                                f"{load.instance or 'port'}/{load.pin} through an odd number of inverters")
+                return rows
             if load.instance is None:
                 if load.pin != f"{SCAN_OUT}[{index}]":
                     failures.append(f"FAIL end: chain {index} ends on {load.pin}")
