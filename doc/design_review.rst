@@ -235,13 +235,13 @@ Rows F3, F5, F6 and F7 of section 3 stand as follows in release 1.1.
 ====  ==========================================================================================================
 Row   Release 1.1
 ====  ==========================================================================================================
-F3    The channels keep their widths. The global route still overflows (8,174 tracks after placement), and the
+F3    The channels keep their widths. The global route still overflows (8,302 tracks after placement), and the
       routability check finds release 1.1's placement where it found release 1.0.1's. Release 1.1's floorplan
-      routes its own netlist and the frozen netlist to no violation (record "Release 1.1 layout", sections 1
-      and 3).
-F5    The capture registers stand within 14 um of their pins. The pin registers of the SRAM inputs are left to
-      the placer, because their inputs carry the address arithmetic in the same clock, and stand up to 1,277 um
-      of wire from their pins (floorplan document, section 6.2).
+      routes its own netlist, another placer draw (seed 2) and the frozen netlist to no violation (record
+      "Release 1.1 layout", sections 3 and 6).
+F5    The capture registers stand within 15 um of their pins. The pin registers of the SRAM inputs are left to
+      the placer, because their inputs carry the address arithmetic in the same clock, and stand up to 1,212 um
+      from their pins along the axes (floorplan document, section 6.2).
 F6    The margins keep their widths and may still carry signal routes. The core's inset adds 0.92 um at the
       west and east and 2.72 um at the south and north with no cells.
 F7    The core is inset from the die. On release 1.1's final layout ``make check-floorplan-final``, which

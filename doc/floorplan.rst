@@ -129,22 +129,23 @@ West and east margins     3.68 um
 Each channel was cut across at the centre of each slot beside it, and the
 nets that cross each cut were counted in release 1.0.1's final layout (its
 routed wires) and in release 1.1's placement (nets with terminals on both
-sides of the cut). The capacity of a cut is its tracks on the two layers
-that run across it, less the reserve of section 10, less three met4 tracks
-for each strap. ``flow/channel_demand.py`` writes these tables. The
-next table gives the cuts whose demand exceeds half their capacity.
+sides of the cut, on the placed DEF of commit f8d50df's scripts). The
+capacity of a cut is its tracks on the two layers that run across it, less
+the reserve of section 10, less three met4 tracks for each strap.
+``flow/channel_demand.py`` writes these tables. The next table gives the
+cuts whose demand exceeds half their capacity.
 
 =========================================  ========  ==========  ==========  ==========
 Cut                                        Capacity  1.0.1       1.1         Ratio 1.1
                                                      (routed)    (placed)
 =========================================  ========  ==========  ==========  ==========
-Lower channel, centre column               180       68          95          0.53
-Lower channel, centre column, east end     180       208         186         1.03
-Upper channel, centre column               299       239         284         0.95
-Upper channel, centre column, east end     299       268         237         0.79
-Upper channel, east column                 299       153         168         0.56
-West channel, middle row                   67        72          48          0.72
-East channel, middle row                   418       325         257         0.62
+Lower channel, centre column               180       68          120         0.67
+Lower channel, centre column, east end     180       208         194         1.08
+Upper channel, centre column               299       239         247         0.83
+Upper channel, centre column, east end     299       268         225         0.75
+Upper channel, east column                 299       153         148         0.50
+West channel, middle row                   67        72          49          0.74
+East channel, middle row                   418       325         229         0.55
 =========================================  ========  ==========  ==========  ==========
 
 The count from terminals overstates the routed crossings by 14% to 18%
@@ -169,9 +170,11 @@ their own nets where tracks are short. During global placement the placer
 is therefore held to 25% density in the west channel beside u_grid_2, to
 70% in the lower channel across the centre column (clear of the 12 um next
 to each macro edge, where the pin drivers and capture registers stand), and
-to 40% in the first 100 um of the lower channel in the east column, where
-it meets the crossing of the channels. The caps are lifted before
-legalization, which keeps the cells near their global places.
+to 40% in the last 100 um of the lower channel in the centre column and in
+its first 100 um in the east column, the west and east corners where it
+meets the crossing of the channels; the lower channel's 70% cap ends where
+the west corner's begins. The caps are lifted before legalization, which
+keeps the cells near their global places.
 
 The router's own routability check (a first detailed route of a copy of
 the design) judged each trial, on the placement and again on the global
@@ -211,9 +214,12 @@ blockage of the channels' crossing, and a second call and the router's
 mending pass left 14 there. With that corner held to 40% the first call
 left 9 and the second none ("Release 1.1 floorplan", runs). Another draw of
 the placer (seed 2) left 6 shorts at the mirror corner, where the centre
-column's macros end, which has no cap ("Release 1.1 layout", runs). The check on
-the routes after the clock tree read 6.1 for a layout that routed, so it
-ranks trials but does not foretell the detailed route.
+column's macros end, which then had no cap ("Release 1.1 layout", runs).
+With that west corner held to 40% as well, the first call of the router
+left no violation, both with the release's draw and with seed 2 ("Release
+1.1 layout", section 6). The check on the routes after the clock tree read
+6.1 for a layout that routed, so it ranks trials but does not foretell the
+detailed route.
 
 5. Table area
 =============
@@ -277,8 +283,9 @@ The pin registers that drive the SRAMs' csb0, web0, addr0 and wmask0 are
 left to the placer. Their inputs carry the address arithmetic in the same
 clock, and placed at the pins of u_grid_3, across the block from that
 logic, they missed setup by 1.025 ns on the global routes after the clock
-tree (trial XLC30). The placer puts them beside that logic, up to 1,277 um
-of wire from the pins, and repair buffers those wires.
+tree (trial XLC30). The placer puts them beside that logic, up to 1,212 um
+from the pins along the axes in release 1.1's final layout, and repair
+buffers those wires.
 
 The floorplan check finds every port and every port-0 pin of every SRAM,
 fails on one without its register, and measures each distance along the
@@ -395,14 +402,17 @@ K2         met4 tracks at 0.69 um                              12,400
 E2P        E2 with the centre column's channels held to 15%    8,648       13,034
 XU3        spread pins, west channel at 25%, lower channel at  9,328       12,404
            30%, no edge register at SRAM inputs
-1.1        release 1.1: lower channel at 70%, east corner at    8,174       10,936
-           40%
+1.1a       lower channel at 70%, east corner at 40% (release   8,174       10,936
+           run of commit 8c2eecc)
+1.1        release 1.1: 1.1a and the west corner at 40%        8,302       9,948
 =========  =================================================  ==========  ==========
 
 Three well-founded attempts at the overflow (another slot permutation, a
 region for the grid side, density caps), and the channel shares and track
 pitch tried besides, left it between 8,174 and 28,678 tracks, so ``make
-check-route`` stays open with its figure in the pending list. Most of what
+check-route`` stays open with its figure in the pending list. The west
+corner's cap, which closed the routes of another placer draw, costs 128
+tracks after placement and saves 988 after the clock tree. Most of what
 is left lies in the centre column's channels, which carry the traffic
 between the block's two halves (section 4.2). Removing it needs fewer nets
 across the centre column, which means moving function between the halves

@@ -361,13 +361,11 @@ that power in.
 14. Open items
 ==============
 
-- The global route of the block overflows (8,174 tracks at placement and
-  10,936 after the clock tree at the reserves that the floorplan document
+- The global route of the block overflows (8,302 tracks at placement and
+  9,948 after the clock tree at the reserves that the floorplan document
   derives), which is kept as a departure because the detailed route closes
-  with no violation (floorplan document, section 10). Another draw of the
-  placer left 6 router shorts at one channel crossing, so a new layout of
-  a changed netlist may need a density cap there first.
+  with no violation (floorplan document, section 10).
 - The channels carry what they were measured to route. An ECO that
   reroutes many nets may be hard to close.
 - The pin registers of the SRAM inputs stand beside their address logic,
-  up to 1,241 um from their pins (floorplan document, section 6.2).
+  up to 1,212 um from their pins (floorplan document, section 6.2).

@@ -251,3 +251,58 @@ The figures that got worse were then read further:
   reg_clk's spread is 0.428 ns against 0.488 ns. The sign-off command's
   skew figure is its own measure, and the tree builder's 0.15 ns bound
   held in neither release.
+
+6. The west corner's cap
+========================
+
+Seed 2's six shorts lay at the west corners of the crossing of the lower
+and east channels, the mirror of the east corners that the 40% cap had
+cleared. That corner was then held to 40% as well (the last 100 um of the
+lower channel in the centre column, ending the lower channel's 70% cap
+there; ``flow/floorplan.tcl``, commit f8d50df). It was judged by detailed
+routes of two placer draws, each in its own build folder at 4 threads:
+
+==============================  ==========  ==========  =============================================
+Draw                            Placement   Clock tree  Detailed route
+                                overflow    overflow
+==============================  ==========  ==========  =============================================
+Seed 1 (the release's)          8,302       9,948       0 violations, one call, 12 iterations, 211 s
+Seed 2                          8,900       11,488      0 violations, one call, 16 iterations, 327 s
+==============================  ==========  ==========  =============================================
+
+Both routes closed in one call, where the release's floorplan had needed
+two (9 left after the first) and seed 2 had left 6. Setup on the extracted
+routes was +0.634 ns for seed 1 and +0.205 ns for seed 2. The cap costs
+128 tracks of overflow after placement and saves 988 after the clock tree.
+
+The frozen RTL's netlist, with the same scripts (``RTL_SKY130`` set to the
+sources of commit b2d069f, its own build folder, 4 threads):
+
+.. code-block:: text
+
+   route 1, call 1: 35 iterations in 3 starts, stopped with 26 violations after 591 s of a 3600 s limit
+   route 1, call 2: 23 iterations in 1 starts, stopped with 8 violations after 223 s of a 3600 s limit
+   route 1: 0 violations left after the mending pass
+
+It routes to no violation, but now through the router's mending pass,
+where before the cap it closed in one call; its overflow is 9,753 tracks
+after placement and 11,982 after the clock tree (8,802 and 11,143 before),
+setup +0.832 ns on the extracted routes.
+
+The layout of release 1.1 with the cap, ``make layout THREADS=8`` into its
+own build folder, routed as the seed-1 trial did, byte for byte the same
+router record at 8 threads (154 s). The ECO stage ended with setup
++0.817 ns and hold +0.115 ns in two repair rounds, no limit miss, no
+antenna pin over its limit, no router violation, and one contact taken out
+of a SET_B pin (``u_compensator.gain_table[2279]``). The scan views' trace
+then stopped in chain 0 after 361 flip-flops: setup repair had put a pair
+of inverters (``rebuffer28442``, ``rebuffer28443``) on a flip-flop output
+that also feeds the next scan input. The trace now passes inverters and
+fails a chain that reaches a scan input through an odd number of them;
+a copy of the netlist with that scan input moved to the first inverter's
+output failed it (``FAIL inverted: chain 0 after 361 flip-flops reaches
+u_timing.s2_data[31]$_DFF_PP0_/SCD through an odd number of inverters``).
+Scan shift passed all eight chains (750 and 749 flip-flops, 2 lockup
+latches). The final floorplan check: port registers within 42.6 um,
+capture registers within 14.7 um, SRAM input registers up to 1,212.0 um,
+no shape past the die; every other own check and bad case passed.
