@@ -195,7 +195,8 @@ The same with the lower channel at 30%           3.5         6.5
 The same with the lower channel at 50%           4.2         5.1
 The same with the lower channel at 70%           3.8         5.0
 The same without the lower channel's cap         4.5         7.7
-Release 1.1: 70% and the east corner at 40%      3.5         6.1
+70% and the east corner at 40% (first layout)    3.5         6.1
+Release 1.1: both corners at 40%                 3.1
 ===============================================  ==========  ==========
 
 The cap across both of the centre column's channels moved 2,048 cells out

@@ -324,16 +324,16 @@ Target                           Check
 =========================
 
 The figures below are sign-off's, from the release run of release 1.1
-("Release 1.1", runs), and equal those of whole run 3 ("Release 1.1
-layout", runs, section 5).
+("Release 1.1", runs), and equal those of whole run 4 ("Release 1.1
+layout", runs, section 6).
 
 =================================  ==========================================
 Figure                             Value
 =================================  ==========================================
-Setup WNS, func at ss              +0.711 ns
-Hold WNS, func and shift at ff     +0.076 ns
-pix_clk mean arrival at registers  3.46 ns at ss, 1.93 at tt, 1.27 at ff
-reg_clk mean arrival at registers  3.52 ns at ss, 1.95 at tt, 1.31 at ff
+Setup WNS, func at ss              +0.819 ns
+Hold WNS, func and shift at ff     +0.112 ns
+pix_clk mean arrival at registers  4.08 ns at ss, 2.26 at tt, 1.46 at ff
+reg_clk mean arrival at registers  3.51 ns at ss, 1.95 at tt, 1.31 at ff
 Power in the bench's workload      77.8 mW, of it 34.5 mW in the SRAMs
 Static IR drop                     0.023% (0.42 mV) on each rail, fed at
                                    every met5 supply pin

@@ -16,7 +16,72 @@ Release 1.1
 ======
 
 Release 1.1 was built by ``make signoff THREADS=8`` in a clean clone of
-commit 8c2eecc (tree 50325fe), with its build folder a new, empty link under
+commit 01bfee6 (tree d47e12b), with its build folder a new, empty link under
+``/var/cache``. The run took 48 minutes and 11 seconds and ended with exit status 0. It
+built release 1.1 from the RTL to GDS with its views, ran the project's own
+checks on them, the release run of the sign-off command and the IHP level's
+checks. This layout has the west corner's density cap ("Release 1.1
+layout", runs, section 6); a first release run without it (section 3)
+passed too. The router's record:
+
+.. code-block:: text
+
+   route 1, call 1: 12 iterations in 2 starts, converged after 176 s of a 3600 s limit
+
+Its stages took 4 s of synthesis, 7 s of placement, 43 s of clock tree,
+187 s of routing and 750 s of ECO stage. The final DEF and netlist are
+byte for byte those of the layout that whole run 4 signed off, and the
+release run's figures equal whole run 4's but for the bench's run time and
+the control mutants, which at a release count the design's own bench alone
+(18 of 20 against 19 of 20).
+
+2. Results
+==========
+
+The release run, ``signoff run signoff/yucamane_irc.toml --release``,
+ended as follows, and its record check compared its figures with those
+that whole run 4 of "Release 1.1 layout" wrote to ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 77 s
+   PASS  routing      6 of 6 items passed, 200 s
+   PASS  lvs          10 of 10 items passed, 443 s
+   PASS  gatesim      14 of 14 items passed, 774 s
+   PASS  drc          3 of 3 items passed, 784 s
+   PASS  mutants      2 of 2 items passed, 903 s
+   PASS  ir           2 of 2 items passed, 1220 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS yucamane_irc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The project's own checks passed, each bad case failing as it must:
+
+.. code-block:: text
+
+   port registers: 192 pins, farthest 42.6 um (u_timing.in_data[21]$_DFF_PP0_ at vin_data[21]), limit 100 um
+   capture registers: 256 pins, farthest 14.7 um (u_grid_1.rdata[26]$_DFFE_PP0P_ at u_grid_1.u_macro/dout0[26]), limit 40 um
+   SRAM input registers: 120 pins, farthest 1212.0 um (u_grid_3.pin_addr[7]$_DFF_PP0_ at u_grid_3.u_macro/addr0[7]), no limit (floorplan document, section 6)
+   DEF: 0 shapes outside the die
+   GDS: 0 shapes of the top cell outside the die, 0 instances drawing past it
+   LEF: 0 rects outside SIZE 2235.6 x 1398.08, supply pins on ['met5']
+   floorplan check: 0 failures in build/flow/final.def
+   check-floorplan-final-bad: the cell on the edge and the far capture register are reported
+   scan-sim: PASS, 8 chains, 5996 flip-flops, 2 lockup latches, 1516 shift clocks (2 s)
+   xsim-final: PASS, no unknown control output at 11918 pix_clk and 6081 reg_clk edges, scan_out not checked (1 s)
+   check_handoff_sdc: all 6 views mean the same as the project's constraints
+   scan_views: 5996 flip-flops and 2 lockup latches in 8 chains (750 749 750 749 750 749 750 749), the same as the stitch record
+   pin-contacts-bad: the stage stops on a contact that no met1 wire reaches
+   slots: PASS, workload: passed in 9 s; resets: passed in 1 s; vblank_min: passed in 7 s; windows: passed in 4 s; geometry: passed in 5 s; tables: passed in 6 s; regs: passed in 1 s (33 s)
+
+The IHP level ended ``SIGNOFF PARTIAL`` as before, with lock, design,
+size and bench passing (40,267 cells) and only its gate-level item on a
+final netlist open on its pending row.
+
+3. The first release run
+========================
+
+Release 1.1 was first built by ``make signoff THREADS=8`` in a clean clone
+of commit 8c2eecc (tree 50325fe), with its build folder a new, empty link under
 ``/var/cache``. The run took 58 minutes and 43 seconds and ended with exit status 0. It
 built release 1.1 from the RTL to GDS with its views, ran the project's own
 checks on them, the release run of the sign-off command and the IHP level's
@@ -31,8 +96,8 @@ tree, 685 s of routing and 1,045 s of ECO stage; the router's record:
 The routed database, the final DEF and the final netlist are byte for byte
 those of the layout that whole run 3 of "Release 1.1 layout" signed off.
 
-2. Results
-==========
+4. Results of the first release run
+===================================
 
 The release run, ``signoff run signoff/yucamane_irc.toml --release``,
 ended as follows, and its record check compared its figures with those

@@ -306,3 +306,27 @@ Scan shift passed all eight chains (750 and 749 flip-flops, 2 lockup
 latches). The final floorplan check: port registers within 42.6 um,
 capture registers within 14.7 um, SRAM input registers up to 1,212.0 um,
 no shape past the die; every other own check and bad case passed.
+
+Whole run 4 (``signoff run signoff/yucamane_irc.toml -D build=build/rel
+--record``, on the layout of commit 2fb7fa7 in its own build folder)
+ended:
+
+.. code-block:: text
+
+   PASS  routing      6 of 6 items passed, 290 s
+   PASS  lvs          10 of 10 items passed, 604 s
+   PASS  drc          3 of 3 items passed, 717 s
+   PASS  ir           2 of 2 items passed, 951 s
+   PASS  gatesim      14 of 14 items passed, 1095 s
+   SIGNOFF PASS yucamane_irc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote its 18 figures to ``runs/signoff.csv``: setup +0.819 ns, hold
++0.112 ns (func and shift at ff), power 77.8 mW, wire 2.363 m, 35,614
+cells placed, clock skew 0.352 ns, pix_clk's mean arrival at ss 4.08 ns
+(3.46 ns on the first layout). On the hand-off views at ss in func mode
+(OpenSTA, as in section 5), pix_clk's leaves span 3.636 to 4.431 ns.
+Before the clock stage balanced the two clocks, the gap that reg_clk's
+delay cells close was 2.62 ns against 2.25 ns on the first layout, so the
+tree builder's own pix_clk tree is the longer one; why was not read.
+Release 1.1 was then built again from a clean checkout of commit 01bfee6
+("Release 1.1", runs).

@@ -42,7 +42,12 @@ Release 1.1 layout, frozen RTL    detailed route  +0.35 ns  0.00 ns   +0.06 ns  
 Release 1.1 layout, whole run 1   sign-off        +0.71 ns  0.00 ns   +0.08 ns  n/a            4      3.111 mm2
 Release 1.1 layout, whole run 2   sign-off, part  +0.71 ns  0.00 ns   +0.08 ns  n/a            4      3.111 mm2
 Release 1.1 layout, whole run 3   sign-off        +0.71 ns  0.00 ns   +0.08 ns  n/a            0      3.111 mm2
-Release 1.1                       sign-off        +0.71 ns  0.00 ns   +0.08 ns  n/a            0      3.111 mm2
+Release 1.1, first release run    sign-off        +0.71 ns  0.00 ns   +0.08 ns  n/a            0      3.111 mm2
+Release 1.1 layout, west corner   detailed route  +0.63 ns  0.00 ns   +0.05 ns  8,302 tracks   0      3.111 mm2
+Release 1.1 layout, its seed 2    detailed route  +0.21 ns  0.00 ns   +0.06 ns  8,900 tracks   0      3.111 mm2
+Release 1.1 layout, its frozen    detailed route  +0.83 ns  0.00 ns   +0.05 ns  9,753 tracks   0      3.111 mm2
+Release 1.1 layout, whole run 4   sign-off        +0.82 ns  0.00 ns   +0.11 ns  n/a            0      3.111 mm2
+Release 1.1                       sign-off        +0.82 ns  0.00 ns   +0.11 ns  n/a            0      3.111 mm2
 ================================  ==============  ========  ========  ========  =============  =====  =========
 
 The overflow is the global placer's density overflow for runs that stopped
@@ -61,9 +66,11 @@ after the antenna repair, the overflow that of the global route after the
 clock tree, and the DRC figure the violations that the detailed router
 left when it stopped.
 
-``runs/signoff.csv`` holds the main figures of whole run 3 of "Release 1.1
+``runs/signoff.csv`` holds the main figures of whole run 4 of "Release 1.1
 layout", written by ``signoff run signoff/yucamane_irc.toml --record``,
-against which later whole runs are compared. Before release 1.1 it held
+against which later whole runs are compared. Before it, it held those of
+whole run 3, on release 1.1's layout without the west corner's cap, and
+before release 1.1 it held
 those of whole run 1 of "ECO 2: supply shapes inside the die", and before
 that those of whole run 1 of "ECO 1: no accumulator access after the 960th
 line".
@@ -72,9 +79,12 @@ For the rows of release 1.1 the overflow is the global route's after
 placement at the reserves of its floorplan document, section 10.1, and the
 slack that of the global routes after their repair, but for "Release 1.1
 layout" (the ECO stage's own, on the open extractor's parasitics), the
-frozen RTL's row (the detailed routes') and the whole runs (sign-off's).
+frozen RTL's rows and the west corner's trials (the detailed routes', on
+the open extractor's parasitics) and the whole runs (sign-off's). The
+frozen RTL's row with the west corner's cap gives the detailed route after
+the router's mending pass.
 DRC is the detailed router's count, and for the whole runs the kit's deck,
 which found 4 markers of rule ct.1_b in whole runs 1 and 2 and none in
-whole run 3 and the release run. Whole run 2 was stopped once its DRC
+whole runs 3 and 4 and the release runs. Whole run 2 was stopped once its DRC
 check had run, since it only had to show whether a new route of net27468
 removed the markers. The area of release 1.1's rows is its inset core.
