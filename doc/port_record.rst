@@ -79,8 +79,8 @@ sky130hd         ss_100C_1v60     29,796    2,592,989 um2   +0.24 ns (estimate),
 sky130hd, ECO 1  ss_100C_1v60     29,819    2,593,132 um2   +0.31 ns (estimate), +0.53 ns
                                                             routed
 IHP SG13G2       slow_1p08V_125C  40,186    1,820,586 um2   +0.48 ns (estimate)
-sky130hd, 1.1    ss_100C_1v60     29,819    2,593,132 um2   +0.31 ns (estimate), +0.45 ns
-                                                            placed
+sky130hd, 1.1    ss_100C_1v60     29,819    2,593,132 um2   +0.31 ns (estimate), +0.66 ns
+                                                            placed, +0.82 ns routed
 IHP SG13G2, 1.1  slow_1p08V_125C  40,275    1,820,479 um2   +0.36 ns (estimate)
 ===============  ===============  ========  ==============  ================================
 
@@ -95,7 +95,9 @@ b2d069f (release 1.0.1) and from
 whole run 1 of "ECO 1: no accumulator access after the 960th line".
 
 The rows of release 1.1 come from ``make synth``, ``make place``
-and ``make synth-ihp`` on the RTL of release 1.1 (``rtl``). Its
+and ``make synth-ihp`` on the RTL of release 1.1 (``rtl``), in the
+release's clean-checkout ``make signoff`` of commit 01bfee6, and the
+routed slack from its release run ("Release 1.1", runs). Its
 IHP netlist also holds only sg13g2 cells and the eight macros, and passes
 every run of the bench at gate level (``signoff run
 signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size``:
