@@ -418,8 +418,9 @@ check-scan-views: $(BUILD)/final.v $(SCAN_CHAINS) $(SRAM_LEF)
 	$(SCAN_VIEWS) --netlist $(BUILD)/final.v --chains $(SCAN_CHAINS)
 
 # A copy of the final netlist with the scan inputs of two flip-flops of
-# chain 4 swapped and the scan enable of one of chain 7 moved to its data
-# input, and both must be reported.
+# chain 4 swapped, the scan enable of one of chain 7 moved to its data input
+# and an inverter ahead of the scan input of one of chain 2, and each must
+# be reported.
 SCAN_BAD := $(HANDOFF_WORK)/scan_bad
 
 check-scan-views-bad: $(BUILD)/final.v $(SCAN_CHAINS) $(SRAM_LEF)
@@ -429,10 +430,11 @@ check-scan-views-bad: $(BUILD)/final.v $(SCAN_CHAINS) $(SRAM_LEF)
 	@if $(SCAN_VIEWS) --netlist $(SCAN_BAD)/final.v --chains $(SCAN_CHAINS) > $(SCAN_BAD)/check.log 2>&1; then \
 	     cat $(SCAN_BAD)/check.log; echo "check-scan-views-bad: the bad case passed"; exit 1; fi
 	@cat $(SCAN_BAD)/check.log
-	@for pattern in '^FAIL order: chain 4 .* at position 100,' '^FAIL scan_en: '; do \
+	@for pattern in '^FAIL order: chain 4 .* at position 100,' '^FAIL scan_en: ' \
+	               '^FAIL inverted: chain 2 after 50 flip-flops '; do \
 	     grep -q -- "$$pattern" $(SCAN_BAD)/check.log || \
 	     { echo "check-scan-views-bad: no failure matches '$$pattern'"; exit 1; }; done
-	@echo "check-scan-views-bad: both faults of the bad case were found"
+	@echo "check-scan-views-bad: the three faults of the bad case were found"
 
 layout: eco gds views
 
@@ -592,7 +594,7 @@ early-ihp: $(NETLIST_IHP)
 # its checks and the global route's overflow, equivalence of the placed
 # netlist, and the early sign-off of both kits.
 ci: model-test bench place check-floorplan check-floorplan-bad route-global equivalence early synth-ihp \
-    early-ihp xsim xsim-bad slots slots-bad
+    early-ihp xsim xsim-bad slots slots-bad next-ci
 
 # Sign-off from the sources: the layout to GDS and its views, the project's
 # own checks on them, the sign-off command's release run, the IHP reference
@@ -695,3 +697,17 @@ xsim-final-bad: $(SRAM_MODEL_QUIET) $(XSIM_FINAL)
 	    tests/xsim_tb.sv +unchecked_scan_out)
 	@bash tests/verdict.sh xsim-final-bad XSIM $(VERIFY)/xsim/final_bad \
 	    --expect 'XSIM ERROR: reg_ack is [xXzZ]' --expect 'XSIM ERROR: vout_hs is [xXzZ]'
+
+# =============================================================================
+# Release 1.2
+# =============================================================================
+
+# next/ and build/next, until it replaces release 1.1: make next-TARGET
+.PHONY: next-ci
+
+next-ci:
+	$(MAKE) -f next/Makefile place check-floorplan check-floorplan-bad route-global equivalence \
+	    gate-stuck table-reset table-reset-bad slots slots-bad
+
+next-%:
+	$(MAKE) -f next/Makefile $*

@@ -266,3 +266,66 @@ D1    high      4 markers of ct.1_b in two sdfstp_1 flip-flops: the The ECO stag
                 with a contact of its own 0.125 um beside the       layout"). It found the two contacts, and the DEF
                 cell's, and the two cuts merged.                    changed in them alone.
 ====  ========  ==================================================  ==================================================  =====================================
+
+8. Review of the table clock gates
+==================================
+
+Release 1.2 gates the clocks of the gain and predictor tables (specification,
+section 10.3). Before the first full layout of each version, the gates were
+reviewed on their own build to the clock tree by trying to break them: gate
+timing in both modes at each corner, each in a session of its own, scan
+shift, resets, four-state simulation, equivalence, crossings, the tree, and
+the enables held at 0 or 1. The gates to an entry were reviewed first, and
+the gates to a color again once they replaced them. The table gives the
+color gates' findings, most severe first; the figures are from their clock
+tree database with estimated wires.
+
+====  ========  ==================================================  ==================================================  =====================================
+Row   Severity  Failing case                                        Fix                                                 Covered by
+====  ========  ==================================================  ==================================================  =====================================
+K1    medium    Scan capture through a gated flip-flop is not       None yet. A capture case in the scan shift bench    not covered; listed in the README
+                simulated: no bench shifts a table write command    would shift the command in, pulse one capture
+                in and captures it into the tables with scan_en     clock and expect one entry of one color to change.
+                low.
+K2    low       The table gates were not held after the clock       The clock tree stage sets each table gate           ``cts_clock_balance.rpt``;
+                tree: the stage left them free to be sized or       don't-touch once it is balanced, as it does the     sign-off ``clocks``
+                buffered by later repair.                           SRAM gates.
+K3    low       The early sign-off on the placed design lists the   The crossings are judged by the whole sign-off run  sign-off ``crossings`` (release run)
+                crossings check as not run, so it does not cover    on the final layout. A stand-in DEF of the clock
+                the write path.                                     tree database passed 8 of 8, and failed when one
+                                                                    enable was moved onto ``u_reg_port.hs_addr[6]``.
+K4    low       The four-state bench never reads the tables, so an  The table reset bench reads every entry back after  ``make table-reset``
+                entry left without reset passes ``make xsim``.      each reset, on the RTL and the netlist.
+K5    none      Gate enable timing: the enables come only from      None needed.                                        sign-off ``slack`` (gating checks)
+                ``u_regs.table_write`` and ``command_address``
+                bits 6, 7 and 9. Worst slack at the GATE pins:
+                setup 6.855 ns at ss and hold 0.972 ns at ff in
+                func, and over 44 ns of setup in shift. 4.5 ns of
+                extra uncertainty made the check fail.
+K6    none      Reset of either domain alone, then a table write    None needed.                                        ``make table-reset``,
+                as early as the register port allows: the first                                                         ``make table-reset-bad``
+                write is acknowledged 150 to 187 ns after a pixel
+                release, and every entry reads back right on the
+                RTL and the netlist. A color's enable held at 0
+                fails the bench.
+K7    none      Scan shift: all 3,195 gated flip-flops stand on     None needed.                                        ``make scan-sim``
+                the eight chains (749 to 751 long), and shift
+                through them passes. One gate's test enable tied
+                to 0 gives 25 errors.
+K8    none      Equivalence with the gates, scan_en held at 0: two  None needed. Shift is covered by K7.                ``make equivalence``; sign-off
+                gates' enables swapped in the placed netlist make                                                       ``equiv``
+                it fail and name the gate.
+K9    none      Gate enables held at 0 or 1: the design's own       None needed. Held at 1, a color loads the           ``make gate-stuck``
+                bench fails all four in its tables run.             addressed entry in every clock.
+K10   none      Gated against ungated sinks: with the tree          The tree is no longer balanced through the gates,   ``cts_clock_balance.rpt``;
+                balanced through the gates, their mean arrivals     which deepened it from 7 or 8 levels to 10 to 14;   sign-off ``slack``
+                differ by under 0.05 ns at ss and ff, and every     the gates are lifted up the tree instead (runs,
+                path between the register file, the tables and      "Release 1.2").
+                their readers has at least 0.148 ns of hold and
+                3.7 ns of setup.
+====  ========  ==================================================  ==================================================  =====================================
+
+The gates to an entry passed the same items. Their one finding of weight,
+besides the route that they broke (specification, section 10.3), was that
+the tree stage shrank 281 of the 291 gates to smaller cells, which K2 now
+prevents.

@@ -60,9 +60,10 @@ The cell area counts every cell of the netlist, with each flip-flop at the
 area of the scan flip-flop that replaces it, and the 104 SRAM pin drivers.
 The floorplan stage stops if the cells would fill more than 45% of the
 core. The floorplan check holds the placed design to 44% within one point.
-The inset costs 0.4 point against release 1.0.1's core of the whole die,
-and the register that the RTL gained a little more, so the block starts
-0.8 point over the requirements' 44%, within the check's tolerance.
+The inset costs 0.8 point against release 1.0.1's core of the whole die
+(44.0% to 44.8%), and the register that the RTL gained adds 146 um2, under
+0.1 point, so the block starts 0.8 point over the requirements' 44%,
+within the check's tolerance.
 
 3. Macros
 =========

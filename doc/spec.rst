@@ -407,7 +407,11 @@ both       50.0 ns         scan shift, pulsed in phase
 
 Six clock gates drive the SRAM clocks, one for each accumulator bank (both
 words) and one for each grid macro. Each opens only in a cycle with an
-access on its macros, and each is enabled by ``scan_en`` in test.
+access on its macros, and each is enabled by ``scan_en`` in test. From
+release 1.2, six more gates drive the tables, one for each color of the
+gain table and of the predictor table (section 10.3). Each opens only in
+the clock of a table write to its color, and is enabled by ``scan_en`` in
+test.
 
 The crossings between the domains are the register handshake of the
 interface specification: one request level and one acknowledge level, each
@@ -469,3 +473,97 @@ active lines at the run's clock period (``FIGURE mpixels_per_s``) and the
 latency from an input pair to its output pair in clocks (``FIGURE
 latency_clocks``). The targets are 156.8 Mpixel/s at 78.4 MHz and a latency
 of at most 10 clocks.
+
+10. Power
+=========
+
+10.1 Budget of release 1.1
+--------------------------
+
+The power check of release 1.1's sign-off gives 77.82 mW in the workload
+run at the typical corner in functional mode, of which 32.0 mW is the
+limits' fixed allowance of 4 mW for each SRAM. The split below is taken
+from the check's instance table by ``power_split.py`` (the flow folder),
+which classes cells by their Liberty cell and unit by the first level of
+the instance name. Clock cells are the clock buffers, inverters and gates,
+also those that repair placed in data paths (0.65 mW). Table flip-flops
+are those of the gain and predictor tables (2,304 and 891).
+
+============================  ======  ========
+Class                         Cells   mW
+============================  ======  ========
+SRAM allowance of the limits  8       32.00
+SRAM Liberty power            8       2.47
+Clock cells                   2,103   14.13
+Table flip-flops              3,195   11.73
+Other flip-flops and latches  2,803   11.79
+Other logic                   90,916  5.70
+Total                                 77.82
+============================  ======  ========
+
+Of the clock cells, the 626 leaf buffers of pix_clk take 10.14 mW and the
+62 buffers above them 3.26 mW. Each table flip-flop takes 3.67 uW, almost
+all of it internal power at its clock pin, although the workload writes the
+tables only once at its start. By unit, with the allowance aside, the
+compensator takes 13.11 mW, the predictor 7.16 mW, the SRAM wrappers
+4.09 mW, the accumulator 2.49 mW and the cells at the top level (the trees,
+repair and port buffers) 16.53 mW.
+
+10.2 Levers
+-----------
+
+Each lever below was weighed against the release 1.1 split. The savings
+are estimates before layout, and the figures that release 1.2 reached are
+given in its run record.
+
+==========================================  =========  ====================================
+Lever                                       Estimate   Cost, and whether it is taken
+==========================================  =========  ====================================
+Clock gates on the tables (section 10.3)    11.6 mW    six gates, no area; taken
+The leaf level of the pix_clk tree, once    about      none; follows from the gates
+the tables' 3,195 sinks stand behind gates  5 mW
+Gates on rarely loaded groups: register     at most    gates beside small groups, skew
+file (command, scalars, windows), relax-    0.9 mW     against their readers; not taken
+ation state, band and frame registers
+Gates on the SRAM capture registers         0.9 mW     a gate in each wrapper, behind the
+(256 flip-flops, loaded on reads)                      SRAM clock balance; not taken
+Smaller clock buffers                       under      longer tree, more skew; not taken
+                                            1 mW
+reg_clk delay cells (three)                 0.01 mW    none to gain
+SRAM input registers at their pins          under      setup at the pins missed by 1.0 ns
+(wires up to 1,212 um on every address)     0.5 mW     in release 1.1's floorplan; not
+                                                       taken
+==========================================  =========  ====================================
+
+The table gates and the leaf level they unload give about 16.6 mW, which
+meets the target of section 10.4 with margin, so the smaller levers are
+left for a later release.
+
+10.3 Gating granularity
+-----------------------
+
+A write loads one entry of one color, so the finest gate is one to an
+entry (192 gain entries and 99 predictor points, 291 gates). It removes
+the 3,195 hold multiplexers with about 6,000 cells, and its gates' own
+clock pins cost about 0.7 mW. A gate to a color keeps the multiplexers,
+which select the entry, and costs six gate clock pins.
+
+Both were laid out. The gates to an entry took the starting utilization
+to 41.7%, below the floorplan's band of 43% to 45%. The flip-flops of one
+entry stand in twelve different bit slices of the lookup multiplexers, so
+each gate's clock net spans much of the table area. The tree builder put
+1,580 buffers behind the 291 gates when it balanced through them, which
+deepened the ungated tree from 7 or 8 levels to 9 to 11, and 1,629 when
+the gates' nets got trees of their own. The detailed route of the second
+ended with 33,437 violations, most of them in the table area. The gates to
+a color keep release 1.1's cells and placement in the table area and were
+taken.
+
+10.4 Target
+-----------
+
+Release 1.2 must give at most 66.0 mW in the workload, by the sign-off
+power check, at the same function, ports, register map, latency, outline
+and targets as release 1.1. That is about 15% below release 1.1, and takes
+the cells' share, the allowance aside, from 45.8 to at most 34.0 mW. The
+target is a goal of the project's sign-off configuration.

@@ -1,9 +1,10 @@
 #!/usr/bin/env python3
 # =============================================================================
-# swap_pins.py : netlist copy with the nets of pin pairs swapped
+# swap_pins.py : netlist copy with flip-flop pins swapped or inverted
 # =============================================================================
 
-"""Copy of a netlist with the nets of pairs of flip-flop pins swapped"""
+"""Copy of a netlist with the nets of pairs of flip-flop pins swapped, or
+with an inverter put ahead of one flip-flop pin"""
 
 import argparse
 import csv
@@ -56,7 +57,21 @@ def main():
     with open(arguments.edits, newline="") as handle:
         edits = list(csv.DictReader(handle, delimiter="\t"))
 
+    inverters = []
     for edit in edits:
+        if edit["edit"] == "invert":
+            flop = flop_at(chains, edit["chain"], edit["position"])
+            match = pin_net(text, flop, edit["pin"])
+            net = match.group(1)
+            number = len(inverters)
+            text = text[:match.start(1)] + f"swap_pins_inverted_{number}" + text[match.end(1):]
+            inverters.append(f"  wire swap_pins_inverted_{number};\n"
+                             f"  {edit['other_pin']} swap_pins_inverter_{number} (\n"
+                             f"    .A({net}),\n    .Y(swap_pins_inverted_{number})\n  );\n")
+            print(f"swap_pins: {flop}/{edit['pin']} behind an inverter from {net.strip().lstrip(chr(92))}")
+            continue
+        if edit["edit"] != "swap":
+            sys.exit(f"swap_pins: unknown edit {edit['edit']}")
         first = flop_at(chains, edit["chain"], edit["position"])
         second = flop_at(chains, edit["other_chain"], edit["other_position"])
         first_match = pin_net(text, first, edit["pin"])
@@ -67,6 +82,10 @@ def main():
             text = text[:start] + net + text[end:]
         print(f"swap_pins: {first}/{edit['pin']} on {second_net.strip().lstrip(chr(92))}, "
               f"{second}/{edit['other_pin']} on {first_net.strip().lstrip(chr(92))}")
+
+    if inverters:
+        end = text.rindex("endmodule")
+        text = text[:end] + "".join(inverters) + text[end:]
 
     with open(arguments.out, "w") as handle:
         handle.write(f"// Written by tests/swap_pins.py from {arguments.netlist} with {arguments.edits}\n")
