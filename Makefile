@@ -519,7 +519,7 @@ clean-flow:
 # Tests
 # =============================================================================
 
-.PHONY: model-test bench early-ihp ci sim slots slots-bad
+.PHONY: model-test bench early-ihp ci sim slots slots-bad gate-stuck
 
 # One run of the testbench by hand (TEST=NAME, SEED=N). The kit's SRAM model
 # prints every access, so the run takes a quiet copy from the build folder.
@@ -582,6 +582,30 @@ slots-bad: $(SCHEDULE)/files.f
 	    --expect 'SLOT ERROR: u_acc_a_lo select 1 in slot 1' \
 	    --expect 'SLOT ERROR: u_acc_a_lo select 1 with the pixel side in reset'
 
+# Copies of the RTL with the gate enables of the gain or predictor colors held
+# at 0 or at 1, each of which the design's own bench must fail in its tables
+# run. Held at 1, a color loads the addressed entry in every clock.
+GATE_STUCK_CASES := gain_gate_stuck0 gain_gate_stuck1 point_gate_stuck0 point_gate_stuck1
+
+gate-stuck: $(SRAM_MODEL_QUIET)
+	@for case in $(GATE_STUCK_CASES); do \
+	     folder=$(BUILD)/verify/gate_stuck/$$case; rm -rf $$folder; mkdir -p $$folder/tables; \
+	     cp -r rtl $$folder/; patch -p1 -s -d $$folder < tests/cases/$$case.patch; \
+	     sed -e 's|.*sky130_sram_macros/verilog/.*|$(SRAM_MODEL_QUIET)|' -e "s|^rtl/|$$folder/rtl/|" tb/files.f > $$folder/files.f; \
+	     ( start=$$(date +%s); status=0; \
+	       timeout $(SCHEDULE_LIMIT) $(SIM) -f $$folder/files.f --top yucamane_irc_tb --seed 8 +test=tables +seed=8 \
+	           +period_ns=12.755 > $$folder/tables/sim.log 2>&1 || status=$$?; \
+	       echo "$$status $$(( $$(date +%s) - start ))" > $$folder/tables/status ) & \
+	 done; wait
+	@bash tests/verdict.sh gain-gate-stuck0 BENCH $(BUILD)/verify/gate_stuck/gain_gate_stuck0/tables \
+	    --expect 'ERROR at .*: pair of frame 1: vout_data'
+	@bash tests/verdict.sh point-gate-stuck0 BENCH $(BUILD)/verify/gate_stuck/point_gate_stuck0/tables \
+	    --expect 'ERROR at .*: no predictor point reads back'
+	@bash tests/verdict.sh gain-gate-stuck1 BENCH $(BUILD)/verify/gate_stuck/gain_gate_stuck1/tables \
+	    --expect 'ERROR at .*: pair of frame 1: vout_data'
+	@bash tests/verdict.sh point-gate-stuck1 BENCH $(BUILD)/verify/gate_stuck/point_gate_stuck1/tables \
+	    --expect 'ERROR at .*: u_acc_a_lo word 0 reads'
+
 bench:
 	signoff run signoff/yucamane_irc.toml --only lock,design,bench,coverage,mutants --out build/signoff/bench
 
@@ -594,7 +618,7 @@ early-ihp: $(NETLIST_IHP)
 # its checks and the global route's overflow, equivalence of the placed
 # netlist, and the early sign-off of both kits.
 ci: model-test bench place check-floorplan check-floorplan-bad route-global equivalence early synth-ihp \
-    early-ihp xsim xsim-bad slots slots-bad next-ci
+    early-ihp xsim xsim-bad slots slots-bad gate-stuck table-reset table-reset-bad
 
 # Sign-off from the sources: the layout to GDS and its views, the project's
 # own checks on them, the sign-off command's release run, the IHP reference
@@ -602,7 +626,8 @@ ci: model-test bench place check-floorplan check-floorplan-bad route-global equi
 .PHONY: signoff
 signoff: layout check-floorplan check-floorplan-bad check-floorplan-final check-floorplan-final-bad \
          scan-sim scan-sim-bad xsim xsim-bad xsim-final xsim-final-bad check-handoff-sdc check-handoff-sdc-bad \
-         check-scan-views check-scan-views-bad pin-contacts-bad slots slots-bad synth-ihp
+         check-scan-views check-scan-views-bad pin-contacts-bad slots slots-bad gate-stuck table-reset \
+         table-reset-bad synth-ihp
 	signoff run signoff/yucamane_irc.toml --release --out build/signoff/release
 	signoff run signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size --out build/signoff/ihp
 
@@ -610,7 +635,7 @@ signoff: layout check-floorplan check-floorplan-bad check-floorplan-final check-
 # Scan shift and four-state simulations
 # =============================================================================
 
-.PHONY: scan-sim scan-sim-bad xsim xsim-bad xsim-final xsim-final-bad
+.PHONY: scan-sim scan-sim-bad xsim xsim-bad xsim-final xsim-final-bad table-reset table-reset-bad
 
 VERIFY        ?= $(BUILD)/verify
 SCAN_DATABASE ?= $(BUILD)/9_eco.odb
@@ -678,6 +703,25 @@ xsim-bad: $(SRAM_MODEL_QUIET)
 	@bash tests/verdict.sh xsim-bad XSIM $(VERIFY)/xsim/bad \
 	    --expect 'XSIM ERROR: reg_ack is [xXzZ]' --expect 'XSIM ERROR: vout_hs is [xXzZ]'
 
+# Table writes in the first cycles after a reset of either domain alone, on
+# the RTL and the synthesized netlist, and on a copy of the RTL whose gain
+# colors' gate enables are held at 0
+table-reset: $(SRAM_MODEL_QUIET) $(XSIM_NETLIST)
+	$(call run_bench,$(VERIFY)/table_reset/rtl,table_reset_tb,$(RTL_SKY130) $(XSIM_MODELS) tests/table_reset_tb.sv)
+	$(call run_bench,$(VERIFY)/table_reset/netlist,table_reset_tb,$(XSIM_MODELS) $(XSIM_NETLIST) tests/table_reset_tb.sv)
+	@bash tests/verdict.sh table-reset TABLE_RESET $(VERIFY)/table_reset/rtl $(VERIFY)/table_reset/netlist
+
+TABLE_RESET_BAD_RTL = $(patsubst rtl/%,$(VERIFY)/table_reset/bad/rtl/%,$(RTL_SKY130))
+
+table-reset-bad: $(SRAM_MODEL_QUIET)
+	@rm -rf $(VERIFY)/table_reset/bad
+	@mkdir -p $(VERIFY)/table_reset/bad
+	@cp -r rtl $(VERIFY)/table_reset/bad/
+	@patch -p1 -s -d $(VERIFY)/table_reset/bad < tests/cases/gain_gate_stuck0.patch
+	$(call run_bench,$(VERIFY)/table_reset/bad,table_reset_tb,$(TABLE_RESET_BAD_RTL) $(XSIM_MODELS) tests/table_reset_tb.sv)
+	@bash tests/verdict.sh table-reset-bad TABLE_RESET $(VERIFY)/table_reset/bad \
+	    --expect 'gain color 0 entry 0 reads 00000800'
+
 # The final routed netlist. Its scan outputs are left unchecked, because in
 # functional mode each carries the last flip-flop of its chain, which holds
 # datapath data that is unknown until the datapath has written it.
@@ -697,17 +741,3 @@ xsim-final-bad: $(SRAM_MODEL_QUIET) $(XSIM_FINAL)
 	    tests/xsim_tb.sv +unchecked_scan_out)
 	@bash tests/verdict.sh xsim-final-bad XSIM $(VERIFY)/xsim/final_bad \
 	    --expect 'XSIM ERROR: reg_ack is [xXzZ]' --expect 'XSIM ERROR: vout_hs is [xXzZ]'
-
-# =============================================================================
-# Release 1.2
-# =============================================================================
-
-# next/ and build/next, until it replaces release 1.1: make next-TARGET
-.PHONY: next-ci
-
-next-ci:
-	$(MAKE) -f next/Makefile place check-floorplan check-floorplan-bad route-global equivalence \
-	    gate-stuck table-reset table-reset-bad slots slots-bad
-
-next-%:
-	$(MAKE) -f next/Makefile $*

@@ -401,9 +401,10 @@ def edge_registers(design, nets, sizes, settings, lef_paths):
                       if SEQUENTIAL.search(master(instance)) and pin == "D"]
         return found
 
-    def beyond(net):
+    # A register behind at most two gates, as a hold multiplexer maps to
+    def beyond(net, gates=2):
         found = after(net)
-        if found:
+        if found or gates == 0:
             return found
         for reached in buffered(net):
             for instance, pin in loads.get(reached, []):
@@ -411,7 +412,7 @@ def edge_registers(design, nets, sizes, settings, lef_paths):
                 if SEQUENTIAL.search(kind) or PASSING.search(kind) or kind == settings["sram_master"]:
                     continue
                 for out in output(instance):
-                    found += after(out)
+                    found += beyond(out, gates - 1)
         return found
 
     def back(net, depth=0):

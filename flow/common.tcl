@@ -119,9 +119,9 @@ proc input_iterm {inst} {
 }
 
 # Registers that a net reaches through buffers and inverters only, forward
-# to their inputs or back to the one that drives it. With gates set, one
-# cell of logic may stand in the way too, as the enable of a capture
-# register or the handshake's gate in front of the register port.
+# to their inputs or back to the one that drives it. Forward, up to two
+# cells of logic may stand in the way too, as the hold multiplexer of a
+# capture register or the handshake's gate in front of the register port.
 proc buffered_nets {net} {
     set nets [list $net]
     foreach iterm [$net getITerms] {
@@ -136,9 +136,9 @@ proc buffered_nets {net} {
     return $nets
 }
 
-proc registers_beyond {net} {
+proc registers_beyond {net {gates 2}} {
     set found [registers_after $net]
-    if {[llength $found]} {
+    if {[llength $found] || $gates == 0} {
         return $found
     }
     foreach reached [buffered_nets $net] {
@@ -149,7 +149,7 @@ proc registers_beyond {net} {
             if {[$master isSequential] || [$master isBlock] || [passes_through $inst]} continue
             set out [output_iterm $inst]
             if {$out ne "" && [$out getNet] ne "NULL"} {
-                lappend found {*}[registers_after [$out getNet]]
+                lappend found {*}[registers_beyond [$out getNet] [expr {$gates - 1}]]
             }
         }
     }

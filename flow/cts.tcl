@@ -33,10 +33,25 @@ foreach region [$block getRegions] {
     odb::dbRegion_destroy $region
 }
 
+# Every gate's net gets a tree of its own, and no tree is balanced through a
+# gate. Balanced through the table gates, each with a four-level tree behind
+# it, the tree of pix_clk grew from 7 or 8 levels to 10 to 14. The table
+# gates are lifted up the tree after it is built, as the SRAM gates are.
+set tree_nets {}
+foreach port {pix_clk reg_clk} {
+    lappend tree_nets [[[$block findBTerm $port] getNet] getName]
+}
+foreach inst [$block getInsts] {
+    if {[string match $clock_gate_master [[$inst getMaster] getName]]} {
+        lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+    }
+}
+
 clock_tree_synthesis -root_buf $clock_root_buffer -buf_list $clock_buffers \
     -max_skew $clock_max_skew -max_slew $clock_max_slew \
     -sink_clustering_size $clock_cluster_size \
-    -sink_clustering_max_diameter $clock_cluster_diameter
+    -sink_clustering_max_diameter $clock_cluster_diameter \
+    -clk_nets $tree_nets
 
 foreach fence $fences {
     lassign $fence name type boxes groups
@@ -99,6 +114,7 @@ proc gate_offset {srams} {
 # the offset shrinks.
 set balance_log [open $build/reports/cts_clock_balance.rpt w]
 foreach gate_cell [get_cells -filter "ref_name =~ $clock_gate_master"] {
+    if {![regexp {^u_cg_} [get_full_name $gate_cell]]} continue
     set gate  [$block findInst [get_full_name $gate_cell]]
     set clock [$gate findITerm CLK]
     set srams [gated_srams $gate]
@@ -125,6 +141,90 @@ foreach gate_cell [get_cells -filter "ref_name =~ $clock_gate_master"] {
         }
         estimate_parasitics -placement
         set next [gate_offset $srams]
+        if {abs($next) >= abs($offset)} {
+            remove_buffers $buffer
+            estimate_parasitics -placement
+            break
+        }
+        set offset $next
+        puts $balance_log [format "%-24s buffer  %7.3f" [$gate getName] $offset]
+    }
+    set_dont_touch [get_cells [$gate getName]]
+}
+
+# =============================================================================
+# Table clocks against their readers and writers
+# =============================================================================
+
+# The registers behind a clock gate, through the tree's buffers
+proc gated_registers {gate} {
+    set found {}
+    set pending [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $pending]} {
+        set net [lindex $pending 0]
+        set pending [lrange $pending 1 end]
+        foreach pin [$net getITerms] {
+            if {[$pin isOutputSignal]} continue
+            set inst [$pin getInst]
+            if {[[$inst getMaster] isSequential]} {
+                lappend found [string map {\\ ""} "[$inst getName]/[[$pin getMTerm] getName]"]
+            } elseif {[$inst findITerm X] ne "NULL"} {
+                lappend pending [[$inst findITerm X] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+proc mean_late_arrival {pins} {
+    global slow_corner
+    set times [lmap pin $pins {
+        lindex [clock_arrival [get_pins [string map {[ \\[ ] \\]} $pin]] pix_clk $slow_corner] 1
+    }]
+    return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Each table gate is lifted while its registers, every eighth of them taken,
+# are clocked later than the ungated registers that write and read them, and
+# gets clock buffers ahead of it while they are early.
+set references [lmap pin [get_pins -of_objects [get_cells $table_clock_references] -filter "is_clock == true"] {
+    get_full_name $pin
+}]
+if {![llength $references]} {
+    error "cts: no register matches $table_clock_references"
+}
+set reference_time [mean_late_arrival $references]
+puts $balance_log [format "%-24s mean    %7.3f" references $reference_time]
+
+foreach gate_cell [get_cells -filter "ref_name =~ $clock_gate_master"] {
+    if {![regexp $table_gate_pattern [string map {\\ ""} [get_full_name $gate_cell]]]} continue
+    set gate  [$block findInst [get_full_name $gate_cell]]
+    set clock [$gate findITerm CLK]
+    set registers [gated_registers $gate]
+    set sample [lmap {pin skip1 skip2 skip3 skip4 skip5 skip6 skip7} $registers { set pin }]
+    set offset [expr {[mean_late_arrival $sample] - $reference_time}]
+    puts $balance_log [format "%-24s start   %7.3f" [$gate getName] $offset]
+
+    for {set step 0} {$step < $table_balance_steps && $offset > $table_clock_tolerance} {incr step} {
+        set driver [[$clock getNet] getFirstOutput]
+        if {$driver eq "NULL"} break
+        set above [[$driver getInst] findITerm A]
+        if {$above eq "NULL" || [$above getNet] eq "NULL"} break
+        $clock disconnect
+        $clock connect [$above getNet]
+        estimate_parasitics -placement
+        set offset [expr {[mean_late_arrival $sample] - $reference_time}]
+        puts $balance_log [format "%-24s up      %7.3f" [$gate getName] $offset]
+    }
+
+    for {set step 0} {$step < $table_balance_steps && $offset < -$table_clock_tolerance} {incr step} {
+        set buffer [insert_buffer -buffer_cell $clock_delay_buffer -load_pins [get_pins [$gate getName]/CLK] \
+                        -buffer_name table_clock_delay -net_name table_clock_delay_net]
+        if {$buffer eq ""} {
+            error "cts: no clock buffer ahead of [$gate getName]"
+        }
+        estimate_parasitics -placement
+        set next [expr {[mean_late_arrival $sample] - $reference_time}]
         if {abs($next) >= abs($offset)} {
             remove_buffers $buffer
             estimate_parasitics -placement

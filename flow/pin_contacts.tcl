@@ -73,6 +73,12 @@ proc wire_ops {wire} {
     while 1 {
         set op [$decoder next]
         if {$op == $odb::dbWireDecoder_END_DECODE} break
+        # A non-default rule belongs to the path that it follows
+        if {$op == $odb::dbWireDecoder_RULE} {
+            set path [lindex $ops end]
+            lset ops end 2 [concat [lindex $path 2] [list [$decoder getRule]]]
+            continue
+        }
         set id [$decoder getJunctionId]
         switch $op \
             $odb::dbWireDecoder_PATH      { set data [list [$decoder getLayer] [$decoder getWireType]] } \
@@ -125,9 +131,9 @@ proc wire_write {wire ops} {
         set jct ""
         switch $op \
             $odb::dbWireDecoder_PATH      { $encoder newPath {*}$data } \
-            $odb::dbWireDecoder_JUNCTION  { $encoder newPath [dict get $new_id [lindex $data 0]] [lindex $data 1] } \
-            $odb::dbWireDecoder_SHORT     { $encoder newPathShort [dict get $new_id [lindex $data 0]] {*}[lrange $data 1 2] } \
-            $odb::dbWireDecoder_VWIRE     { $encoder newPathVirtualWire [dict get $new_id [lindex $data 0]] {*}[lrange $data 1 2] } \
+            $odb::dbWireDecoder_JUNCTION  { $encoder newPath [dict get $new_id [lindex $data 0]] {*}[lrange $data 1 end] } \
+            $odb::dbWireDecoder_SHORT     { $encoder newPathShort [dict get $new_id [lindex $data 0]] {*}[lrange $data 1 end] } \
+            $odb::dbWireDecoder_VWIRE     { $encoder newPathVirtualWire [dict get $new_id [lindex $data 0]] {*}[lrange $data 1 end] } \
             $odb::dbWireDecoder_POINT     { set jct [$encoder addPoint {*}[lindex $data 0]] } \
             $odb::dbWireDecoder_POINT_EXT { set jct [$encoder addPoint {*}[lindex $data 0]] } \
             $odb::dbWireDecoder_VIA       { set jct [$encoder addVia [lindex $data 0]] } \

@@ -47,20 +47,28 @@ foreach inst [$block getInsts] {
 
 global_connect
 
-# Clock gates, found by master and name, each test-enabled by scan_en
+# Clock gates, found by master and name, each test-enabled by scan_en: those
+# of the SRAMs and those of the tables
 set gates 0
+set table_gates 0
 foreach inst [$block getInsts] {
     if {![string match $clock_gate_master [[$inst getMaster] getName]]} continue
-    if {![regexp {^u_cg_\w+[./]u_cell$} [$inst getName]]} {
-        error "scan: clock gate [$inst getName] is not the u_cell of a gate wrapper"
+    if {[regexp {^u_cg_\w+[./]u_cell$} [$inst getName]]} {
+        incr gates
+    } elseif {[regexp $table_gate_pattern [string map {\\ ""} [$inst getName]]]} {
+        incr table_gates
+    } else {
+        error "scan: clock gate [$inst getName] is neither an SRAM's nor a table's"
     }
     if {[[$inst findITerm SCE] getNet] ne $scan_enable} {
         error "scan: the test enable of [$inst getName] is not $scan_enable_port"
     }
-    incr gates
 }
 if {$gates != $clock_gate_count} {
-    error "scan: found $gates clock gates, not $clock_gate_count"
+    error "scan: found $gates clock gates of the SRAMs, not $clock_gate_count"
+}
+if {$table_gates != $table_gate_count} {
+    error "scan: found $table_gates clock gates of the tables, not $table_gate_count"
 }
 
 set report [open $build/reports/scan.rpt w]

@@ -133,6 +133,9 @@ set met5_pitch            27.2
 set scan_enable_port      scan_en
 set clock_gate_master     sky130_fd_sc_hd__sdlclkp_*
 set clock_gate_count      6
+# Clock gates of the tables, one to a color of each
+set table_gate_pattern    {^u_(compensator[./]gain|predictor[./]point)_color\[[0-2]\][./]u_gate[./]u_cell$}
+set table_gate_count      6
 
 # First stages of the synchronizers, each placed beside its second stage and
 # kept right ahead of it in a chain

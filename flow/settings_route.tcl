@@ -51,6 +51,10 @@ set clock_cluster_diameter 60
 # SRAM clock pins within this much of their capture registers
 set sram_clock_tolerance   0.15
 set sram_balance_steps     4
+set table_clock_tolerance  0.10
+set table_balance_steps    8
+set table_clock_references {u_regs.command_* u_regs.table_write* u_compensator.gain\[* u_compensator.readback*
+                            u_predictor.lower_point* u_predictor.upper_point* u_predictor.readback*}
 set clock_delay_buffer     sky130_fd_sc_hd__clkbuf_4
 
 # Mean reg_clk latency within this much of pix_clk's, for scan shift

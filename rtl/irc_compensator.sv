@@ -5,6 +5,7 @@
 module irc_compensator (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic         s2_de,
   input  logic         s2_hs,
@@ -262,21 +263,39 @@ module irc_compensator (
   // Gain tables
   // ===========================================================================
 
-  // Entries in register order: red, green, blue
+  // Entries in register order: red, green, blue. Each color has a clock
+  // gate of its own, opened only in the clock of a write to that color, so
+  // the table takes no clock between writes. The scan enable opens every
+  // gate for shift.
   logic [2:0][63:0][11:0] gain_table;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gain_table <= {3 * 64 {GAIN_UNITY}};
-    end else if (table_write && table_gain) begin
-      for (int color = 0; color < 3; color++) begin
+  for (genvar color = 0; color < 3; color++) begin : gain_color
+    logic              load;
+    logic              color_clk;
+    logic [63:0][11:0] entries;
+
+    assign load = table_write & table_gain & (table_color == 2'(color));
+
+    irc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (color_clk)
+    );
+
+    always_ff @(posedge color_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entries <= {64 {GAIN_UNITY}};
+      end else begin
         for (int entry = 0; entry < 64; entry++) begin
-          if (table_color == 2'(color) && table_entry == 6'(entry)) begin
-            gain_table[color][entry] <= table_data;
+          if (table_entry == 6'(entry)) begin
+            entries[entry] <= table_data;
           end
         end
       end
     end
+
+    assign gain_table[color] = entries;
   end
 
   // Read-back of the addressed entry, color 3 reading blue. The register

@@ -7,6 +7,7 @@ module irc_predictor #(
 ) (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic                     s2_de,
   input  logic [59:0]              s2_data,
@@ -30,21 +31,39 @@ module irc_predictor #(
   // Tables
   // ===========================================================================
 
-  // Points in register order: red, green, blue
+  // Points in register order: red, green, blue. Each color has a clock
+  // gate of its own, opened only in the clock of a write to that color, so
+  // the table takes no clock between writes. The scan enable opens every
+  // gate for shift.
   logic [2:0][PRED_POINTS-1:0][8:0] points;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      points <= '0;
-    end else if (table_write && !table_gain) begin
-      for (int color = 0; color < 3; color++) begin
+  for (genvar color = 0; color < 3; color++) begin : point_color
+    logic                        load;
+    logic                        color_clk;
+    logic [PRED_POINTS-1:0][8:0] entries;
+
+    assign load = table_write & ~table_gain & (table_color == 2'(color));
+
+    irc_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (load),
+      .test_enable (scan_en),
+      .gated_clk   (color_clk)
+    );
+
+    always_ff @(posedge color_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        entries <= '0;
+      end else begin
         for (int entry = 0; entry < PRED_POINTS; entry++) begin
-          if (table_color == 2'(color) && table_entry == 6'(entry)) begin
-            points[color][entry] <= table_data;
+          if (table_entry == 6'(entry)) begin
+            entries[entry] <= table_data;
           end
         end
       end
     end
+
+    assign points[color] = entries;
   end
 
   // Read-back of the addressed point. Color 3 reads blue and every entry

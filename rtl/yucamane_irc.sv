@@ -282,6 +282,7 @@ module yucamane_irc #(
   ) u_predictor (
     .clk         (pix_clk),
     .rst_n       (pix_reset_n),
+    .scan_en     (scan_en),
     .s2_de       (s2_de),
     .s2_data     (s2_data),
     .s2_count    (s2_count),
@@ -336,6 +337,7 @@ module yucamane_irc #(
   irc_compensator u_compensator (
     .clk              (pix_clk),
     .rst_n            (pix_reset_n),
+    .scan_en          (scan_en),
     .s2_de            (s2_de),
     .s2_hs            (s2_hs),
     .s2_vs            (s2_vs),

@@ -27,3 +27,9 @@ plusargs = ["+test=workload",
             "+test=geometry +seed=6 +verilator+rand+reset+2",
             "+test=tables +seed=8 +verilator+rand+reset+2",
             "+test=regs +seed=9 +verilator+rand+reset+2"]
+
+# Power in the workload at tt, the SRAM allowance included: release 1.2's
+# target, about 15% below release 1.1's 77.8 mW (specification, section 10.4)
+[[goal]]
+figure = "power_mw"
+max    = 66.0
