@@ -625,7 +625,8 @@ ci: model-test bench place check-floorplan check-floorplan-bad route-global equi
 # netlist, and the slot-schedule check on the RTL
 .PHONY: signoff
 signoff: layout check-floorplan check-floorplan-bad check-floorplan-final check-floorplan-final-bad \
-         scan-sim scan-sim-bad xsim xsim-bad xsim-final xsim-final-bad check-handoff-sdc check-handoff-sdc-bad \
+         scan-sim scan-sim-bad scan-capture scan-capture-bad xsim xsim-bad xsim-final xsim-final-bad \
+         check-handoff-sdc check-handoff-sdc-bad \
          check-scan-views check-scan-views-bad pin-contacts-bad slots slots-bad gate-stuck table-reset \
          table-reset-bad synth-ihp
 	signoff run signoff/yucamane_irc.toml --release --out build/signoff/release
@@ -635,7 +636,7 @@ signoff: layout check-floorplan check-floorplan-bad check-floorplan-final check-
 # Scan shift and four-state simulations
 # =============================================================================
 
-.PHONY: scan-sim scan-sim-bad xsim xsim-bad xsim-final xsim-final-bad table-reset table-reset-bad
+.PHONY: scan-sim scan-sim-bad scan-capture scan-capture-bad xsim xsim-bad xsim-final xsim-final-bad table-reset table-reset-bad
 
 VERIFY        ?= $(BUILD)/verify
 SCAN_DATABASE ?= $(BUILD)/9_eco.odb
@@ -674,6 +675,27 @@ scan-sim: $(VERIFY)/scan/stitched.v $(VERIFY)/scan/good/scan_chains.svh $(SRAM_M
 	$(call run_bench,$(VERIFY)/scan/good,scan_shift_tb,+incdir+$(VERIFY)/scan/good $(SCAN_SOURCES))
 	@bash tests/verdict.sh scan-sim SCAN $(VERIFY)/scan/good
 
+# One capture clock after a shifted-in write command: the addressed gain
+# entry takes the data and every other table entry holds. The bad netlist
+# has that color's gate enable tied low.
+CAPTURE_SOURCES = $(CELL_MODELS) $(SRAM_MODEL_QUIET) tests/scan_capture_tb.sv
+
+scan-capture: $(VERIFY)/scan/stitched.v $(VERIFY)/scan/good/scan_chains.svh $(SRAM_MODEL_QUIET)
+	$(call run_bench,$(VERIFY)/scan/capture,scan_capture_tb,+incdir+$(VERIFY)/scan/good \
+	    $(VERIFY)/scan/stitched.v $(CAPTURE_SOURCES))
+	@bash tests/verdict.sh scan-capture CAPTURE $(VERIFY)/scan/capture
+
+scan-capture-bad: $(VERIFY)/scan/stitched.v $(VERIFY)/scan/good/scan_chains.svh $(SRAM_MODEL_QUIET)
+	@mkdir -p $(VERIFY)/scan/capture_bad
+	perl -0pe 's/(\\u_compensator\.gain_color\[1\]\.u_gate\.u_cell\s*\([^;]*?\.GATE\()[^)]*\)/$${1}1\x27b0)/s' \
+	    $(VERIFY)/scan/stitched.v > $(VERIFY)/scan/capture_bad/stitched.v
+	@! cmp -s $(VERIFY)/scan/stitched.v $(VERIFY)/scan/capture_bad/stitched.v || \
+	     { echo "scan-capture-bad: the gate enable was not found in the netlist"; exit 1; }
+	$(call run_bench,$(VERIFY)/scan/capture_bad,scan_capture_tb,+incdir+$(VERIFY)/scan/good \
+	    $(VERIFY)/scan/capture_bad/stitched.v $(CAPTURE_SOURCES))
+	@bash tests/verdict.sh scan-capture-bad CAPTURE $(VERIFY)/scan/capture_bad \
+	    --expect 'CAPTURE ERROR table: u_compensator.gain_color.1..entries.4[45][0-9]'
+
 # The bad description has two flip-flops of chain 6 swapped and one of
 # chain 1 dropped, and each must be reported.
 scan-sim-bad: $(VERIFY)/scan/stitched.v $(VERIFY)/scan/bad/scan_chains.svh $(SRAM_MODEL_QUIET)
@@ -704,23 +726,30 @@ xsim-bad: $(SRAM_MODEL_QUIET)
 	    --expect 'XSIM ERROR: reg_ack is [xXzZ]' --expect 'XSIM ERROR: vout_hs is [xXzZ]'
 
 # Table writes in the first cycles after a reset of either domain alone, on
-# the RTL and the synthesized netlist, and on a copy of the RTL whose gain
-# colors' gate enables are held at 0
+# the RTL and the synthesized netlist, and on two patched copies of the RTL:
+# the gain colors' gate enables held at 0, and gain color 0's entry 33 also
+# loaded by writes to entry 1, as a mutant that the design's own bench passes
 table-reset: $(SRAM_MODEL_QUIET) $(XSIM_NETLIST)
 	$(call run_bench,$(VERIFY)/table_reset/rtl,table_reset_tb,$(RTL_SKY130) $(XSIM_MODELS) tests/table_reset_tb.sv)
 	$(call run_bench,$(VERIFY)/table_reset/netlist,table_reset_tb,$(XSIM_MODELS) $(XSIM_NETLIST) tests/table_reset_tb.sv)
 	@bash tests/verdict.sh table-reset TABLE_RESET $(VERIFY)/table_reset/rtl $(VERIFY)/table_reset/netlist
 
-TABLE_RESET_BAD_RTL = $(patsubst rtl/%,$(VERIFY)/table_reset/bad/rtl/%,$(RTL_SKY130))
+TABLE_RESET_BAD = gain_gate_stuck0 gain_entry_alias
 
 table-reset-bad: $(SRAM_MODEL_QUIET)
-	@rm -rf $(VERIFY)/table_reset/bad
-	@mkdir -p $(VERIFY)/table_reset/bad
-	@cp -r rtl $(VERIFY)/table_reset/bad/
-	@patch -p1 -s -d $(VERIFY)/table_reset/bad < tests/cases/gain_gate_stuck0.patch
-	$(call run_bench,$(VERIFY)/table_reset/bad,table_reset_tb,$(TABLE_RESET_BAD_RTL) $(XSIM_MODELS) tests/table_reset_tb.sv)
-	@bash tests/verdict.sh table-reset-bad TABLE_RESET $(VERIFY)/table_reset/bad \
+	@for case in $(TABLE_RESET_BAD); do \
+	     rm -rf $(VERIFY)/table_reset/$$case; mkdir -p $(VERIFY)/table_reset/$$case; \
+	     cp -r rtl $(VERIFY)/table_reset/$$case/; \
+	     patch -p1 -s -d $(VERIFY)/table_reset/$$case < tests/cases/$$case.patch; \
+	 done
+	$(call run_bench,$(VERIFY)/table_reset/gain_gate_stuck0,table_reset_tb,\
+	    $(patsubst rtl/%,$(VERIFY)/table_reset/gain_gate_stuck0/rtl/%,$(RTL_SKY130)) $(XSIM_MODELS) tests/table_reset_tb.sv)
+	$(call run_bench,$(VERIFY)/table_reset/gain_entry_alias,table_reset_tb,\
+	    $(patsubst rtl/%,$(VERIFY)/table_reset/gain_entry_alias/rtl/%,$(RTL_SKY130)) $(XSIM_MODELS) tests/table_reset_tb.sv)
+	@bash tests/verdict.sh table-reset-bad TABLE_RESET $(VERIFY)/table_reset/gain_gate_stuck0 \
 	    --expect 'gain color 0 entry 0 reads 00000800'
+	@bash tests/verdict.sh table-reset-bad TABLE_RESET $(VERIFY)/table_reset/gain_entry_alias \
+	    --expect 'after filling downwards: gain color 0 entry 33 reads'
 
 # The final routed netlist. Its scan outputs are left unchecked, because in
 # functional mode each carries the last flip-flop of its chain, which holds

@@ -198,7 +198,7 @@ Row   Severity  Failing case                                        Fix, or reas
 G1    high      The 15% density cap across both of the centre       Cap dropped. The west channel beside u_grid_2 is    record "Release 1.1 floorplan",
                 column's channels moved 2,048 cells out of them,    capped at 25% and only the lower channel across     section 3 (routability 3.5 a net,
                 most to the west end of the upper channel, whose    the centre column at 30%; each trial judged by the  as release 1.0.1's placement)
-                density rose from 0.21 to 0.51 near the west       router's routability check against release
+                density rose from 0.21 to 0.51 near the west        router's routability check against release
                 channel's mouth, where overflow after the clock     1.0.1's placement.
                 tree reached 2,547 tracks (221 in release 1.0.1).
 G2    high      The capacity model calls release 1.0.1 overloaded   The floorplan document says so (section 10.1) and   floorplan document, sections 4.2 and
@@ -210,7 +210,7 @@ G3    medium    The settings named a 60 um port-register limit and  Settings and
                 no cap where the document gave 100 um and a 15%     section 4.3), and the check passes on the           release's placement
                 cap, and the check failed 12 registers on E3.       release's placement.
 G4    medium    place_pins packed each group at the low end of its  Pins spread evenly over their ranges, 2 um from     floorplan document, section 6.1;
-                range: vin_vs and vin_hs beside u_grid_2's corner,  the macros; the video output range starts at the   ``make check-floorplan``
+                range: vin_vs and vin_hs beside u_grid_2's corner,  the macros; the video output range starts at the    ``make check-floorplan``
                 21 vout pins beside the tie strip, and 30 vout      table area's lower edge.
                 registers over 40 um from their pins.
 G5    medium    The edge-register search missed 17 ports and 18     The search passes buffers before and after one      ``make check-floorplan`` (fails on a
@@ -259,11 +259,11 @@ review.
 ====  ========  ==================================================  ==================================================  =====================================
 Row   Severity  Failing case                                        Fix                                                 Covered by
 ====  ========  ==================================================  ==================================================  =====================================
-D1    high      4 markers of ct.1_b in two sdfstp_1 flip-flops: the The ECO stage takes a router contact out of a met1  sign-off ``drc`` (release run);
-                platform's cell abstract lists SET_B's li1 shape    pin where a met1 wire of the net already reaches    ``make pin-contacts-bad``
-                and the contact of its right pad, not that of its   its point, and keeps the contact's met1 as a patch
-                left pad, so the router reached the pin on li1      (``flow/pin_contacts.tcl``; record "Release 1.1
-                with a contact of its own 0.125 um beside the       layout"). It found the two contacts, and the DEF
+D1    high      4 markers of ct.1_b in two sdfstp_1 flip-flops:     The ECO stage takes a router contact out of a met1  sign-off ``drc`` (release run);
+                the platform's cell abstract lists SET_B's li1      pin where a met1 wire of the net already reaches    ``make pin-contacts-bad``
+                shape and the contact of its right pad, not that    its point, and keeps the contact's met1 as a patch
+                of its left pad, so the router reached the pin on   (``flow/pin_contacts.tcl``; record "Release 1.1
+                li1 with a contact of its own 0.125 um beside the   layout"). It found the two contacts, and the DEF
                 cell's, and the two cuts merged.                    changed in them alone.
 ====  ========  ==================================================  ==================================================  =====================================
 
@@ -283,10 +283,12 @@ tree database with estimated wires.
 ====  ========  ==================================================  ==================================================  =====================================
 Row   Severity  Failing case                                        Fix                                                 Covered by
 ====  ========  ==================================================  ==================================================  =====================================
-K1    medium    Scan capture through a gated flip-flop is not       None yet. A capture case in the scan shift bench    not covered; listed in the README
-                simulated: no bench shifts a table write command    would shift the command in, pulse one capture
-                in and captures it into the tables with scan_en     clock and expect one entry of one color to change.
-                low.
+K1    medium    Scan capture through a gated flip-flop is not       A capture bench shifts a gain write command into    ``make scan-capture``,
+                simulated: no bench shifts a table write command    the chains, pulses one capture clock with scan_en   ``make scan-capture-bad``
+                in and captures it into the tables with scan_en     low and checks that the addressed entry takes the
+                low.                                                data while every other entry of both tables
+                                                                    holds. Tying that color's gate enable low fails
+                                                                    it.
 K2    low       The table gates were not held after the clock       The clock tree stage sets each table gate           ``cts_clock_balance.rpt``;
                 tree: the stage left them free to be sized or       don't-touch once it is balanced, as it does the     sign-off ``clocks``
                 buffered by later repair.                           SRAM gates.

@@ -390,9 +390,9 @@ section 4.3, against release 1.0.1's placement.
 The next table gives the trials that decided something, with the overflow
 after placement and after the clock tree at the reserves of section 10.1.
 
-=========  =================================================  ==========  ==========
+=========  ==================================================  ==========  ==========
 Trial      Change from release 1.0.1's floorplan               Placement   Clock tree
-=========  =================================================  ==========  ==========
+=========  ==================================================  ==========  ==========
 1.0.1      none (release 1.0.1's own placement)                8,713       9,983
 E2         inset core, edge registers at their pins            9,015       11,929
 C1         accumulator macros in the south-west quadrant       19,108
@@ -407,7 +407,7 @@ XU3        spread pins, west channel at 25%, lower channel at  9,328       12,40
 1.1a       lower channel at 70%, east corner at 40% (release   8,174       10,936
            run of commit 8c2eecc)
 1.1        release 1.1: 1.1a and the west corner at 40%        8,302       9,948
-=========  =================================================  ==========  ==========
+=========  ==================================================  ==========  ==========
 
 Three well-founded attempts at the overflow (another slot permutation, a
 region for the grid side, density caps), and the channel shares and track

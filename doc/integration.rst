@@ -1,25 +1,26 @@
 .. ===========================================================================
-.. integration.rst : hard block data of release 1.1 for chip integration
+.. integration.rst : hard block data of release 1.2 for chip integration
 .. ===========================================================================
 
 ==============================================
-Yucamane-IRC integration notes, release 1.1
+Yucamane-IRC integration notes, release 1.2
 ==============================================
 
 1. Design
 =========
 
 Yucamane-IRC is a hard block on sky130hd with eight SRAM macros, one flat
-level routed on met1 to met4 with its supply straps on met5. Release 1.1
-is a full layout of the RTL in the outline of releases 1.0 and 1.0.1, with
-its core inset from the die ("Release 1.1 layout", runs). Its views are
-written into ``build/flow/handoff`` by ``make layout`` and are listed in
-section 10. Against release 1.0.1 the outline, the keep-out, the pin
-sides and the met5 straps' widths and centre lines are unchanged, and the
-pins' positions along their edges, the netlist and the timing views are
-new. The
-function, the ports and the register map are given in the specification and
-the interface specification.
+level routed on met1 to met4 with its supply straps on met5. Release 1.2
+is a full layout of the RTL in the outline and floorplan of release 1.1,
+with clock gates on the gain and predictor tables that cut the block's
+power in the workload from 77.8 to 60.5 mW ("Release 1.2 layout", runs).
+Its views are written into ``build/flow/handoff`` by ``make layout`` and
+are listed in section 10. Against release 1.1 the outline, the keep-out,
+the pins, their positions and layers, and the met5 straps are unchanged,
+and the netlist, the clock tree, the scan chains and the timing views are
+new. The function, the ports, the register map and the latency are those
+of release 1.1, given in the specification and the interface
+specification.
 
 2. Outline and keep-out
 =======================
@@ -115,7 +116,7 @@ is left to the chip's grid up to those pins.
 Clock        Functional   Scan shift     Tree
 ===========  ===========  =============  =======================================
 pix_clk      78.4 MHz     20 MHz         inside the block, to the pixel side's
-             (12.755 ns)  (50 ns)        registers, six clock gates and the
+             (12.755 ns)  (50 ns)        registers, twelve clock gates and the
                                          eight SRAMs
 reg_clk      40 MHz       20 MHz         inside the block, to the register port
              (25 ns)      (50 ns)
@@ -157,7 +158,7 @@ controller or be tied low, and must be static in functional mode. The
 block has eight scan chains between ``scan_in[i]`` and ``scan_out[i]``, of
 749 to 751 flip-flops, with three lockup latches where a chain passes from
 reg_clk to pix_clk. The chains are stitched anew in each layout, so
-release 1.1's differ from release 1.0.1's. They are described in the scan
+release 1.2's differ from release 1.1's. They are described in the scan
 views of section 10.
 
 8. Port budgets
@@ -208,7 +209,7 @@ Gate areas lie between 0.126 and 0.990 um2 and diffusion areas between
 10. Views
 =========
 
-``make layout`` writes the views of release 1.1 into
+``make layout`` writes the views of release 1.2 into
 ``build/flow/handoff``. Every file is listed below with its corner, its
 mode and the target that writes it. Views are built, never committed.
 

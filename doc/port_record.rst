@@ -24,36 +24,40 @@ that holds it.
 Wrapper                Instances    sky130hd                            IHP SG13G2
 =====================  ===========  ==================================  ==================================
 irc_sram_512x32        8            sky130_sram_2kbyte_1rw1r_32x512_8   RM_IHPSG13_2P_512x32_c2_bm_bist
-irc_clock_gate         6            sky130_fd_sc_hd__sdlclkp_4          sg13g2_slgcp_1
+irc_clock_gate         12           sky130_fd_sc_hd__sdlclkp_4          sg13g2_slgcp_1
 =====================  ===========  ==================================  ==================================
+
+Six of the clock gates drive the SRAM clocks and, from release 1.2, six
+drive the gain and predictor tables, one for each color of each.
 
 The clock tree, the scan flip-flops and the lockup latches are added by
 the layout on sky130 only, since the IHP build stops at synthesis. The
-cells that the routed sky130 block of ECO 1 uses for them are listed
+cells that the routed sky130 block of release 1.2 uses for them are listed
 below with the IHP cell that takes each place. The IHP library has no
 clock buffer, so its plain buffers stand in.
 
 =====================  ===================================  ======  ==================================
 Use                    sky130hd                             Count   IHP SG13G2
 =====================  ===================================  ======  ==================================
-Clock-tree buffers     sky130_fd_sc_hd__clkbuf_4            140     sg13g2_buf_4
-                       sky130_fd_sc_hd__clkbuf_8            406     sg13g2_buf_8
-                       sky130_fd_sc_hd__clkbuf_16           106     sg13g2_buf_16
-Clock-tree inverters   none                                 0       sg13g2_inv_* (none needed)
-Clock gates            sky130_fd_sc_hd__sdlclkp_1, _2, _4   6       sg13g2_slgcp_1
+Clock-tree buffers     sky130_fd_sc_hd__clkbuf_4            205     sg13g2_buf_4
+                       sky130_fd_sc_hd__clkbuf_8            824     sg13g2_buf_8
+                       sky130_fd_sc_hd__clkbuf_16           117     sg13g2_buf_16
+Clock delay cells      sky130_fd_sc_hd__clkdlybuf4s50_2     3       sg13g2_dlygate4sd3_1
+Clock gates            sky130_fd_sc_hd__sdlclkp_4           12      sg13g2_slgcp_1
 Scan flip-flops,       sky130_fd_sc_hd__sdfrtp_1, _2, _4    5,733   sg13g2_sdfrbpq_1, _2
 reset
 Scan flip-flops, set   sky130_fd_sc_hd__sdfstp_1, _2        198     sg13g2_sdfbbp_1
 Scan flip-flops,       sky130_fd_sc_hd__sdfxtp_1            9       sg13g2_sdfrbpq_1, reset tied high
 no reset
-Lockup latches         sky130_fd_sc_hd__dlxtn_1, _2         3       sg13g2_dllrq_1, reset tied high
+Scan flip-flops with   sky130_fd_sc_hd__sedfxtp_1           56      sg13g2_sdfrbpq_1 and a multiplexer,
+enable, no reset                                                    reset tied high
+Lockup latches         sky130_fd_sc_hd__dlxtn_2             2       sg13g2_dllrq_1, reset tied high
 =====================  ===================================  ======  ==================================
 
-The clock gates are sized by repair in the layout (two of size 1, three
-of size 2, one of size 4), and the flip-flop counts include the register
-that ECO 1 adds. The counts are those of the
-final netlist of ECO 1 (runs, "ECO 1: no accumulator access after the
-960th line").
+The clock-tree rows count the cells on the trees of pix_clk and reg_clk,
+also those behind the gates. The clock stage holds every gate at the size
+that the RTL gives. The counts are those of the final netlist of release
+1.2 ("Release 1.2 layout", runs).
 
 The two SRAMs are used alike. Only port 0 (sky130) or port A (IHP) is used,
 and the other port is tied off. The sky130 macro returns read data after

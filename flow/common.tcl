@@ -245,3 +245,22 @@ proc edge_registers {offset} {
     }
     return $result
 }
+
+# Legalization that leaves the port and capture registers where placement
+# put them at their pins. Without it the clock stage's legalization moved a
+# capture register 41 um from its SRAM pin.
+proc legalize_beside_pins {} {
+    global register_offset
+    set held {}
+    foreach entry [edge_registers $register_offset] {
+        set inst [lindex $entry 0]
+        if {[$inst getPlacementStatus] eq "PLACED"} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+}

@@ -276,7 +276,7 @@ close $balance_log
 
 set_placement_padding -masters $tie_master -left 1 -right 1
 join_regions
-detailed_placement
+legalize_beside_pins
 estimate_parasitics -placement
 report_clock_latency -digits 3                        > $build/reports/cts_latency.rpt
 report_clock_skew -digits 3                          >> $build/reports/cts_latency.rpt
@@ -298,7 +298,7 @@ repair_timing -hold -hold_margin $hold_margin
 
 set_placement_padding -masters $tie_master -left 1 -right 1
 join_regions
-detailed_placement
+legalize_beside_pins
 check_placement
 
 save_stage 6_cts

@@ -42,7 +42,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $tie_master -left 1 -right 1
 join_regions
-detailed_placement
+legalize_beside_pins
 global_route -end_incremental
 
 # The nets that repair changed are routed anew at the end of the round and
@@ -53,7 +53,7 @@ global_route -start_incremental
 repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_placement_padding -masters $tie_master -left 1 -right 1
 join_regions
-detailed_placement
+legalize_beside_pins
 global_route -end_incremental
 
 # =============================================================================

@@ -40,7 +40,7 @@ E4         E2 without edge registers                           14,880      16,67
 C1         accumulator macros in the south-west quadrant       19,108
 G0         grid side and relaxation fenced at the west end     26,841      30,114
            of the upper channel
-G200, G400 the same region 200 and 400 um into the centre      22,950,
+G200-400   the same region 200 and 400 um into the centre      22,950,
            column                                              28,678
 W20, W26   west channel 36 and 46 um wide                      11,466,     16,137,
                                                                13,143      16,418

@@ -225,10 +225,18 @@ module table_reset_tb;
     end
   endtask
 
-  task automatic fill_tables(int pass);
+  // Downwards, a write that also lands on a higher entry is seen, which an
+  // upward fill overwrites
+  task automatic fill_tables(int pass, bit downwards = 0);
     for (int color = 0; color < 3; color++) begin
-      for (int entry = 0; entry < 64; entry++) write_gain(color, entry, gain_value(color, entry, pass));
-      for (int entry = 0; entry < POINTS; entry++) write_point(color, entry, point_value(color, entry, pass));
+      for (int step = 0; step < 64; step++) begin
+        int entry = downwards ? 63 - step : step;
+        write_gain(color, entry, gain_value(color, entry, pass));
+      end
+      for (int step = 0; step < POINTS; step++) begin
+        int entry = downwards ? POINTS - 1 - step : step;
+        write_point(color, entry, point_value(color, entry, pass));
+      end
     end
   endtask
 
@@ -358,8 +366,13 @@ module table_reset_tb;
   // Run
   // =========================================================================
 
+  // The resets fall after time 0, because the gated table flip-flops see no
+  // clock during reset and a two-state simulator gives no edge at time 0.
   initial begin
     realtime offset;
+    pix_rst_n = 1'b1;
+    reg_rst_n = 1'b1;
+    #1;
     pix_rst_n = 1'b0;
     reg_rst_n = 1'b0;
     expect_pixel_reset();
@@ -372,6 +385,8 @@ module table_reset_tb;
     check_all("after power-up");
     fill_tables(1);
     check_all("after filling");
+    fill_tables(5, 1);
+    check_all("after filling downwards");
     interleaved_writes(2);
 
     // Register resets first, while the tables hold written entries
