@@ -418,9 +418,9 @@ check-scan-views: $(BUILD)/final.v $(SCAN_CHAINS) $(SRAM_LEF)
 	$(SCAN_VIEWS) --netlist $(BUILD)/final.v --chains $(SCAN_CHAINS)
 
 # A copy of the final netlist with the scan inputs of two flip-flops of
-# chain 4 swapped, the scan enable of one of chain 7 moved to its data input
-# and an inverter ahead of the scan input of one of chain 2, and each must
-# be reported.
+# chain 4 swapped, the scan enable of one of chain 7 moved to its data
+# input, and an inverter ahead of the scan input of one of chain 2 and ahead
+# of the scan enable of one of chain 5, and each must be reported.
 SCAN_BAD := $(HANDOFF_WORK)/scan_bad
 
 check-scan-views-bad: $(BUILD)/final.v $(SCAN_CHAINS) $(SRAM_LEF)
@@ -431,10 +431,11 @@ check-scan-views-bad: $(BUILD)/final.v $(SCAN_CHAINS) $(SRAM_LEF)
 	     cat $(SCAN_BAD)/check.log; echo "check-scan-views-bad: the bad case passed"; exit 1; fi
 	@cat $(SCAN_BAD)/check.log
 	@for pattern in '^FAIL order: chain 4 .* at position 100,' '^FAIL scan_en: ' \
-	               '^FAIL inverted: chain 2 after 50 flip-flops '; do \
+	               '^FAIL inverted: chain 2 after 50 flip-flops ' \
+	               '^FAIL scan_en: .* behind an odd number of inverters'; do \
 	     grep -q -- "$$pattern" $(SCAN_BAD)/check.log || \
 	     { echo "check-scan-views-bad: no failure matches '$$pattern'"; exit 1; }; done
-	@echo "check-scan-views-bad: the three faults of the bad case were found"
+	@echo "check-scan-views-bad: the four faults of the bad case were found"
 
 layout: eco gds views
 

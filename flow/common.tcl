@@ -246,10 +246,10 @@ proc edge_registers {offset} {
     return $result
 }
 
-# Legalization that leaves the port and capture registers where placement
-# put them at their pins. Without it the clock stage's legalization moved a
-# capture register 41 um from its SRAM pin.
-proc legalize_beside_pins {} {
+# The port and capture registers keep the places that placement gave them
+# at their pins while later stages repair and legalize: without it, setup
+# repair moved a capture register 41 um from its SRAM pin.
+proc hold_edge_registers {} {
     global register_offset
     set held {}
     foreach entry [edge_registers $register_offset] {
@@ -259,7 +259,10 @@ proc legalize_beside_pins {} {
             lappend held $inst
         }
     }
-    detailed_placement
+    return $held
+}
+
+proc release_edge_registers {held} {
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }

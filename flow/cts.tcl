@@ -274,9 +274,10 @@ foreach cell [concat [lrepeat $clock_balance_steps $clock_delay_cell] [lrepeat 2
 }
 close $balance_log
 
+set held_registers [hold_edge_registers]
 set_placement_padding -masters $tie_master -left 1 -right 1
 join_regions
-legalize_beside_pins
+detailed_placement
 estimate_parasitics -placement
 report_clock_latency -digits 3                        > $build/reports/cts_latency.rpt
 report_clock_skew -digits 3                          >> $build/reports/cts_latency.rpt
@@ -298,8 +299,9 @@ repair_timing -hold -hold_margin $hold_margin
 
 set_placement_padding -masters $tie_master -left 1 -right 1
 join_regions
-legalize_beside_pins
+detailed_placement
 check_placement
+release_edge_registers $held_registers
 
 save_stage 6_cts
 

@@ -194,6 +194,7 @@ proc repair_round {round antenna_pins slew_margin repair} {
         dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
                                               [$inst getPlacementStatus]]
     }
+    hold_edge_registers
 
     global_route -start_incremental
     set repeaters 0

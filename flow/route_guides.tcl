@@ -34,6 +34,7 @@ set before_hold  [worst_slack -min]
 
 # Repair keeps a margin on slew and load for the detours of detailed routing,
 # and design repair runs again after setup repair, which sizes drivers down.
+set held_registers [hold_edge_registers]
 global_route -start_incremental
 repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 repair_timing -setup -setup_margin $setup_margin
@@ -42,7 +43,7 @@ repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 set_placement_padding -masters $tie_master -left 1 -right 1
 join_regions
-legalize_beside_pins
+detailed_placement
 global_route -end_incremental
 
 # The nets that repair changed are routed anew at the end of the round and
@@ -53,8 +54,9 @@ global_route -start_incremental
 repair_design -max_wire_length $max_wire_length -slew_margin $route_slew_margin -cap_margin $route_cap_margin
 set_placement_padding -masters $tie_master -left 1 -right 1
 join_regions
-legalize_beside_pins
+detailed_placement
 global_route -end_incremental
+release_edge_registers $held_registers
 
 # =============================================================================
 # Antennas

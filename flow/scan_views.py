@@ -266,19 +266,7 @@ class Tracer:
     def __init__(self, netlist):
         self.netlist = netlist
         self.clock_cache = {}
-        self.enable_nets = self.buffered_nets(netlist.root(SCAN_ENABLE))
-
-    def buffered_nets(self, net):
-        nets = {net}
-        pending = [net]
-        while pending:
-            for load in self.netlist.loads[pending.pop()]:
-                if load.instance and load.pin == "A" and BUFFER.fullmatch(self.netlist.master(load.instance)):
-                    output = self.netlist.net(load.instance, "X")
-                    if output and output not in nets:
-                        nets.add(output)
-                        pending.append(output)
-        return nets
+        self.enable_nets = self.data_nets(netlist.root(SCAN_ENABLE))
 
     # Nets behind a net through buffers and inverters, each with the count of
     # inverters passed modulo 2, since repair may put a pair of inverters on a
@@ -397,6 +385,8 @@ def trace(netlist, chain_count):
         enable = netlist.net(name, "SCE")
         if enable not in tracer.enable_nets:
             failures.append(f"FAIL scan_en: {name} has SCE on {enable}, outside the {SCAN_ENABLE} tree")
+        elif tracer.enable_nets[enable]:
+            failures.append(f"FAIL scan_en: {name} has SCE on {enable}, behind an odd number of inverters")
     unchained = [name for name in flops if name not in chained]
     if unchained:
         failures.append(f"FAIL unchained: {len(unchained)} scan flip-flops on no chain, first {unchained[0]}")
