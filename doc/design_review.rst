@@ -221,7 +221,7 @@ G6    medium    No row fits between an outer macro and the core's   None in the 
                 edge, so the tie nets of port-1 pins that face the  ECO stage gives every gate pin within 10% of a
                 edge run about 410 um and broke antenna rules on    limit a diode and fails on any pin over one.
                 the global routes.
-G7    low       The floorplan stage bounded utilization on the die  The stage bounds it on the core. The 0.8 point       floorplan document, section 2;
+G7    low       The floorplan stage bounded utilization on the die  The stage bounds it on the core. The 0.8 point      floorplan document, section 2;
                 less macros and keep-out, 44.0%, while the core     over the requirements' 44% is stated.               ``make check-floorplan``
                 less them gives 44.8%, so a netlist could pass the
                 stage and fail the check.

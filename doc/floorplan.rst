@@ -269,14 +269,18 @@ table area's lower edge, since the output registers are fenced there.
 ------------------
 
 The register of a port is the register that the port reaches through
-buffers and inverters alone, or through one further gate where it reaches
-none so (inputs), or that drives it through buffers and inverters alone
-(outputs). The capture register of an SRAM output is the register that
-dout0 reaches through buffers and one gate, its enable's multiplexer.
-Before global placement the placement stage puts each of these 448
-registers 6 um inside its port, or 6 um outside the macro's edge at its
-pin, and holds it there while the rest is placed. Legalization then moves
-it by a few sites. Clocks, resets, the test ports, reg_wdata[31:16] (which
+buffers and inverters alone, or through up to two further gates where it
+reaches none so (inputs), or that drives it through buffers and inverters
+alone (outputs). The capture register of an SRAM output is the register
+that dout0 reaches through buffers and up to two gates, its enable's
+multiplexer, which synthesis maps to one gate or two. Before global
+placement the placement stage puts each of these 448 registers 6 um inside
+its port, or 6 um outside the macro's edge at its pin, and holds it there
+while the rest is placed. Legalization then moves it by a few sites. From
+release 1.2 the clock and route-guide stages and the ECO stage hold the
+448 registers in place while they repair and legalize, because setup
+repair moves cells along late paths and took one capture register 41 um
+from its pin ("Release 1.2 layout", runs, section 4). Clocks, resets, the test ports, reg_wdata[31:16] (which
 no register takes, as the interface specification states) and reg_req
 (which enters the handshake's start logic four gates ahead of
 u_reg_port.hs_req) have no register of their own.
@@ -286,8 +290,8 @@ left to the placer. Their inputs carry the address arithmetic in the same
 clock, and placed at the pins of u_grid_3, across the block from that
 logic, they missed setup by 1.025 ns on the global routes after the clock
 tree (trial XLC30). The placer puts them beside that logic, up to 1,212 um
-from the pins along the axes in release 1.1's final layout, and repair
-buffers those wires.
+from the pins along the axes in release 1.1's final layout and 920.2 um in
+release 1.2's, and repair buffers those wires.
 
 The floorplan check finds every port and every port-0 pin of every SRAM,
 fails on one without its register, and measures each distance along the
@@ -407,6 +411,8 @@ XU3        spread pins, west channel at 25%, lower channel at  9,328       12,40
 1.1a       lower channel at 70%, east corner at 40% (release   8,174       10,936
            run of commit 8c2eecc)
 1.1        release 1.1: 1.1a and the west corner at 40%        8,302       9,948
+1.2        release 1.2: table clock gates, registers anchored  10,591      15,104
+           through two gates
 =========  ==================================================  ==========  ==========
 
 Three well-founded attempts at the overflow (another slot permutation, a
@@ -416,7 +422,12 @@ check-route`` stays open with its figure in the pending list. The west
 corner's cap, which closed the routes of another placer draw, costs 128
 tracks after placement and saves 988 after the clock tree. Most of what
 is left lies in the centre column's channels, which carry the traffic
-between the block's two halves (section 4.2). Removing it needs fewer nets
+between the block's two halves (section 4.2). Release 1.2 keeps this
+floorplan. Its overflow is higher than release 1.1's, 9,073 and 11,815
+tracks with its first netlist and the anchoring of section 6.2 through one
+gate, and the figures in the table with the anchoring through two, whose
+placement was not taken apart further; its detailed route closes in one
+call. Removing it needs fewer nets
 across the centre column, which means moving function between the halves
 in the RTL, or more height for the horizontal channels.
 

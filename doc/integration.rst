@@ -127,7 +127,10 @@ handshake, whose request and acknowledge levels pass two-flop
 synchronizers while the address and data are held (interface
 specification, section 2). The chip need not relate them. In scan shift
 both clocks are pulsed in phase by the tester. The insertion delay of
-pix_clk at ss is about 3.9 ns to the registers (section 12).
+pix_clk at ss is about 4.4 ns to the registers (section 12). Twelve clock
+gates inside the block, six for the SRAMs and six for the gain and
+predictor tables, open only in clocks that use them and are enabled by
+``scan_en`` in test; the chip sees none of them.
 The Liberty views carry it in their arcs, so the chip balances its own
 registers against the views, not against the clock port.
 
@@ -156,7 +159,7 @@ shift       1            1          scan shift, both driven by the tester
 In the chip, ``test_mode`` and ``scan_en`` must come from the test
 controller or be tied low, and must be static in functional mode. The
 block has eight scan chains between ``scan_in[i]`` and ``scan_out[i]``, of
-749 to 751 flip-flops, with three lockup latches where a chain passes from
+749 to 750 flip-flops, with two lockup latches where a chain passes from
 reg_clk to pix_clk. The chains are stitched anew in each layout, so
 release 1.2's differ from release 1.1's. They are described in the scan
 views of section 10.
@@ -324,21 +327,29 @@ Target                           Check
 12. Figures and estimates
 =========================
 
-The figures below are sign-off's, from the release run of release 1.1
-("Release 1.1", runs), and equal those of whole run 4 ("Release 1.1
-layout", runs, section 6).
+The figures below are sign-off's, from the release run of release 1.2
+("Release 1.2 layout", runs, section 6), and equal those of whole run 2
+(section 5).
 
 =================================  ==========================================
 Figure                             Value
 =================================  ==========================================
-Setup WNS, func at ss              +0.819 ns
-Hold WNS, func and shift at ff     +0.112 ns
-pix_clk mean arrival at registers  4.08 ns at ss, 2.26 at tt, 1.46 at ff
-reg_clk mean arrival at registers  3.51 ns at ss, 1.95 at tt, 1.31 at ff
-Power in the bench's workload      77.8 mW, of it 34.5 mW in the SRAMs
+Setup WNS, func at ss              +0.732 ns
+Hold WNS, func and shift at ff     +0.115 ns
+pix_clk mean arrival at registers  4.39 ns at ss, 2.40 at tt, 1.53 at ff
+reg_clk mean arrival at registers  3.72 ns at ss, 2.06 at tt, 1.37 at ff
+Power in the bench's workload      61.2 mW, of it 34.5 mW in the SRAMs
 Static IR drop                     0.023% (0.42 mV) on each rail, fed at
                                    every met5 supply pin
 =================================  ==========================================
+
+The power is that of the bench's workload run (``+test=workload``, about
+50.6 ms of video at 78.4 MHz, with the tables written once at its start),
+with the activity of a simulation of the final netlist, at the typical
+corner (tt, 25 C, 1.80 V) in functional mode, on the extracted wires. The
+SRAMs count with the specification's allowance of 4.0 mW each (32.0 mW)
+and their Liberty power on top. A workload that writes the tables more
+often opens the table gates more often and takes more.
 
 The specification allows 3% of drop on each rail, so 2.977% is left to
 the chip's grid up to the block's met5 pins.
@@ -362,11 +373,11 @@ that power in.
 14. Open items
 ==============
 
-- The global route of the block overflows (8,302 tracks at placement and
-  9,948 after the clock tree at the reserves that the floorplan document
-  derives), which is kept as a departure because the detailed route closes
-  with no violation (floorplan document, section 10).
+- The global route of the block overflows (10,591 tracks at placement
+  and 15,104 after the clock tree at the reserves that the floorplan
+  document derives), which is kept as a departure because the detailed
+  route closes with no violation (floorplan document, section 10).
 - The channels carry what they were measured to route. An ECO that
   reroutes many nets may be hard to close.
 - The pin registers of the SRAM inputs stand beside their address logic,
-  up to 1,212 um from their pins (floorplan document, section 6.2).
+  up to 920.2 um from their pins (floorplan document, section 6.2).

@@ -86,6 +86,9 @@ IHP SG13G2       slow_1p08V_125C  40,186    1,820,586 um2   +0.48 ns (estimate)
 sky130hd, 1.1    ss_100C_1v60     29,819    2,593,132 um2   +0.31 ns (estimate), +0.66 ns
                                                             placed, +0.82 ns routed
 IHP SG13G2, 1.1  slow_1p08V_125C  40,275    1,820,479 um2   +0.36 ns (estimate)
+sky130hd, 1.2    ss_100C_1v60     30,949    2,589,776 um2   +0.29 ns (estimate), +0.48 ns
+                                                            placed, +0.73 ns routed
+IHP SG13G2, 1.2  slow_1p08V_125C  38,829    1,809,274 um2   +0.26 ns (estimate)
 ===============  ===============  ========  ==============  ================================
 
 The SRAMs take 2,276,308 um2 on sky130 and 1,205,201 um2 on IHP. The IHP
@@ -97,6 +100,18 @@ routed slack from run 6 of "Closure of the routed block". The ECO 1 row
 comes from the synthesis of the patched RTL by ``make eco1`` at commit
 b2d069f (release 1.0.1) and from
 whole run 1 of "ECO 1: no accumulator access after the 960th line".
+
+The rows of release 1.2 come from ``make synth``, ``make place`` and
+``make synth-ihp`` on the RTL of release 1.2, in the release's
+clean-checkout ``make signoff`` of commit 9b6d36f, and the routed slack from
+its release run ("Release 1.2 layout", runs, section 6). Each kit's netlist
+holds twelve clock gates, six for the SRAMs and six for the tables: sky130's
+sky130_fd_sc_hd__sdlclkp_4, which the layout holds at that size, and IHP's
+sg13g2_slgcp_1. Against release 1.1 the sky130 netlist has 1,130 more cells
+and 3,356 um2 less area, and the IHP netlist 1,446 fewer cells. The
+tables' entry multiplexers stay; where synthesis mapped the rest
+differently was not traced. The IHP netlist holds only sg13g2 cells and the eight
+macros and passes every run of the bench at gate level.
 
 The rows of release 1.1 come from ``make synth``, ``make place``
 and ``make synth-ihp`` on the RTL of release 1.1 (``rtl``), in the

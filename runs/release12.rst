@@ -121,3 +121,116 @@ The ECO stage first stopped in its pin-contact step on a clock net with a
 non-default rule, whose wire the step could not rewrite. A lifted gate
 hangs on an upper net of the tree, which carries the rule. The step now
 keeps each path's rule.
+
+4. Whole run 1 and the registers at the pins
+============================================
+
+A whole sign-off run on the layout of section 3 passed every check but
+``record``, whose four failures were the figures that release 1.2 changes
+against release 1.1's record (cell area, power, synthesized cells and wire
+length):
+
+.. code-block:: text
+
+   PASS  goals        5 of 5 items passed, 0 s
+   FAIL  record       16 of 20 items passed, 0 s
+           fail power_mw: 60.487, recorded as 77.816 (within 1.56)
+   SIGNOFF FAIL yucamane_irc (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Power was 60.49 mW. The project's own checks passed but
+``check-floorplan``, which found no register at
+``u_acc_b_hi.u_macro/dout0[10]``. Synthesis had mapped that bit's hold
+multiplexer to two gates (nand2 and o21ai), and both the placement's
+anchoring of capture registers and the check followed one gate only, so
+the register was neither anchored nor found. Both now follow up to two
+gates. The check then measured ``u_grid_1.rdata[0]`` 47.0 um from its pin
+on the final layout, over the 40 um limit.
+
+With the anchoring through two gates the layout was built again. Every
+capture register stood within 12.0 um of its pin after placement, but
+``check-floorplan-final`` failed on ``u_acc_a_hi.rdata[12]`` at 45.5 um.
+Probes in the clock stage showed it at its pin through the tree and its
+first legalization, and 41 um away after setup repair, which moves cells
+along late paths. The clock and route-guide stages and each round of the
+ECO stage now hold the 448 port and capture registers (LOCKED) while they
+repair and legalize, and release them after.
+
+The overflow of the placement rose to 10,591 tracks at placement and
+14,356 after the clock tree with the anchoring through two gates (9,073 and
+11,815 before). The detailed route still closed in one call (39 iterations
+in three starts, 299 s).
+
+5. Whole run 2: the layout of release 1.2
+=========================================
+
+With the port and capture registers held through the clock stage's repair
+(commit 9b6d36f), the layout was built from an empty build folder by
+``make layout`` and the project's check targets of ``make signoff``, at 8
+threads. The tree of pix_clk came out at 7 levels:
+
+.. code-block:: text
+
+   [INFO CTS-0018]     Created 508 clock buffers.
+   [INFO CTS-0102]  Path depth 7 - 7
+   [INFO CTS-0901]  Latency 3603.0 - 3679.1 ps, skew 76.2 ps, largest slew at a register 159.0 ps, wire 52666 um
+
+With the twelve gates' nets and reg_clk the clock stage made 1,137 buffers
+in 14 trees, 114 mm of wire by its estimate. After the tree's repair the
+setup slack was +1.283 ns and the hold slack +0.055 ns. The global route of
+the route-guide stage overflowed by 15,104 tracks (14,356 in section 4,
+where repair could still move the 448 registers), and that of the
+placement by 10,591 (``make route-global``). The detailed route converged
+in one call:
+
+.. code-block:: text
+
+   route 1, call 1: 52 iterations in 5 starts, converged after 699 s of a 3600 s limit
+
+The ECO stage ended at setup +0.731 ns and hold +0.118 ns with no limit
+miss and no router violation. The final floorplan check found the port
+registers within 41.5 um of their pins, the capture registers within
+12.0 um and the SRAM input registers up to 920.2 um, and no shape past the
+die. Scan shift passed all eight chains (750 and 749 flip-flops, 2 lockup
+latches), and every other own check and bad case of ``make signoff``
+passed.
+
+Whole run 2 (``signoff run signoff/yucamane_irc.toml -j 8 --record``, on
+that layout) ended:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 2060 s
+   PASS  ir           2 of 2 items passed, 2095 s
+   PASS  gatesim      14 of 14 items passed, 2237 s
+   PASS  mutants      2 of 2 items passed, 2677 s
+   PASS  goals        5 of 5 items passed, 0 s
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS yucamane_irc: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote its 18 figures to ``runs/signoff.csv``: setup +0.732 ns and hold
++0.115 ns (func and shift at ff), power 61.20 mW, wire 2.620 m, cell area
+427,247 um2, 30,941 cells after synthesis and 38,603 placed. The sign-off
+command's clock figures: skew 0.433 ns, pix_clk's mean arrival at ss
+4.39 ns, reg_clk's 3.72 ns. The mutant check caught 29 of 30 mutants by the
+design's own bench (survivor 15, gain color 0's entry decode) and 18 of 20
+control mutants (survivor 106, ``u_relaxation.relax_active``). Against
+whole run 1 on the layout before the registers were held, power rose from
+60.49 to 61.20 mW; the two were not split apart.
+
+``flow/power_split.py`` on the power check's instance table, in mW:
+
+.. code-block:: text
+
+   Class                          Release 1.2  Release 1.1
+   SRAM allowance of the limits         32.00        32.00
+   SRAM Liberty power                    2.47         2.47
+   Clock cells                           9.09        14.13
+   Table flip-flops                      0.00        11.73
+   Other flip-flops and latches         11.83        11.79
+   Other logic                           5.82         5.70
+   Total                                61.20        77.82
+
+Release 1.1's column is the specification's budget (section 10.1). The
+table gates and the leaf level they unload were estimated there at
+16.6 mW, and the run saves 16.6 mW. The cells' share, the allowance aside,
+is 29.20 mW against the target's 34.0 mW.
