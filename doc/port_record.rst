@@ -103,7 +103,7 @@ whole run 1 of "ECO 1: no accumulator access after the 960th line".
 
 The rows of release 1.2 come from ``make synth``, ``make place`` and
 ``make synth-ihp`` on the RTL of release 1.2, in the release's
-clean-checkout ``make signoff`` of commit 9b6d36f, and the routed slack from
+clean-checkout ``make signoff`` of commit 97e635b, and the routed slack from
 its release run ("Release 1.2 layout", runs, section 6). Each kit's netlist
 holds twelve clock gates, six for the SRAMs and six for the tables: sky130's
 sky130_fd_sc_hd__sdlclkp_4, which the layout holds at that size, and IHP's

@@ -234,3 +234,39 @@ Release 1.1's column is the specification's budget (section 10.1). The
 table gates and the leaf level they unload were estimated there at
 16.6 mW, and the run saves 16.6 mW. The cells' share, the allowance aside,
 is 29.20 mW against the target's 34.0 mW.
+
+6. Release run
+==============
+
+Commit 97e635b holds whole run 2's record. A clean checkout of it, with an
+empty build folder, ran ``make signoff THREADS=8`` to the end, exit 0, in
+68 minutes. The layout came out as in section 5: the same detailed route
+(52 iterations in 5 starts), 15,104 tracks of overflow after the tree,
+the ECO stage at setup +0.731 ns and hold +0.118 ns, and the final
+floorplan check with the same farthest registers. Every own check and bad
+case passed. The release run of the sign-off command ended:
+
+.. code-block:: text
+
+   PASS  power        4 of 4 items passed, 1230 s
+   PASS  mutants      2 of 2 items passed, 1238 s
+   PASS  ir           2 of 2 items passed, 1248 s
+   PASS  gatesim      14 of 14 items passed, 1280 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS yucamane_irc: 29 passed; not applicable: lock, frozen, rebuilt, levels, faults
+
+Every recorded figure equalled whole run 2's. The lock check was not
+applicable there, because the checkout stood outside the project's folder
+and the locked files lie beside it; ``signoff run ... --only lock`` on the
+same commit, with the locked files beside the checkout, passed (3 of 3
+items), as did the lock check of whole run 2. The IHP sign-off of the same
+build ended PARTIAL, with only its pending gate-level row open:
+
+.. code-block:: text
+
+   OPEN  gatesim      7 of 8 items passed, 182 s
+   SIGNOFF PARTIAL yucamane_irc_ihp (not signed off): 3 passed; open: gatesim; not applicable: lock; not run: ...
+
+``make ci`` in another clean checkout of the same commit, through
+``.ci/run`` with an empty home folder, passed in 14 minutes.

@@ -53,6 +53,7 @@ Release 1.2 layout, balanced      ECO stage       +0.74 ns  0.00 ns   +0.10 ns  
 Release 1.2 layout, lifted gates  ECO stage       +0.63 ns  0.00 ns   +0.07 ns  9,073 tracks   0       3.111 mm2
 Release 1.2 layout, whole run 1   sign-off        +0.63 ns  0.00 ns   +0.07 ns  n/a            0       3.111 mm2
 Release 1.2 layout, whole run 2   sign-off        +0.73 ns  0.00 ns   +0.11 ns  10,591 tracks  0       3.111 mm2
+Release 1.2                       sign-off        +0.73 ns  0.00 ns   +0.11 ns  n/a            0       3.111 mm2
 ================================  ==============  ========  ========  ========  =============  ======  =========
 
 The overflow is the global placer's density overflow for runs that stopped
