@@ -146,6 +146,16 @@ the two. After a port rises, its side runs from the third rising edge of
 its clock. With ``test_mode`` high the synchronizers are bypassed and the
 reset ports act on the registers directly.
 
+In a two-state simulation of the chip that starts every register at 0,
+the first reset does not reach the gain and predictor tables when
+``pix_rst_n`` is low before its synchronizer's output has risen: that
+output then shows no falling edge, and the tables' gated clock does not
+run during reset, so the table flip-flops keep their start value (0, not
+the gain of 1.0). Release ``pix_rst_n`` and assert it again, or start the
+registers at random, as the project's table reset bench does; the silicon
+and a four-state simulation reset the tables by level ("Yucamane-IRC
+top-level testbench", section 6).
+
 7. Modes and scan
 =================
 

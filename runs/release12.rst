@@ -270,3 +270,28 @@ build ended PARTIAL, with only its pending gate-level row open:
 
 ``make ci`` in another clean checkout of the same commit, through
 ``.ci/run`` with an empty home folder, passed in 14 minutes.
+
+7. After the release: the table reset bench in sign-off
+=======================================================
+
+The table reset bench was then added to the sign-off configuration as an
+extra bench. In the sign-off command's two-state simulator it failed on
+every entry after power-up:
+
+.. code-block:: text
+
+   TABLE_RESET ERROR at 378.300 ns: after power-up: gain color 0 entry 0 reads 00000000, expected 800
+
+The reset synchronizers' outputs start at 0 there, so the bench's reset,
+1 ns after time 0, gave them no falling edge, and the gated table
+flip-flops, which see no clock during reset, kept their start value. The
+bench now gives a second reset once the synchronized resets have risen;
+the four-state runs of ``make table-reset`` and its two bad cases pass and
+fail as before. Two further faults of the bench in that simulator were
+mended: its failure branch ran after ``$finish``, which ends the run only at
+the end of the time step, and its last line was not the ``BENCH PASS``
+that the sign-off command reads. ``make bench`` on the new configuration
+(9 min 45 s) passed lock, design, bench, coverage and mutants: 30 of 30
+mutants caught, mutant 15 by the table reset bench's run with registers
+started at random, and 19 of 20 control mutants; by the design's own bench
+alone, 29 of 30 and 18 of 20, as at the release.

@@ -28,6 +28,14 @@ plusargs = ["+test=workload",
             "+test=tables +seed=8 +verilator+rand+reset+2",
             "+test=regs +seed=9 +verilator+rand+reset+2"]
 
+# The table reset bench: table writes right after a reset of either domain,
+# and a downward fill of every entry. It counts for coverage and mutants,
+# not at a release; its second run starts every register at random
+[[extra_bench]]
+top      = "table_reset_tb"
+files    = ["tests/table_reset_tb.sv"]
+plusargs = ["", "+verilator+rand+reset+2"]
+
 # Power in the workload at tt, the SRAM allowance included: release 1.2's
 # target, about 15% below release 1.1's 77.8 mW (specification, section 10.4)
 [[goal]]

@@ -366,20 +366,26 @@ module table_reset_tb;
   // Run
   // =========================================================================
 
-  // The resets fall after time 0, because the gated table flip-flops see no
-  // clock during reset and a two-state simulator gives no edge at time 0.
+  // The resets fall after time 0, and then a second time once the
+  // synchronized resets have risen. The gated table flip-flops see no clock
+  // during reset and take it at a falling edge of the synchronized reset. A
+  // two-state simulator starts the synchronizers' outputs at 0, so the first
+  // reset gives them no falling edge; the second does. A four-state
+  // simulator resets them at both.
   initial begin
     realtime offset;
     pix_rst_n = 1'b1;
     reg_rst_n = 1'b1;
     #1;
-    pix_rst_n = 1'b0;
-    reg_rst_n = 1'b0;
-    expect_pixel_reset();
-    #(RESET_LENGTH);
-    pix_rst_n = 1'b1;
-    reg_rst_n = 1'b1;
-    repeat (4) @(posedge reg_clk);
+    for (int pulse = 0; pulse < 2; pulse++) begin
+      pix_rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      expect_pixel_reset();
+      #(RESET_LENGTH);
+      pix_rst_n = 1'b1;
+      reg_rst_n = 1'b1;
+      repeat (4) @(posedge reg_clk);
+    end
 
     // Reset values, then every entry written
     check_all("after power-up");
@@ -414,12 +420,16 @@ module table_reset_tb;
     test_mode = 1'b0;
 
     $display("TABLE_RESET %0d writes, %0d reads checked", writes_done, reads_checked);
+    // A two-state simulator may end the run at the end of the time step,
+    // not at $finish, so the failure branch stands apart
     if (error_count == 0 && reads_checked > 0) begin
       $display("TABLE_RESET PASS");
+      $display("BENCH PASS");
       $finish;
+    end else begin
+      $display("TABLE_RESET ERROR: %0d errors", error_count);
+      $fatal(1, "table reset bench failed");
     end
-    $display("TABLE_RESET ERROR: %0d errors", error_count);
-    $fatal(1, "table reset bench failed");
   end
 
   // Watchdog
