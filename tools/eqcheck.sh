@@ -66,7 +66,16 @@ budget_wall_s: 1200
 threads: ${THREADS:-8}
 JOB
 
+# The verdict in one word in the work folder's verdict file, for callers that
+# must tell a proved difference from a run that decided nothing
 status=0
 eqcheck --config job.yaml > eqcheck.log 2>&1 || status=$?
+if [ $status -eq 0 ] && grep -q "Verdict: EQUIVALENT" eqcheck.log; then
+    echo EQUIVALENT > verdict
+elif grep -q "Verdict: NOT-EQUIVALENT" eqcheck.log; then
+    echo DIFFERENT > verdict
+else
+    echo UNDECIDED > verdict
+fi
 grep -h "Verdict" eqcheck.log || tail -20 eqcheck.log
 exit $status
