@@ -31,8 +31,6 @@ module yucamane_irc_tb;
   wire         reg_ack;
   wire  [31:0] reg_rdata;
   logic        test_mode;
-  logic        scan_en;
-  logic [7:0]  scan_in;
   wire  [7:0]  scan_out;
 
   yucamane_irc dut (
@@ -55,8 +53,13 @@ module yucamane_irc_tb;
     .reg_ack   (reg_ack),
     .reg_rdata (reg_rdata),
     .test_mode (test_mode),
-    .scan_en   (scan_en),
-    .scan_in   (scan_in),
+    // The scan inputs are held at constant 0, as in the chip's functional
+    // mode, not driven from a process: on the final netlist a scan enable
+    // that a timed process writes keeps every scan multiplexer live in a
+    // two-state simulator, which then ran the bench four to eight times
+    // slower than on the synthesized netlist (testbench README, section 5)
+    .scan_en   (1'b0),
+    .scan_in   (8'd0),
     .scan_out  (scan_out)
   );
 
@@ -924,8 +927,6 @@ module yucamane_irc_tb;
     reg_addr = 0;
     reg_wdata = 0;
     test_mode = 0;
-    scan_en = 0;
-    scan_in = 0;
     for (int i = 0; i < 8; i++) begin
       dut_sum[i] = 0;
       model_sum[i] = 0;

@@ -385,8 +385,10 @@
     for (int a = 0; a < 192; a++) reg_write(PRED_BASE + 16'(a), random32());
     for (int a = 0; a < 192; a++) reg_write(GAIN_BASE + 16'(a), random32());
     check_all_registers();
-    for (int a = 0; a < 192; a++) reg_write(PRED_BASE + 16'(a), ~model.read_register(PRED_BASE + 16'(a)));
-    for (int a = 0; a < 192; a++) reg_write(GAIN_BASE + 16'(a), ~model.read_register(GAIN_BASE + 16'(a)));
+    // The complements go downward, so that a write that also loads a higher
+    // entry shows, as the upward fill above shows one that loads a lower
+    for (int a = 191; a >= 0; a--) reg_write(PRED_BASE + 16'(a), ~model.read_register(PRED_BASE + 16'(a)));
+    for (int a = 191; a >= 0; a--) reg_write(GAIN_BASE + 16'(a), ~model.read_register(GAIN_BASE + 16'(a)));
     check_all_registers();
 
     // Read-only and unmapped addresses
