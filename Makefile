@@ -47,7 +47,7 @@ export FLOW_NETLIST := $(NETLIST)
 export FLOW_SDC     := $(SDC)
 
 .PHONY: all sram-views synth synth-ihp floorplan power scan place route-global placed-picture \
-        equivalence early check-floorplan check-floorplan-final check-floorplan-final-bad check-floorplan-bad \
+        equivalence equivalence-final equivalence-final-bad early check-floorplan check-floorplan-final check-floorplan-final-bad check-floorplan-bad \
         check-route pin-contacts-bad clean-flow FORCE
 
 all: place check-floorplan
@@ -510,6 +510,25 @@ equivalence: $(BUILD)/placed.v
 	$(call timed,equivalence,$(EQUIV) $(BUILD)/equivalence $(BUILD)/placed.v $(BUILD)/synth/stages $(PRED_POINTS) \
 	    $(SKY130_SLOW_LIB) $(SRAM_LIB) -- $(RTL_SKY130))
 
+# The same proof on the final routed netlist, with its clock trees, repair
+# buffers, lockup latches and ECO cells
+equivalence-final: $(BUILD)/final.v
+	$(call timed,equivalence-final,$(EQUIV) $(BUILD)/equivalence_final $(BUILD)/final.v $(BUILD)/synth/stages \
+	    $(PRED_POINTS) $(SKY130_SLOW_LIB) $(SRAM_LIB) -- $(RTL_SKY130))
+
+# Its bad case: the final netlist with its first nand2_1 made a nor2_1, which
+# the proof must not pass
+equivalence-final-bad: $(BUILD)/final.v
+	@mkdir -p $(BUILD)/equivalence_bad_input
+	sed -e '0,/sky130_fd_sc_hd__nand2_1 /s//sky130_fd_sc_hd__nor2_1 /' $< > $(BUILD)/equivalence_bad_input/final.v
+	@if cmp -s $< $(BUILD)/equivalence_bad_input/final.v; then echo "equivalence-final-bad: FAIL, no nand2_1 to change"; exit 1; fi
+	@if $(EQUIV) $(BUILD)/equivalence_bad $(BUILD)/equivalence_bad_input/final.v $(BUILD)/synth/stages \
+	     $(PRED_POINTS) $(SKY130_SLOW_LIB) $(SRAM_LIB) -- $(RTL_SKY130) > $(BUILD)/logs/equivalence_final_bad.log 2>&1; then \
+	     echo "equivalence-final-bad: FAIL, the changed netlist was proved equal to the RTL"; exit 1; \
+	 elif [ "$$(cat $(BUILD)/equivalence_bad/verdict 2>/dev/null)" = DIFFERENT ]; then \
+	     echo "equivalence-final-bad: PASS, the proof found the changed netlist different from the RTL"; \
+	 else echo "equivalence-final-bad: FAIL, no verdict of a difference (see $(BUILD)/logs/equivalence_final_bad.log)"; exit 1; fi
+
 early: $(BUILD)/placed.def
 	signoff run signoff/yucamane_irc.toml --early $(BUILD)/placed.def --out build/signoff/early
 
@@ -520,7 +539,7 @@ clean-flow:
 # Tests
 # =============================================================================
 
-.PHONY: model-test bench early-ihp ci sim slots slots-bad gate-stuck
+.PHONY: model-test bench early-ihp ci sim slots slots-bad gate-stuck entry-alias mutant-equivalent mutant-equivalent-bad
 
 # One run of the testbench by hand (TEST=NAME, SEED=N). The kit's SRAM model
 # prints every access, so the run takes a quiet copy from the build folder.
@@ -583,6 +602,32 @@ slots-bad: $(SCHEDULE)/files.f
 	    --expect 'SLOT ERROR: u_acc_a_lo select 1 in slot 1' \
 	    --expect 'SLOT ERROR: u_acc_a_lo select 1 with the pixel side in reset'
 
+# A copy of the RTL in which a write to gain color 0's entry 1 also loads
+# entry 33, which the design's own bench must fail in its regs run, by the
+# downward fill of the table complements
+entry-alias: $(SRAM_MODEL_QUIET)
+	@folder=$(BUILD)/verify/entry_alias; rm -rf $$folder; mkdir -p $$folder/regs; \
+	 cp -r rtl $$folder/; patch -p1 -s -d $$folder < tests/cases/gain_entry_alias.patch; \
+	 sed -e 's|.*sky130_sram_macros/verilog/.*|$(SRAM_MODEL_QUIET)|' -e "s|^rtl/|$$folder/rtl/|" tb/files.f > $$folder/files.f; \
+	 start=$$(date +%s); status=0; \
+	 timeout $(SCHEDULE_LIMIT) $(SIM) -f $$folder/files.f --top yucamane_irc_tb --seed 9 +test=regs +seed=9 \
+	     +period_ns=12.755 > $$folder/regs/sim.log 2>&1 || status=$$?; \
+	 echo "$$status $$(( $$(date +%s) - start ))" > $$folder/regs/status
+	@bash tests/verdict.sh entry-alias BENCH $(BUILD)/verify/entry_alias/regs \
+	    --expect 'ERROR at .*: register 0221 reads'
+
+# The relaxation mutant that the sign-off command's draw of release 1.2
+# numbers 7 (bit 4 of the coupling product held at 1) changes no register
+# and no output of its unit, proved on the RTL; the bad case holds bit 9,
+# which reaches the correction, and must not be proved
+mutant-equivalent:
+	bash tests/mutant_equivalent.sh tests/cases/relax_bit4_stuck1.patch $(BUILD)/verify/mutant_equivalent/good
+
+mutant-equivalent-bad:
+	@if bash tests/mutant_equivalent.sh tests/cases/relax_bit9_stuck1.patch $(BUILD)/verify/mutant_equivalent/bad; then \
+	     echo "mutant-equivalent-bad: FAIL, a change that reaches the correction was proved equivalent"; exit 1; \
+	 else echo "mutant-equivalent-bad: PASS, the change that reaches the correction is not proved"; fi
+
 # Copies of the RTL with the gate enables of the gain or predictor colors held
 # at 0 or at 1, each of which the design's own bench must fail in its tables
 # run. Held at 1, a color loads the addressed entry in every clock.
@@ -619,7 +664,8 @@ early-ihp: $(NETLIST_IHP)
 # its checks and the global route's overflow, equivalence of the placed
 # netlist, and the early sign-off of both kits.
 ci: model-test bench place check-floorplan check-floorplan-bad route-global equivalence early synth-ihp \
-    early-ihp xsim xsim-bad slots slots-bad gate-stuck table-reset table-reset-bad
+    early-ihp xsim xsim-bad slots slots-bad gate-stuck table-reset table-reset-bad \
+    entry-alias mutant-equivalent mutant-equivalent-bad
 
 # Sign-off from the sources: the layout to GDS and its views, the project's
 # own checks on them, the sign-off command's release run, the IHP reference
@@ -629,7 +675,7 @@ signoff: layout check-floorplan check-floorplan-bad check-floorplan-final check-
          scan-sim scan-sim-bad scan-capture scan-capture-bad xsim xsim-bad xsim-final xsim-final-bad \
          check-handoff-sdc check-handoff-sdc-bad \
          check-scan-views check-scan-views-bad pin-contacts-bad slots slots-bad gate-stuck table-reset \
-         table-reset-bad synth-ihp
+         table-reset-bad entry-alias mutant-equivalent mutant-equivalent-bad equivalence-final equivalence-final-bad synth-ihp
 	signoff run signoff/yucamane_irc.toml --release --out build/signoff/release
 	signoff run signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size --out build/signoff/ihp
 
