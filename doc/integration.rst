@@ -174,6 +174,13 @@ reg_clk to pix_clk. The chains are stitched anew in each layout, so
 release 1.2's differ from release 1.1's. They are described in the scan
 views of section 10.
 
+In a gate-level simulation of the chip in functional mode, hold
+``scan_en`` at a constant 0 rather than setting it from a process. A
+two-state simulator that sees it set from a timed process keeps the scan
+multiplexer of each of the block's 5,996 scan flip-flops live, and the
+block's final netlist then ran four to five times slower than with the
+enable tied ("Yucamane-IRC top-level testbench", section 9).
+
 8. Port budgets
 ===============
 

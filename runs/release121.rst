@@ -1,0 +1,182 @@
+.. ===========================================================================
+.. release121.rst : gate-level run time of release 1.2.1
+.. ===========================================================================
+
+=============
+Release 1.2.1
+=============
+
+Release 1.2.1 keeps release 1.2's RTL and layout and changes the bench:
+the gate-level runs of the final netlist took four to five times as long
+as those of the synthesized netlist, and on a host 2.3 times slower than
+this one the workload found no verdict within the sign-off command's limit
+of 20 minutes. Every figure below was taken on this host, 15 cores and
+48 GiB.
+
+1. The slowdown
+===============
+
+``flow/gatesim_times.py`` on the gatesim folder of whole run 2 (release
+1.2's record run, "Release 1.2 layout", section 5), where every run of the
+bench ran from four starts on each netlist under the command's own load.
+Seconds are the mean over the four starts; the last two columns take a
+host whose synthesized netlist runs 220 us of simulated time a second
+under that load, as the slower host's did.
+
+.. code-block:: text
+
+   Run              ms  synth s     max   us/s  final s     max   us/s  ratio ms x ratio min there
+   workload       51.0    142.7   151.9    357    664.2   678.4     77   4.65      237.3      18.0
+   tables         34.0    105.8   115.7    321    443.3   463.3     77   4.19      142.5      10.8
+   vblank_min     34.0    102.4   104.3    332    471.7   491.5     72   4.61      156.7      11.9
+   geometry       26.0     85.0    89.9    306    352.9   369.5     74   4.15      108.0       8.2
+   windows        19.0     54.8    57.2    347    255.5   262.5     74   4.66       88.6       6.7
+   regs            1.0      4.2     4.8    238     14.3    15.6     70   3.40        3.4       0.3
+   resets          0.7      2.1     2.4    354      9.0     9.6     81   4.35        3.2       0.2
+
+The workload's 678 s on the final netlist here already passed half the
+command's limit of 20 minutes, and the workload, ``tables`` and
+``vblank_min`` passed 130 ms of simulated time times the ratio.
+
+2. The cause
+============
+
+The command's gatesim folder holds the flattened netlists that it
+simulates. Both have about 6,000 processes, and the final one adds the two
+lockup latches, each modelled with a process that wakes on both edges of
+reg_clk and on its D input, and a multiplexer in front of every flip-flop
+(``(d & ~scan_en) | (scan_in & scan_en)``). Copies of the final one were
+changed one way at a time outside the repository, built with the
+command's own simulator options, and run with ``test=resets,seed=3`` from
+the first random start, alone on the host:
+
+======================================================  =========  =====================
+Copy of the final netlist                               us / s     Active-region work
+======================================================  =========  =====================
+as simulated by the command                             73 to 83   124 functions
+synthesized netlist, for comparison                     250        none
+lockup latches as always_latch                          82         124
+lockup latches as falling-edge flip-flops               79         124
+lockup latches removed, D joined to Q                   74         124
+scan_en taken out of the clock gates only               77         124
+scan_en taken out of the 5,996 multiplexers only        313        none
+simulator's dataflow optimizer off                      94         116
+bench: scan_en tied to 0 in the port map                412        none
+bench: scan_en set once at time 0                       338        none
+======================================================  =========  =====================
+
+"Active-region work" counts the functions of the simulator's generated
+model that evaluate flip-flop updates in its active region, once for every
+trigger in a time step. Neither the latches nor the clock gates set the
+speed. The multiplexers do, but only while the scan enable is a signal
+that can change: the bench set it to 0 in its timed start-up block, which
+the simulator runs as a process that can resume at any time, so it kept
+every multiplexer and moved much of the flip-flop update work into the
+active region. Set once at time 0 or tied in the port map, the enable is a
+constant, and the final netlist runs as fast as the synthesized one.
+
+The small case in ``tests/cases/scan_enable_speed`` (2,000 flip-flops in
+one scan chain, ``run.sh``) shows the same, with and without a clock gate:
+
+.. code-block:: text
+
+   gated_scan_timed     5.65 s  checksum 780408584
+   gated_scan_zero      2.03 s  checksum 780408584
+   gated_plain_timed    1.71 s  checksum 780408584
+   gated_plain_zero     1.93 s  checksum 780408584
+   free_scan_timed      6.75 s  checksum 277753881
+   free_scan_zero       2.74 s  checksum 277753881
+   free_plain_timed     2.52 s  checksum 277753881
+   free_plain_zero      2.43 s  checksum 277753881
+
+Release 1.1 against release 1.2: release 1.1's layout was rebuilt from
+commit 01bfee6 into a build folder of its own, and the command's gatesim
+models of both releases were run side by side at the same time, each with
+its own bench, from the first random start, while a mutant check of the
+project ran beside them:
+
+=========  ==========  ===============  ===============  =======  =====================
+Release    Run         Synthesized      Final            Ratio    Active-region work
+=========  ==========  ===============  ===============  =======  =====================
+1.1        ``resets``  2.69 s           3.57 s           1.33     62 functions
+1.1        ``regs``    4.70 s           6.89 s           1.47
+1.2        ``resets``  2.27 s           7.72 s           3.40     124 functions
+1.2        ``regs``    3.27 s           13.25 s          4.05
+=========  ==========  ===============  ===============  =======  =====================
+
+Release 1.1's final netlist carried the same multiplexers and the same
+bench, and was already slower than its synthesized netlist, by a third to
+a half. Release 1.2 added the six table clock gates with 3,195 flip-flops
+behind them, and the active-region work doubled. Why the simulator moves
+those updates there was not traced into its source; the cause that the
+project controls is the bench's assignment.
+
+3. The fix, and the runs' lengths
+=================================
+
+The bench ties ``scan_en`` and ``scan_in`` to 0 in its port map (commit
+02a8a14), as the chip does in functional mode. It drove them to 0 in every
+run before, so no check changes. The scan chains keep their benches on the
+final netlist, which drive the scan ports (``make scan-sim``, ``make
+scan-capture``).
+
+No run was shortened. Each holds only the frames that its checks need
+("Yucamane-IRC top-level testbench", section 3.1): a frame of 960 lines
+takes 15.9 to 16.7 ms, the workload needs three whole frames because
+after a reset the third is the first compensated from measured drops
+(specification, section 3), and the others hold two whole frames or fewer
+with the rows after their last check cut. A trial of the workload with two
+frames passed its checks, but its compensated frame ran on the all-zero
+grid with gain entry 0 alone, and that version's mutant run let a mutant
+of the accumulator's moment survive (``u_accumulator.moment``, bit 16 of
+the previous frame's term stuck at 0), which the three-frame workload
+catches; it was dropped.
+
+4. Mutants
+==========
+
+``regs`` writes the complements of both tables downward since commit
+02a8a14, after the random fill upward, so a write that also loads a higher
+entry shows in the read-back. ``make entry-alias`` runs ``regs`` on the RTL
+with gain color 0's entry 33 also loaded by writes to entry 1, which is
+mutant 15 of release 1.2's draw, and the run fails with ``register 0221
+reads 00000947, expected 00000253``.
+
+Mutant 7 (``rtl/irc_relaxation.sv:60``, bit 4 of the coupling product held
+at 1) changes no register and no output of the relaxation unit: ``make
+mutant-equivalent`` proves 118 of 118 points of the unit with the patch
+``relax_bit4_stuck1.patch``, and its bad case with bit 9 leaves 40 of 118
+unproved. The sign-off command's mutant check replaced it as equivalent in
+every run here, after a proof of 13 to 15 s of wall time under load
+against the command's limit of 20 s of processor time for one proof. The
+clean-checkout run on the slower host listed it as a survivor beside mutant
+15; its logs were not read here, so a proof that ran past the limit there
+is the likely cause, not a confirmed one.
+
+The mutant check with the design's own bench alone (a configuration
+without the extra benches, kept outside the repository, ``--only
+design,bench,coverage,mutants``) then caught 30 of 30 mutants and 18 of 20
+control mutants. The control survivors are 102, ``u_acc_a_lo.pin_en``
+stuck at 1, which the schedule check's extra bench catches, and 106,
+``u_relaxation.relax_active`` stuck at 1, which changes no port and no
+macro select ("Yucamane-IRC top-level testbench", section 6).
+
+5. The final netlist against the RTL
+====================================
+
+The sign-off command's ``rtl`` check proves most compare points of the
+final netlist against the RTL, but notes that 327 of 18,562 points, the
+bits of the accumulator's bottom product and 324 more of its kind, rest on
+64 random runs of 20,000 cycles, which found no difference; they are not
+proved there.
+
+The project's own equivalence proof, in the tool and mode given in
+``tools/README.rst``, ran on the final netlist (``make equivalence-final``,
+17 s) as well as on the placed one (``make equivalence``). It pairs no
+register: it proves that each start of the final netlist behaves as some
+start of the RTL at all 96 compared outputs and 472 SRAM pins in every
+cycle, with ``scan_en`` held at 0, and its checker accepted the proof's
+certificate. The 327 points are proved so through every output and SRAM
+pin that they reach, not one by one. Its bad case, the final netlist with
+its first ``nand2_1`` made a ``nor2_1``, is found different (``make
+equivalence-final-bad``).
