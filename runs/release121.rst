@@ -180,3 +180,45 @@ certificate. The 327 points are proved so through every output and SRAM
 pin that they reach, not one by one. Its bad case, the final netlist with
 its first ``nand2_1`` made a ``nor2_1``, is found different (``make
 equivalence-final-bad``).
+
+6. Whole run 3: the record on release 1.2's layout
+==================================================
+
+The build folder still held the layout of whole run 2 (commit 9b6d36f's
+layout inputs, which release 1.2.1 does not change). Whole run 3
+(``signoff run signoff/yucamane_irc.toml -j 8 --record``, at commit
+46f408c's bench) ended ``SIGNOFF PASS yucamane_irc: 29 passed; not
+applicable: frozen, rebuilt, levels, faults, record`` in 30 minutes, and
+wrote ``runs/signoff.csv`` unchanged: the same 18 figures as whole run 2,
+power 61.204 mW, setup +0.7321 ns and hold +0.11477 ns. The workload is
+unchanged, so the power check's activity is too.
+
+The gate-level runs of the same check, by ``flow/gatesim_times.py``, with
+the same host and load as section 1:
+
+.. code-block:: text
+
+   Run              ms  synth s     max   us/s  final s     max   us/s  ratio ms x ratio min there
+   workload       51.0    160.2   167.2    318    155.4   161.4    328   0.97       49.5       3.7
+   tables         34.0    108.6   110.2    313    101.1   106.4    336   0.93       31.7       2.4
+   vblank_min     34.0    109.4   112.7    311    113.1   115.3    301   1.03       35.2       2.7
+   geometry       26.0     82.0    93.0    317     85.9    87.1    303   1.05       27.2       2.1
+   windows        19.0     58.8    64.4    323     63.2    66.2    300   1.08       20.4       1.5
+   regs            1.0      4.2     5.0    239      3.0     3.8    330   0.72        0.7       0.1
+   resets          0.7      2.2     2.5    330      2.3     2.5    321   1.03        0.8       0.1
+
+The final netlist now runs at the synthesized netlist's speed, within the
+spread of the four starts: the workload's slowest start took 161 s against
+678 s, and every run's simulated time times its ratio is at most 49.5 ms.
+The power check's own workload run, which counts the toggles of every net,
+took 553 s at 92 us of simulated time a second, against 977 s at 52 in
+whole run 2; on a host 2.3 times slower that would be about 21 minutes,
+inside its limit of 40 but not inside half of it.
+
+The mutant check caught 30 of 30 mutants and 18 of 20 control mutants by
+the design's own bench: mutant 15 in ``regs``, and mutant 13 (the
+accumulator's moment) in ``workload``; mutants 4, 7, 96 and 105 were
+replaced as equivalent. Mutant 102 (``u_acc_a_lo.pin_en``) was caught by
+the schedule check's extra bench in ``resets``, and 106
+(``u_relaxation.relax_active``) survived every bench.
+
