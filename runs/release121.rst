@@ -222,3 +222,62 @@ replaced as equivalent. Mutant 102 (``u_acc_a_lo.pin_en``) was caught by
 the schedule check's extra bench in ``resets``, and 106
 (``u_relaxation.relax_active``) survived every bench.
 
+7. Release run
+==============
+
+Commit 0e9753f was cloned into a folder beside the locked specification
+files, with an empty build folder, and ``make signoff THREADS=8`` ran
+there; the project's CI ran beside it for its first 14 minutes. It ended
+with exit 0 after 74 minutes (4,441 s). The layout came out as release
+1.2's: its ``final.def`` and ``final.v`` have the same SHA-256 as those of
+whole run 2's layout in the working build folder, and its GDS differs from
+that one's in 2,454 bytes, all in the date fields of its BGNLIB and BGNSTR
+records. Every own check and bad case of ``make signoff`` passed, among
+them ``equivalence-final`` (15 s), ``equivalence-final-bad``,
+``mutant-equivalent``, ``mutant-equivalent-bad`` and ``entry-alias``. The
+release run ended:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  gatesim      14 of 14 items passed, 699 s
+   PASS  mutants      2 of 2 items passed, 868 s
+   PASS  power        4 of 4 items passed, 1116 s
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS yucamane_irc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+and the IHP reference's run as before, ``SIGNOFF PARTIAL yucamane_irc_ihp
+(not signed off): 4 passed; open: gatesim``, on its pending row. The
+figures are those of ``runs/signoff.csv``: power 61.204 mW, setup
++0.7321 ns, hold +0.11477 ns, 30,941 cells after synthesis, wire 2.620 m.
+
+Its gate-level runs, by ``flow/gatesim_times.py``:
+
+.. code-block:: text
+
+   Run              ms  synth s     max   us/s  final s     max   us/s  ratio ms x ratio min there
+   workload       51.0    179.4   183.5    284    149.2   161.7    342   0.83       42.4       3.2
+   tables         34.0    102.8   113.2    331     90.6    93.2    375   0.88       29.9       2.3
+   vblank_min     34.0    113.5   121.5    300    102.3   128.4    332   0.90       30.7       2.3
+   geometry       26.0     89.3    97.9    291     65.7    71.8    396   0.74       19.1       1.4
+   windows        19.0     63.8    67.0    298     55.7    60.7    341   0.87       16.6       1.3
+   regs            1.0      3.8     4.5    263      3.1     3.3    327   0.80        0.8       0.1
+   resets          0.7      2.0     2.4    366      3.4     4.2    217   1.69        1.2       0.1
+
+The slowest start of any run on the final netlist took 162 s, under half
+of the command's 20 minutes, and the power check's own workload run took
+572 s at 89 us/s, under half of its 40 minutes. Simulated time times the
+final-to-synthesized ratio is at most 42.4 ms, against 130 ms. The
+``resets`` run's ratio of 1.69 is over 3.4 s against 2.0, in a run of a
+few seconds beside heavier ones; in whole run 3 it was 1.03.
+
+The mutant check counted the design's own bench alone, as at every
+release: 30 of 30 mutants caught, after mutants 4 and 7 were replaced as
+proved equivalent, and 18 of 20 control mutants, after 96 and 105 were
+replaced so, with 102 (``u_acc_a_lo.pin_en``) and 106
+(``u_relaxation.relax_active``) left.
+Mutant 15 was caught in ``regs`` and mutant 13 in ``workload``. The bench
+check noted that the runs took 48 s in all, over its aim of 40 s.
+
+Tag v1.2.1 names commit 0e9753f.
+

@@ -54,6 +54,8 @@ Release 1.2 layout, lifted gates  ECO stage       +0.63 ns  0.00 ns   +0.07 ns  
 Release 1.2 layout, whole run 1   sign-off        +0.63 ns  0.00 ns   +0.07 ns  n/a            0       3.111 mm2
 Release 1.2 layout, whole run 2   sign-off        +0.73 ns  0.00 ns   +0.11 ns  10,591 tracks  0       3.111 mm2
 Release 1.2                       sign-off        +0.73 ns  0.00 ns   +0.11 ns  n/a            0       3.111 mm2
+Release 1.2.1, whole run 3        sign-off        +0.73 ns  0.00 ns   +0.11 ns  n/a            0       3.111 mm2
+Release 1.2.1                     sign-off        +0.73 ns  0.00 ns   +0.11 ns  n/a            0       3.111 mm2
 ================================  ==============  ========  ========  ========  =============  ======  =========
 
 The overflow is the global placer's density overflow for runs that stopped
@@ -102,3 +104,7 @@ stage for "balanced" and "lifted gates", and sign-off's for the whole runs
 and the release run. ``runs/signoff.csv`` holds the figures of whole run 2
 of "Release 1.2 layout", written with ``--record``; before release 1.2 it
 held those of whole run 4 of "Release 1.1 layout".
+
+Release 1.2.1 ("Release 1.2.1") keeps release 1.2's layout and changes the
+bench; its rows are sign-off's. Its whole run 3 wrote ``runs/signoff.csv``
+again with ``--record``, and the file did not change.
