@@ -563,7 +563,7 @@ model-test:
 # build/verify/schedule. The design's own bench may not reach inside the
 # block, so the check has a source list of its own and no netlist run.
 SCHEDULE       ?= $(BUILD)/verify/schedule
-SCHEDULE_RUNS  := workload:1 resets:3 vblank_min:4 windows:5 geometry:6 tables:8 regs:9
+SCHEDULE_RUNS  := workload:1 resets:3 vblank_min:4 windows:5 geometry:6 tables:8 regs:9 short_blank:10
 SCHEDULE_LIMIT ?= 300
 
 # $(call schedule_runs,FOLDER,LIST,RUNS) runs each NAME:SEED of RUNS from the

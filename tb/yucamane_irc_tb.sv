@@ -989,6 +989,7 @@ module yucamane_irc_tb;
       "geometry":   run_geometry();
       "tables":     run_tables();
       "regs":       run_regs();
+      "short_blank": run_short_blank();
       default:      fail({"unknown run ", test_name});
     endcase
     finish_run();

@@ -341,6 +341,67 @@
   endtask
 
   // =========================================================================
+  // short_blank: lines that start within a few clocks of the line before
+  // =========================================================================
+
+  // Frames 0 and 1 are good at the minimum timing, so frame 2 is compensated
+  // from the drops measured in frame 1. Each gain entry has a value of its
+  // own, so that a pair that takes the gain of another index shows. Frame 2
+  // is made of a line of 1 to 1,400 clocks, DE low for 1 to 15 clocks and a
+  // full line, again and again, with now and then a single full line, so
+  // that the short gaps fall on rows of both parities and on the rows where
+  // the band changes. Of the first lines, one in eight is 1 clock long and
+  // three in eight are 4k + 3 clocks long; a quarter of the gaps are 1 clock.
+  task automatic run_short_blank();
+    int y;
+    int first;
+    int gap;
+    int kind;
+    int short_gaps;
+    start_run();
+    for (int c = 0; c < 3; c++) write_pred_table(c, 0);
+    for (int c = 0; c < 3; c++)
+      for (int i = 0; i < 64; i++) reg_write(GAIN_BASE + 16'(64 * c + i), 32'(1024 + 48 * i));
+    run_scale = random_range(300, 420);
+    run_feed = random_range(0, 300);
+    run_coupling = random_range(0, 63);
+    reg_write(REG_SCALE, 32'(run_scale));
+    reg_write(REG_FEED, 32'(run_feed));
+    reg_write(REG_COUPLING, 32'(run_coupling));
+    reg_write(REG_CONTROL, 32'd1);
+    $display("SCALE %0d, FEED %0d, COUPLING %0d", run_scale, run_feed, run_coupling);
+
+    push_vsync(2);
+    push_min_frame(0, 0);
+    push_min_frame(1, 0);
+    y = 0;
+    short_gaps = 0;
+    while (y < ACTIVE_LINES) begin
+      if (y == ACTIVE_LINES - 1 || random_range(0, 7) == 0) begin
+        push_min_line(2, y, 0);
+        y++;
+        continue;
+      end
+      kind = random_range(0, 7);
+      first = kind == 0 ? 1 : kind < 4 ? 4 * random_range(1, 349) + 3 : random_range(1, 1400);
+      gap = random_range(0, 3) == 0 ? 1 : random_range(2, 15);
+      if (gap <= 6) short_gaps++;
+      push_line(first + gap, first, first, first + 1, -1, -1, 2, y, 0);
+      push_min_line(2, y + 1, 0);
+      y += 2;
+    end
+    push_line(MIN_LINE, 0, 1282, 1290, 0, 400, -1, -1, 0);
+    for (int i = 0; i < 3; i++) push_line(MIN_LINE, 0, 1282, 1290, -1, -1, -1, -1, 0);
+    $display("frame 2: %0d full lines after DE low for 6 clocks or fewer", short_gaps);
+
+    wait_video_idle();
+    wait_pix(40);
+    reg_check(REG_STATUS);
+    if (model.good_frames != 2) fail($sformatf("%0d good frames in the model, expected 2", model.good_frames));
+    if (!model.errors[SHORT_BLANK]) fail("bench: frame 2 left SHORT_BLANK clear in the model");
+  endtask
+
+  // =========================================================================
   // regs: register map, reset values and STATUS
   // =========================================================================
 
