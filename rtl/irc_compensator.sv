@@ -75,11 +75,10 @@ module irc_compensator (
   // Row parameters
   // ===========================================================================
 
-  // Word 0 of each band of a row is read before the row starts, because the
-  // first pair needs it too early for a read at the DE rise. The next row is
-  // taken as row + 1, or row 0 after row 959. The guess fails only when a
-  // frame ends early or runs long, and the pixels that it feeds are then
-  // passed at unity gain or are unspecified.
+  // The parameters of a row are set when the line before it is done, from
+  // the row that follows it: row + 1, or row 0 after row 959. The guess
+  // fails only when a frame ends early or runs long, and the pixels that it
+  // feeds are then passed at unity gain or are unspecified.
   logic [9:0]  next_offset;
   logic [4:0]  offset_bands;
   logic [5:0]  offset_rows;
@@ -107,10 +106,8 @@ module irc_compensator (
     between_nodes = (offset_bands != 5'd0) & (offset_bands != 5'd24);
   end
 
-  // A line is done with its own grid words when DE falls, or at count 1280
-  // on a long line, whose later pairs all sit on ladder 319. The long line
-  // cannot wait for its DE fall, because a count held at 2047 never allows a
-  // request.
+  // A line is done with its row when DE falls, or at count 1280 on a long
+  // line, whose later pairs all sit on ladder 319.
   logic de_before;
   logic line_done;
 
@@ -149,36 +146,62 @@ module irc_compensator (
   // Requests leave a register, so each is decided a clock early. A count of
   // 2 mod 4 now would put the request on 3 mod 4, whose access lands in
   // slot 1, which is kept free for register reads.
+  //
+  // A line may start one clock after the line before ends, too soon for a
+  // read of its first ladders. Bytes 0 and 1 of word 0 of each band are
+  // therefore kept in a register of the band's macro. At each DE rise of a
+  // row of band b, word 0 of bands b to b + 2 (up to band 23) is read. It
+  // gives the row its ladders 2 and 3 at count 4, and it refreshes the kept
+  // bytes, so that those of band b + 2 are in place at least 20 rows before
+  // a row uses them. When the 960th line is done, word 0 of bands 0 and 1
+  // is read for row 0 of the next frame. The macros so read are never the
+  // one that the relaxation uses in that row, and no band is rewritten
+  // before the compensator's last row on it.
   logic       word_due;
-  logic       prefetch_pending;
-  logic       prefetch_issue;
-  logic       issue;
+  logic       first_pending;
+  logic       first_issue;
+  logic [3:0] start_macros;
+  logic [3:0] kept_macros;
   logic [6:0] word_index;
 
-  assign word_due       = s2_de & (s2_count[3:0] == 4'd7) & (s2_count[10:4] < 7'd79);
-  assign prefetch_issue = prefetch_pending & ~s2_line_start & (s2_count[1:0] != 2'd2);
-  assign issue          = word_due | prefetch_issue;
-  assign word_index     = word_due ? s2_count[10:4] + 7'd1 : 7'd0;
+  assign word_due    = s2_de & (s2_count[3:0] == 4'd7) & (s2_count[10:4] < 7'd79);
+  assign first_issue = first_pending & ~s2_line_start & ~word_due & (s2_count[1:0] != 2'd2);
+  assign word_index  = word_due ? s2_count[10:4] + 7'd1 : 7'd0;
+
+  always_comb begin
+    start_macros = '0;
+    for (int d = 0; d < 3; d++) begin
+      if (row_band + 5'(d) <= 5'd23) start_macros[2'(row_band[1:0] + 2'(d))] = 1'b1;
+    end
+    kept_macros = s2_line_start ? start_macros : first_issue ? 4'b0011 : 4'b0000;
+  end
 
   logic [3:0]       grid_request;
   logic [3:0][8:0]  grid_address;
   logic [3:0]       read_pending;
+  logic [3:0][3:0]  kept_pending;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      prefetch_pending <= 1'b0;
-      grid_request     <= '0;
-      grid_address     <= '0;
-      read_pending     <= '0;
+      first_pending <= 1'b0;
+      grid_request  <= '0;
+      grid_address  <= '0;
+      read_pending  <= '0;
+      kept_pending  <= '0;
     end else begin
-      prefetch_pending <= line_done | (prefetch_pending & ~prefetch_issue & ~s2_line_start);
+      first_pending <= (line_done & (s2_row == 10'd959)) | (first_pending & ~first_issue & ~s2_line_start);
       for (int m = 0; m < 4; m++) begin
-        grid_request[m] <= issue & ((2'(m) == band_macro) | (two_bands & (2'(m) == next_band_macro)));
-        if (issue) begin
+        grid_request[m] <= (word_due & ((2'(m) == band_macro) | (two_bands & (2'(m) == next_band_macro)))) |
+                           kept_macros[m];
+        if (word_due | s2_line_start) begin
           grid_address[m] <= word_base + 9'(word_index) + ((2'(m) < band_macro) ? 9'd80 : 9'd0);
+        end else if (first_issue) begin
+          grid_address[m] <= 9'd0;
         end
       end
-      read_pending <= {read_pending[2:0], issue};
+      // A DE rise drops the reads still in flight for the line before
+      read_pending <= s2_line_start ? 4'b0001 : {read_pending[2:0], word_due};
+      kept_pending <= {kept_pending[2:0], kept_macros};
     end
   end
 
@@ -202,22 +225,47 @@ module irc_compensator (
   // Band words
   // ===========================================================================
 
-  // Each band word shifts down one ladder as its byte 0 is used. Word k
-  // lands in the clock that uses the last ladder of word k - 1. Shifts stop
-  // when DE falls, so the word 0 fetched for the next row stays in place.
+  // Bytes 0 and 1 of word 0 of each macro's band. They take no reset, to
+  // save area, because a frame that uses them has read them first.
   logic [3:0][31:0] grid_data;
+  logic [3:0][15:0] first_bytes;
+
+  assign grid_data = {grid_rdata3, grid_rdata2, grid_rdata1, grid_rdata0};
+
+  always_ff @(posedge clk) begin
+    for (int m = 0; m < 4; m++) begin
+      if (kept_pending[3][m]) begin
+        first_bytes[m] <= grid_data[m][15:0];
+      end
+    end
+  end
+
+  // Each band word shifts down one ladder as its byte 0 is used. A DE rise
+  // uses the kept byte 0 at once and holds byte 1 for count 1. Word 0 lands
+  // again at count 4 and shifts twice to reach ladder 2 by count 7. Word k
+  // lands in the clock that uses the last ladder of word k - 1.
   logic [31:0]      band_word;
   logic [31:0]      next_band_word;
+  logic [15:0]      start_bytes;
+  logic [15:0]      start_next_bytes;
+  logic [7:0]       ladder_byte;
+  logic [7:0]       next_ladder_byte;
   logic             ladder_used;
 
-  assign grid_data   = {grid_rdata3, grid_rdata2, grid_rdata1, grid_rdata0};
-  assign ladder_used = s2_de & (s2_line_start | (s2_count == 11'd1) |
-                                ((s2_count[1:0] == 2'd3) & (s2_count >= 11'd7) & (s2_count <= 11'd1275)));
+  assign start_bytes      = first_bytes[band_macro];
+  assign start_next_bytes = first_bytes[next_band_macro];
+  assign ladder_byte      = s2_line_start ? start_bytes[7:0] : band_word[7:0];
+  assign next_ladder_byte = s2_line_start ? start_next_bytes[7:0] : next_band_word[7:0];
+  assign ladder_used      = s2_de & ((s2_count == 11'd1) | (s2_count == 11'd5) | (s2_count == 11'd6) |
+                                     ((s2_count[1:0] == 2'd3) & (s2_count >= 11'd7) & (s2_count <= 11'd1275)));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       band_word      <= '0;
       next_band_word <= '0;
+    end else if (s2_line_start) begin
+      band_word      <= 32'(start_bytes[15:8]);
+      next_band_word <= 32'(start_next_bytes[15:8]);
     end else if (read_pending[3]) begin
       band_word      <= grid_data[band_macro];
       next_band_word <= two_bands ? grid_data[next_band_macro] : 32'd0;
@@ -239,18 +287,30 @@ module irc_compensator (
 
   // Ladders 0 and 1 enter at counts 1 and 2, so ladder 0 is on the left
   // when the pair of count 0 reaches this stage at count 3. Ladder l + 1
-  // then enters at count 4l + 4.
-  assign ladder_advance = (s2_count == 11'd1) | (s2_count == 11'd2) |
-                          ((s2_count[1:0] == 2'd0) & (s2_count >= 11'd8) & (s2_count <= 11'd1280));
+  // then enters at count 4l + 4. The last pair of a line is three clocks
+  // from the drop stage, so a DE rise one clock after the line's end comes
+  // while that pair still needs an advance. The clock of a DE rise, which
+  // advances nothing of its own line, therefore advances as the count of
+  // the line before would have, held from the clock before.
+  logic advance_next;
+
+  function automatic logic advance_at(logic [10:0] count);
+    return (count == 11'd1) | (count == 11'd2) |
+           ((count[1:0] == 2'd0) & (count >= 11'd8) & (count <= 11'd1280));
+  endfunction
+
+  assign ladder_advance = s2_line_start ? advance_next : advance_at(s2_count);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      advance_next <= 1'b0;
       ladder_value <= '0;
       left_value   <= '0;
       right_value  <= '0;
       value_step   <= '0;
     end else begin
-      ladder_value <= 14'(band_word[7:0]) * 14'(band_weight) + 14'(next_band_word[7:0]) * 14'(next_band_weight);
+      advance_next <= advance_at(s2_count + 11'd1);
+      ladder_value <= 14'(ladder_byte) * 14'(band_weight) + 14'(next_ladder_byte) * 14'(next_band_weight);
       if (ladder_advance) begin
         right_value <= ladder_value;
         left_value  <= right_value;
