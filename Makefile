@@ -539,7 +539,7 @@ clean-flow:
 # Tests
 # =============================================================================
 
-.PHONY: model-test bench early-ihp ci sim slots slots-bad gate-stuck entry-alias mutant-equivalent mutant-equivalent-bad
+.PHONY: model-test bench early-ihp ci sim slots slots-bad gate-stuck entry-alias short-blank-bad mutant-equivalent mutant-equivalent-bad
 
 # One run of the testbench by hand (TEST=NAME, SEED=N). The kit's SRAM model
 # prints every access, so the run takes a quiet copy from the build folder.
@@ -616,6 +616,20 @@ entry-alias: $(SRAM_MODEL_QUIET)
 	@bash tests/verdict.sh entry-alias BENCH $(BUILD)/verify/entry_alias/regs \
 	    --expect 'ERROR at .*: register 0221 reads'
 
+# A copy of the RTL with the compensator as it was before the mend of lines
+# that start within a few clocks of the line before, which the design's own
+# bench must fail in its short_blank run
+short-blank-bad: $(SRAM_MODEL_QUIET)
+	@folder=$(BUILD)/verify/short_blank_bad; rm -rf $$folder; mkdir -p $$folder/short_blank; \
+	 cp -r rtl $$folder/; patch -p1 -s -d $$folder < tests/cases/short_blank_unmended.patch; \
+	 sed -e 's|.*sky130_sram_macros/verilog/.*|$(SRAM_MODEL_QUIET)|' -e "s|^rtl/|$$folder/rtl/|" tb/files.f > $$folder/files.f; \
+	 start=$$(date +%s); status=0; \
+	 timeout $(SCHEDULE_LIMIT) $(SIM) -f $$folder/files.f --top yucamane_irc_tb --seed 10 +test=short_blank +seed=10 \
+	     +period_ns=12.755 > $$folder/short_blank/sim.log 2>&1 || status=$$?; \
+	 echo "$$status $$(( $$(date +%s) - start ))" > $$folder/short_blank/status
+	@bash tests/verdict.sh short-blank-bad BENCH $(BUILD)/verify/short_blank_bad/short_blank \
+	    --expect 'ERROR at .*: pair of frame 2: vout_data'
+
 # The relaxation mutant that the sign-off command's draw of release 1.2
 # numbers 7 (bit 4 of the coupling product held at 1) changes no register
 # and no output of its unit, proved on the RTL; the bad case holds bit 9,
@@ -665,7 +679,7 @@ early-ihp: $(NETLIST_IHP)
 # netlist, and the early sign-off of both kits.
 ci: model-test bench place check-floorplan check-floorplan-bad route-global equivalence early synth-ihp \
     early-ihp xsim xsim-bad slots slots-bad gate-stuck table-reset table-reset-bad \
-    entry-alias mutant-equivalent mutant-equivalent-bad
+    entry-alias short-blank-bad mutant-equivalent mutant-equivalent-bad
 
 # Sign-off from the sources: the layout to GDS and its views, the project's
 # own checks on them, the sign-off command's release run, the IHP reference
@@ -675,7 +689,7 @@ signoff: layout check-floorplan check-floorplan-bad check-floorplan-final check-
          scan-sim scan-sim-bad scan-capture scan-capture-bad xsim xsim-bad xsim-final xsim-final-bad \
          check-handoff-sdc check-handoff-sdc-bad \
          check-scan-views check-scan-views-bad pin-contacts-bad slots slots-bad gate-stuck table-reset \
-         table-reset-bad entry-alias mutant-equivalent mutant-equivalent-bad equivalence-final equivalence-final-bad synth-ihp
+         table-reset-bad entry-alias short-blank-bad mutant-equivalent mutant-equivalent-bad equivalence-final equivalence-final-bad synth-ihp
 	signoff run signoff/yucamane_irc.toml --release --out build/signoff/release
 	signoff run signoff/yucamane_irc_ihp.toml --only lock,design,bench,gatesim,size --out build/signoff/ihp
 
