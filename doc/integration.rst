@@ -125,26 +125,28 @@ reg_clk      40 MHz       20 MHz         inside the block, to the register port
 The two functional clocks are asynchronous. They meet only in the register
 handshake, whose request and acknowledge levels pass two-flop
 synchronizers while the address and data are held (interface
-specification, section 2). The chip need not relate them. In scan shift
-both clocks are pulsed in phase by the tester. The insertion delay of
-pix_clk at ss is about 4.4 ns to the registers (section 12). Twelve clock
-gates inside the block, six for the SRAMs and six for the gain and
-predictor tables, open only in clocks that use them and are enabled by
-``scan_en`` in test; the chip sees none of them.
-The Liberty views carry it in their arcs, so the chip balances its own
-registers against the views, not against the clock port.
+specification, section 2). The chip need not relate them. Either clock may
+run below its rated frequency, in any ratio to the other. The latencies of
+the interface specification, section 2.2, hold at the nominal clocks. In
+scan shift both clocks are pulsed in phase by the tester. The insertion
+delay of pix_clk at ss is about 4.4 ns to the registers (section 12).
+Twelve clock gates inside the block, six for the SRAMs and six for the
+gain and predictor tables, open only in clocks that use them and are
+enabled by ``scan_en`` in test; the chip sees none of them. The Liberty
+views carry it in their arcs, so the chip balances its own registers
+against the views, not against the clock port.
 
 6. Resets
 =========
 
 ``pix_rst_n`` and ``reg_rst_n`` are active low. Each is asserted
 asynchronously and released through a two-flop synchronizer of its own
-clock. Each must stay low for at least 100 ns, which is 8 ``pix_clk`` and
-4 ``reg_clk`` cycles, so that a register transfer in flight ends cleanly
-(interface specification, section 3). No release order is needed between
-the two. After a port rises, its side runs from the third rising edge of
-its clock. With ``test_mode`` high the synchronizers are bypassed and the
-reset ports act on the registers directly.
+clock. Each must stay low for at least the minimum length of the interface
+specification, section 3.1, so that a register transfer in flight ends
+cleanly. No release order is needed between the two. After a port rises,
+its side runs from the third rising edge of its clock. With ``test_mode``
+high the synchronizers are bypassed and the reset ports act on the
+registers directly.
 
 In a two-state simulation of the chip that starts every register at 0,
 the first reset does not reach the gain and predictor tables when

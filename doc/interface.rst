@@ -95,7 +95,9 @@ video, in blanking and with no video at all.
 
 Addresses are word addresses. Bits not listed read 0 and are ignored on
 write. The scalars (CONTROL.ENABLE, SCALE, FEED and COUPLING) take their
-programmed value at the next frame boundary and hold it for that frame. Tables take effect as section 2.4 states.
+programmed value at the next frame boundary and hold it for that frame. A
+read returns the programmed value, FEED and COUPLING above 256 included.
+Tables take effect as section 2.4 states.
 
 ===============  ===========  ======  ======  ===============================================
 Address          Name         Bits    Access  Function
@@ -135,22 +137,28 @@ Bit   Name         Set when
 1     SHORT_LINE   DE falls before 1280 clocks
 2     EXTRA_LINE   a 961st line starts before the next VS event
 3     EARLY_VS     a VS event comes before the 960th line has ended
-4     SHORT_BLANK  DE is low for fewer than 16 clocks between lines, or a
-                   frame boundary comes before the band-23 pass has ended
+4     SHORT_BLANK  DE is low for fewer than 16 clocks between two lines,
+                   also across a VS event, or a frame boundary comes after
+                   the 960th line has ended and before its band-23 pass has
+                   ended (an extra line abandons the pass)
 8     SYNCED       a VS event has been seen since the pixel reset
 9     PREV_VALID   as in the specification, section 3
 10    GRID_VALID   as in the specification, section 3
 11    BANK         1 when bank B is the current bank
 ====  ===========  =========================================================
 
-The error bits are counted only after SYNCED is set. A write of 1 clears a
-bit, and an error in the same clock sets it again.
+The error bits are counted only after the first frame boundary that
+follows a pixel reset. A write of 1 clears a bit, and an error in the same
+clock sets it again.
 
 2.4 Requests that meet
 ----------------------
 
-The cases where two requests can meet on one resource are resolved as
-follows.
+In the rules below, a request rises at the first ``reg_clk`` edge that
+samples ``reg_req`` high, a write is acknowledged at the ``reg_clk`` edge
+after which ``reg_ack`` is high, and a pixel pair or a DE rise enters at the
+``pix_clk`` edge that samples it. The cases where two requests can meet on
+one resource are resolved as follows.
 
 - A table write during active video. The pixel side applies the write in
   one clock. A pixel pair that enters ``vin_data`` after ``reg_ack`` uses
@@ -177,8 +185,8 @@ follows.
 3.1 Minimum length
 ------------------
 
-Each reset must stay low for at least 100 ns at the nominal clocks, which
-is 4 ``reg_clk`` cycles and 8 ``pix_clk`` cycles. The length covers the
+Each reset must stay low for at least 8 ``pix_clk`` cycles and 4
+``reg_clk`` cycles (102 ns at the nominal clocks). The length covers the
 handshake's round trip in the other domain. After a register-port reset
 the pixel side needs up to 3 ``pix_clk`` cycles (38.3 ns) to see the
 request low and lower its acknowledge, so that the reg_clk side, whose
@@ -243,5 +251,5 @@ request lowered, waiting for acknowledge low     completed once
 
 A read returns the value of the register at the access that is
 acknowledged. A request raised in the first cycle after the pixel reset
-ends is served once the pixel side has left reset. The video outputs are 0
-during the reset and until the first VS event after it.
+ends is served once the pixel side has left reset. The video outputs
+during and after a pixel reset are given in the specification, section 2.4.

@@ -93,8 +93,9 @@ Minimum horizontal blanking        16 clocks
 Minimum vertical blanking          4 lines of 1296 clocks
 =================================  ============================
 
-``vin_vs`` is active high. A VS event is a rising edge of ``vin_vs``. HS
-is carried through to the output and is not otherwise used.
+``vin_vs`` is active high. A VS event is a rising edge of ``vin_vs``, or
+``vin_vs`` high at the first edge sampled after a pixel reset. HS is carried
+through to the output and is not otherwise used.
 
 2.2 Frame and line counting
 ---------------------------
@@ -104,7 +105,8 @@ first high is clock 0 of the line. The pair in clock c of a line holds the
 pixels at columns x = 2c and x = 2c + 1.
 
 The frame boundary is the first DE rise after a VS event, not the VS event
-itself. The line that starts at the frame boundary is row 0, and each later
+itself. A DE rise sampled in the clock of a VS event is a frame boundary.
+The line that starts at the frame boundary is row 0, and each later
 DE rise adds one row. Row and column indices saturate at 959 and 2559 for
 all arithmetic of the compensator. The accumulator issues no memory access
 for pairs beyond count 1279 of a line or for lines after the 960th of a
@@ -130,20 +132,23 @@ the following hold, and broken otherwise.
 
 Each violation sets a sticky status bit (interface specification, STATUS).
 A frame whose 961st line starts before the next VS event is broken as an
-extra-line frame, and the band-23 pass of that frame is abandoned.
-After a broken frame, the contents of both accumulator banks and of the
-grid are unspecified, and the next frame treats them as invalid.
+extra-line frame, and the band-23 pass of that frame is abandoned. From a
+short line or a short blank on, the current bank and the grid entries that
+its frame still writes are unspecified. After a broken frame, the contents
+of both accumulator banks and of the grid are unspecified, and the next
+frame treats them as invalid.
 
 2.4 Output
 ----------
 
-From a pixel reset until the first VS event, every output is 0. From that
-event on, ``vout_de``, ``vout_hs`` and ``vout_vs`` repeat ``vin_de``,
-``vin_hs`` and ``vin_vs`` exactly 10 clocks later: a value that the block
-samples on ``vin_*`` at rising edge n is driven on ``vout_*`` after rising
-edge n + 9, so a receiver samples it at edge n + 10. ``vout_data`` carries
-the compensated pair of section 6 while ``vout_de`` is high and is 0 while
-it is low.
+From a pixel reset until the first VS event, every output is 0, and the
+inputs sampled before that event come out as 0. From that event on,
+``vout_de``, ``vout_hs`` and ``vout_vs`` repeat ``vin_de``, ``vin_hs`` and
+``vin_vs`` exactly 10 clocks later: a value that the block samples on
+``vin_*`` at rising edge n is driven on ``vout_*`` after rising edge n + 9,
+so a receiver samples it at edge n + 10. ``vout_data`` carries the
+compensated pair of section 6 while ``vout_de`` is high and is 0 while it
+is low.
 
 The outputs are exact for every line of every frame, good or broken, with
 one exception: the pixels of lines after the 960th line of a frame are
@@ -321,11 +326,13 @@ pipeline access, which comes within 4 clocks.
 5.6 Band-23 pass
 ----------------
 
-When the 960th line's schedule ends at its count 1303, a read pass of the same accumulator
-bank fetches the parked drops of band 23, one ladder per window, and the
-relaxation of band 23 runs with them. It runs on the same count for 323 windows (1,292 clocks)
-and so ends within the minimum vertical blanking of 5,184 clocks. The bank
-parity flips only at the next frame boundary.
+When the 960th line's schedule ends at its count 1303, a read pass of the
+same accumulator bank fetches the parked drops of band 23, one ladder per
+window, and the relaxation of band 23 runs with them. The pass runs on the
+same count for 323 windows (1,292 clocks). It takes counts 1304 to 2595 of
+the 960th line and so ends within the minimum vertical blanking of 5,184
+clocks. A frame boundary at count 2595 or earlier comes before the pass has
+ended. The bank parity flips only at the next frame boundary.
 
 5.7 Grid layout
 ---------------
