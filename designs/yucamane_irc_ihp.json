@@ -47,7 +47,8 @@
       "+test=windows +seed=5 +verilator+rand+reset+2",
       "+test=geometry +seed=6 +verilator+rand+reset+2",
       "+test=tables +seed=8 +verilator+rand+reset+2",
-      "+test=regs +seed=9 +verilator+rand+reset+2"
+      "+test=regs +seed=9 +verilator+rand+reset+2",
+      "+test=short_blank +seed=10 +verilator+rand+reset+2"
     ]
   },
   "spec": "doc/spec.rst",
