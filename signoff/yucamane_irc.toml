@@ -26,7 +26,8 @@ plusargs = ["+test=workload",
             "+test=windows +seed=5 +verilator+rand+reset+2",
             "+test=geometry +seed=6 +verilator+rand+reset+2",
             "+test=tables +seed=8 +verilator+rand+reset+2",
-            "+test=regs +seed=9 +verilator+rand+reset+2"]
+            "+test=regs +seed=9 +verilator+rand+reset+2",
+            "+test=short_blank +seed=10 +verilator+rand+reset+2"]
 
 # The table reset bench: table writes right after a reset of either domain,
 # and a downward fill of every entry. It counts for coverage and mutants,

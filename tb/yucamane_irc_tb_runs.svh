@@ -376,8 +376,8 @@
     push_min_frame(1, 0);
     y = 0;
     short_gaps = 0;
-    while (y < ACTIVE_LINES) begin
-      if (y == ACTIVE_LINES - 1 || random_range(0, 7) == 0) begin
+    while (y < ACTIVE_LINES - 1) begin
+      if (y == ACTIVE_LINES - 2 || random_range(0, 7) == 0) begin
         push_min_line(2, y, 0);
         y++;
         continue;
@@ -390,6 +390,9 @@
       push_min_line(2, y + 1, 0);
       y += 2;
     end
+    // The 960th line is 4k + 1 clocks long, so that its end falls where a
+    // read of the next frame's first words must wait a clock for its slot
+    push_min_line(2, ACTIVE_LINES - 1, 0, MIN_HBLANK, ACTIVE_CLOCKS - 3);
     push_line(MIN_LINE, 0, 1282, 1290, 0, 400, -1, -1, 0);
     for (int i = 0; i < 3; i++) push_line(MIN_LINE, 0, 1282, 1290, -1, -1, -1, -1, 0);
     $display("frame 2: %0d full lines after DE low for 6 clocks or fewer", short_gaps);
