@@ -179,9 +179,36 @@ proc add_diodes {pins} {
             [$diode findITerm DIODE] connect [$gate getNet]
             $diode setLocation $x $y
             $diode setPlacementStatus PLACED
+            dict set ::diode_targets [$diode getName] [list $x $y]
         }
     }
     return $added
+}
+
+# A diode that finds no free site near its gate, as beside the packed top
+# row of the table area's west strip, is put hundreds of um away by the
+# legalizer, and its long wire can break the rule on other gates of its
+# net. Such a diode is taken out again, and its pin is left to the next
+# check.
+set diode_reach 50.0
+
+proc drop_far_diodes {} {
+    global block diode_reach
+    set dropped 0
+    dict for {name target} $::diode_targets {
+        set diode [$block findInst $name]
+        lassign [$diode getLocation] x y
+        lassign $target target_x target_y
+        set distance [microns [expr {abs($x - $target_x) + abs($y - $target_y)}]]
+        if {$distance > $diode_reach} {
+            set net [[$diode findITerm DIODE] getNet]
+            odb::dbInst_destroy $diode
+            puts "eco: $name dropped, [format %.1f $distance] um from its gate on [$net getName]"
+            incr dropped
+        }
+    }
+    set ::diode_targets [dict create]
+    return $dropped
 }
 
 proc repair_round {round antenna_pins slew_margin repair} {
@@ -214,6 +241,7 @@ proc repair_round {round antenna_pins slew_margin repair} {
     set_placement_padding -masters $tie_master -left 1 -right 1
     join_regions
     detailed_placement
+    set diodes [expr {$diodes - [drop_far_diodes]}]
     foreach inst [$block getInsts] {
         set name [$inst getName]
         if {[dict exists $placed $name]} {
@@ -258,6 +286,7 @@ proc repair_round {round antenna_pins slew_margin repair} {
 # place. A pass can bring a net that had little slew to spare over its
 # limit with its diodes' load, and the next turn then repairs it.
 set round_log {}
+set diode_targets [dict create]
 # Diode names go on from those of an earlier ECO on the same block
 set diode_count 0
 foreach inst [$block getInsts] {
@@ -299,7 +328,7 @@ set pin_contacts [remove_pin_contacts]
 
 filler_placement $filler_masters
 global_connect
-check_placement
+check_placement -verbose
 
 save_stage 9_eco
 write_def $build/final.def
