@@ -234,7 +234,9 @@ proc repair_round {round antenna_pins slew_margin repair} {
     set diodes [add_diodes $antenna_pins]
 
     foreach inst [$block getInsts] {
-        if {[dict exists $placed [$inst getName]] && ![$inst isFixed]} {
+        set name [$inst getName]
+        if {[dict exists $placed $name] && ![$inst isFixed] &&
+            [lindex [dict get $placed $name] 0] eq [[$inst getMaster] getName]} {
             $inst setPlacementStatus LOCKED
         }
     }
