@@ -172,6 +172,7 @@ proc add_diodes {pins} {
         if {$limit > 1000} {
             set count [expr {max(1, int(ceil(($share - 1 + $antenna_check_margin / 100.0) / 0.1)))}]
         }
+        dict set ::diode_pins $pin_name 1
         for {set copy 0} {$copy < $count} {incr copy} {
             incr added
             set diode [odb::dbInst_create $block $master antenna_diode_[incr ::diode_count]]
@@ -211,6 +212,21 @@ proc drop_far_diodes {} {
     return $dropped
 }
 
+# A pin still over its limit after a pass that gave it a diode is joined to
+# its diodes only through a higher layer, as on a clock net whose gate sits
+# on a met3 trunk that rises to met4 before it reaches the diode. Its net
+# is routed anew instead, with its diodes in place, and gets no more.
+proc stubborn_nets {antenna_pins} {
+    set nets [dict create]
+    foreach entry $antenna_pins {
+        lassign $entry net pin - share -
+        if {$share > 1.0 && [dict exists $::diode_pins $pin]} {
+            dict set nets $net 1
+        }
+    }
+    return [dict keys $nets]
+}
+
 proc repair_round {round antenna_pins slew_margin repair} {
     global build block max_wire_length setup_margin hold_margin tie_master diode_master
 
@@ -231,7 +247,14 @@ proc repair_round {round antenna_pins slew_margin repair} {
         repair_timing -setup -setup_margin $setup_margin
         repair_timing -hold -hold_margin $hold_margin
     }
-    set diodes [add_diodes $antenna_pins]
+    set anew [stubborn_nets $antenna_pins]
+    set diode_entries {}
+    foreach entry $antenna_pins {
+        if {[lsearch -exact $anew [lindex $entry 0]] < 0} {
+            lappend diode_entries $entry
+        }
+    }
+    set diodes [add_diodes $diode_entries]
 
     foreach inst [$block getInsts] {
         set name [$inst getName]
@@ -272,6 +295,16 @@ proc repair_round {round antenna_pins slew_margin repair} {
             }
         }
     }
+    foreach name $anew {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
+        if {$net eq "NULL"} { error "repair_round: no net $name in the database" }
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+        dict set rerouted [$net getName] 1
+        puts "eco: $name routed anew for its antenna"
+    }
     puts "eco: round $round, $repeaters repeaters, $diodes diodes, $changed cells changed,\
           [dict size $rerouted] nets routed again"
     global_route -end_incremental
@@ -289,6 +322,7 @@ proc repair_round {round antenna_pins slew_margin repair} {
 # limit with its diodes' load, and the next turn then repairs it.
 set round_log {}
 set diode_targets [dict create]
+set diode_pins [dict create]
 # Diode names go on from those of an earlier ECO on the same block
 set diode_count 0
 foreach inst [$block getInsts] {
