@@ -214,17 +214,57 @@ proc drop_far_diodes {} {
 
 # A pin still over its limit after a pass that gave it a diode is joined to
 # its diodes only through a higher layer, as on a clock net whose gate sits
-# on a met3 trunk that rises to met4 before it reaches the diode. Its net
-# is routed anew instead, with its diodes in place, and gets no more.
+# on a met3 trunk that rises to met4 before it reaches the diode, and a new
+# route of the net takes the same shape. Its cell is swapped for the
+# smallest one of its family whose input has gate area enough for the
+# ratio, with the margin kept. A pin that no such cell serves has its net
+# routed anew, with its diodes in place. Neither gets more diodes.
+proc larger_gate {inst_name term_name share} {
+    global block antenna_check_margin
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} { set inst [$block findInst [string map {\\ ""} $inst_name]] }
+    if {$inst eq "NULL"} { error "larger_gate: no instance $inst_name in the database" }
+    set master [$inst getMaster]
+    set area [lindex [[[$master findMTerm $term_name] getDefaultAntennaModel] getGateArea] 0 0]
+    set needed [expr {$area * $share * (1 + $antenna_check_margin / 100.0)}]
+    set family [regsub {_[0-9]+$} [$master getName] ""]
+    set best ""
+    set best_area 0.0
+    foreach lib [[ord::get_db] getLibs] {
+        foreach candidate [$lib getMasters] {
+            if {![regexp "^${family}_\[0-9\]+\$" [$candidate getName]]} continue
+            set term [$candidate findMTerm $term_name]
+            if {$term eq "NULL"} continue
+            set gate [lindex [[$term getDefaultAntennaModel] getGateArea] 0 0]
+            if {$gate >= $needed && ($best eq "" || $gate < $best_area)} {
+                set best $candidate
+                set best_area $gate
+            }
+        }
+    }
+    if {$best eq ""} { return 0 }
+    set kept [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $best
+    $inst setDoNotTouch $kept
+    puts "eco: $inst_name swapped from [$master getName] to [$best getName] for its antenna"
+    return 1
+}
+
 proc stubborn_nets {antenna_pins} {
     set nets [dict create]
     foreach entry $antenna_pins {
         lassign $entry net pin - share -
         if {$share > 1.0 && [dict exists $::diode_pins $pin]} {
-            dict set nets $net 1
+            set split [string last / $pin]
+            if {[larger_gate [string range $pin 0 [expr {$split - 1}]] [string range $pin [expr {$split + 1}] end] $share]} {
+                if {![dict exists $nets $net]} { dict set nets $net 0 }
+            } else {
+                dict set nets $net 1
+            }
         }
     }
-    return [dict keys $nets]
+    return $nets
 }
 
 proc repair_round {round antenna_pins slew_margin repair} {
@@ -247,10 +287,10 @@ proc repair_round {round antenna_pins slew_margin repair} {
         repair_timing -setup -setup_margin $setup_margin
         repair_timing -hold -hold_margin $hold_margin
     }
-    set anew [stubborn_nets $antenna_pins]
+    set stubborn [stubborn_nets $antenna_pins]
     set diode_entries {}
     foreach entry $antenna_pins {
-        if {[lsearch -exact $anew [lindex $entry 0]] < 0} {
+        if {![dict exists $stubborn [lindex $entry 0]]} {
             lappend diode_entries $entry
         }
     }
@@ -295,7 +335,8 @@ proc repair_round {round antenna_pins slew_margin repair} {
             }
         }
     }
-    foreach name $anew {
+    dict for {name anew} $stubborn {
+        if {!$anew} continue
         set net [$block findNet $name]
         if {$net eq "NULL"} { set net [$block findNet [string map {\\ ""} $name]] }
         if {$net eq "NULL"} { error "repair_round: no net $name in the database" }
