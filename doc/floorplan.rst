@@ -48,7 +48,7 @@ the keep-out, as the next table gives it.
 =================================  ==================
 Quantity                           Value
 =================================  ==================
-Cell area (scan flip-flops)        356,144 um2
+Cell area (scan flip-flops)        356,249 um2
 Macro area (8 x 683.1 x 416.54)    2,276,308 um2
 Keep-out area                      40,000 um2
 Die                                2,235.60 x 1,398.08 um
@@ -59,11 +59,13 @@ Starting utilization               44.8%
 The cell area counts every cell of the netlist, with each flip-flop at the
 area of the scan flip-flop that replaces it, and the 104 SRAM pin drivers.
 The floorplan stage stops if the cells would fill more than 45% of the
-core. The floorplan check holds the placed design to 44% within one point.
-The inset costs 0.8 point against release 1.0.1's core of the whole die
-(44.0% to 44.8%), and the register that the RTL gained adds 146 um2, under
-0.1 point, so the block starts 0.8 point over the requirements' 44%,
-within the check's tolerance.
+core. The floorplan check holds the placed design to 44% within one point,
+and the placed design of release 1.2.2 gives 44.95%. The inset costs 0.8
+point against release 1.0.1's core of the whole die, so the block starts
+0.8 point over the requirements' 44%, within the check's tolerance, and
+leaves under 0.1 point of it. The figures are those of release 1.2.2's
+netlist, whose compensator keeps two bytes of each band's first grid word
+(runs, "Release 1.2.2", section 2).
 
 3. Macros
 =========
@@ -290,8 +292,8 @@ left to the placer. Their inputs carry the address arithmetic in the same
 clock, and placed at the pins of u_grid_3, across the block from that
 logic, they missed setup by 1.025 ns on the global routes after the clock
 tree (trial XLC30). The placer puts them beside that logic, up to 1,212 um
-from the pins along the axes in release 1.1's final layout and 920.2 um in
-release 1.2's, and repair buffers those wires.
+from the pins along the axes in release 1.1's final layout and 1,008.0 um
+in release 1.2.2's, and repair buffers those wires.
 
 The floorplan check finds every port and every port-0 pin of every SRAM,
 fails on one without its register, and measures each distance along the

@@ -171,15 +171,15 @@ shift       1            1          scan shift, both driven by the tester
 In the chip, ``test_mode`` and ``scan_en`` must come from the test
 controller or be tied low, and must be static in functional mode. The
 block has eight scan chains between ``scan_in[i]`` and ``scan_out[i]``, of
-749 to 750 flip-flops, with two lockup latches where a chain passes from
+759 to 760 flip-flops, with three lockup latches where a chain passes from
 reg_clk to pix_clk. The chains are stitched anew in each layout, so
-release 1.2's differ from release 1.1's. They are described in the scan
+release 1.2.2's differ from release 1.2's. They are described in the scan
 views of section 10.
 
 In a gate-level simulation of the chip in functional mode, hold
 ``scan_en`` at a constant 0 rather than setting it from a process. A
 two-state simulator that sees it set from a timed process keeps the scan
-multiplexer of each of the block's 5,996 scan flip-flops live, and the
+multiplexer of each of the block's 6,077 scan flip-flops live, and the
 block's final netlist then ran four to five times slower than with the
 enable tied ("Yucamane-IRC top-level testbench", section 9).
 
@@ -399,4 +399,4 @@ that power in.
 - The channels carry what they were measured to route. An ECO that
   reroutes many nets may be hard to close.
 - The pin registers of the SRAM inputs stand beside their address logic,
-  up to 920.2 um from their pins (floorplan document, section 6.2).
+  up to 1,008.0 um from their pins (floorplan document, section 6.2).
