@@ -129,7 +129,7 @@ specification, section 2). The chip need not relate them. Either clock may
 run below its rated frequency, in any ratio to the other. The latencies of
 the interface specification, section 2.2, hold at the nominal clocks. In
 scan shift both clocks are pulsed in phase by the tester. The insertion
-delay of pix_clk at ss is about 4.4 ns to the registers (section 12).
+delay of pix_clk at ss is about 4.2 ns to the registers (section 12).
 Twelve clock gates inside the block, six for the SRAMs and six for the
 gain and predictor tables, open only in clocks that use them and are
 enabled by ``scan_en`` in test; the chip sees none of them. The Liberty
@@ -346,18 +346,17 @@ Target                           Check
 12. Figures and estimates
 =========================
 
-The figures below are sign-off's, from the release run of release 1.2
-("Release 1.2 layout", runs, section 6), and equal those of whole run 2
-(section 5).
+The figures below are sign-off's, from whole run 4 of release 1.2.2
+("Release 1.2.2", runs, section 5), whose layout the release run rebuilt.
 
 =================================  ==========================================
 Figure                             Value
 =================================  ==========================================
-Setup WNS, func at ss              +0.732 ns
-Hold WNS, func and shift at ff     +0.115 ns
-pix_clk mean arrival at registers  4.39 ns at ss, 2.40 at tt, 1.53 at ff
-reg_clk mean arrival at registers  3.72 ns at ss, 2.06 at tt, 1.37 at ff
-Power in the bench's workload      61.2 mW, of it 34.5 mW in the SRAMs
+Setup WNS, func at ss              +0.953 ns
+Hold WNS, func and shift at ff     +0.093 ns
+pix_clk mean arrival at registers  4.21 ns at ss, 2.31 at tt, 1.49 at ff
+reg_clk mean arrival at registers  3.54 ns at ss, 1.96 at tt, 1.31 at ff
+Power in the bench's workload      60.4 mW, of it 34.5 mW in the SRAMs
 Static IR drop                     0.023% (0.42 mV) on each rail, fed at
                                    every met5 supply pin
 =================================  ==========================================
@@ -392,8 +391,8 @@ that power in.
 14. Open items
 ==============
 
-- The global route of the block overflows (10,591 tracks at placement
-  and 15,104 after the clock tree at the reserves that the floorplan
+- The global route of the block overflows (11,870 tracks at placement
+  and 15,413 after the clock tree at the reserves that the floorplan
   document derives), which is kept as a departure because the detailed
   route closes with no violation (floorplan document, section 10).
 - The channels carry what they were measured to route. An ECO that

@@ -89,6 +89,10 @@ IHP SG13G2, 1.1  slow_1p08V_125C  40,275    1,820,479 um2   +0.36 ns (estimate)
 sky130hd, 1.2    ss_100C_1v60     30,949    2,589,776 um2   +0.29 ns (estimate), +0.48 ns
                                                             placed, +0.73 ns routed
 IHP SG13G2, 1.2  slow_1p08V_125C  38,829    1,809,274 um2   +0.26 ns (estimate)
+sky130hd, 1.2.2  ss_100C_1v60     31,019    2,592,730 um2   +0.12 ns (estimate), +0.79 ns
+                                                            placed, +0.95 ns routed
+IHP SG13G2,      slow_1p08V_125C  39,199    1,815,422 um2   +0.20 ns (estimate)
+1.2.2
 ===============  ===============  ========  ==============  ================================
 
 The SRAMs take 2,276,308 um2 on sky130 and 1,205,201 um2 on IHP. The IHP
@@ -100,6 +104,15 @@ routed slack from run 6 of "Closure of the routed block". The ECO 1 row
 comes from the synthesis of the patched RTL by ``make eco1`` at commit
 b2d069f (release 1.0.1) and from
 whole run 1 of "ECO 1: no accumulator access after the 960th line".
+
+The rows of release 1.2.2 come from ``make synth``, ``make place`` and
+``make synth-ihp`` on the RTL of release 1.2.2, whose compensator keeps
+two bytes of each band's first grid word, and the routed slack from its
+record run ("Release 1.2.2", runs, section 5). Against release 1.2 the
+sky130 netlist has 70 more cells and 81 more flip-flops, and the IHP
+netlist 370 more cells. The IHP netlist holds only sg13g2 cells and the
+eight macros and passes every run of the bench at gate level,
+``short_blank`` among them.
 
 The rows of release 1.2 come from ``make synth``, ``make place`` and
 ``make synth-ihp`` on the RTL of release 1.2, in the release's

@@ -181,3 +181,34 @@ A first attempt at the far diodes, which let the cells beside such a diode
 move and legalized again, made the antenna passes diverge (0, 2 and then 4
 pins over), because the moved cells' nets were routed again without the
 router's antenna cure. It was dropped before its run ended.
+
+5. Whole run 4: the record
+==========================
+
+With the cell swap, the ECO stage closed in 2,511 s: one repair round and
+six diode passes, the fourth of which swapped ``clkbuf_leaf_414_pix_clk``
+to a clkbuf_8, and 0 pins over a limit after it. The flow's own figures
+after the stage were setup +0.952 ns and hold +0.093 ns, no router
+violation and no limit missed. The project's own checks of ``make
+signoff`` then passed with every bad case failing as expected, among them
+``check-floorplan`` (44.95%), ``scan-sim`` (8 chains, 6,077 flip-flops, 3
+lockup latches), ``xsim-final``, ``equivalence-final`` (certificate
+accepted) and ``short-blank-bad``.
+
+``signoff run signoff/yucamane_irc.toml -j 8 --record`` on that layout
+(commit 3a5d2e0, with a clean-checkout layout running beside it) ended
+``SIGNOFF PASS yucamane_irc: 29 passed; not applicable: frozen, rebuilt,
+levels, faults, record`` in 51 minutes, and wrote ``runs/signoff.csv``
+(commit af7d500). Against release 1.2's record, setup went from +0.732 to
++0.953 ns, hold from +0.115 to +0.093 ns, power from 61.20 to 60.36 mW,
+wire from 2.620 to 2.519 m, and the timed endpoints from 36,926 to 37,415.
+The wire length and the excepted endpoints (154 to 160) moved by more than
+the record check's 2%, so release 1.2's record could not stand.
+
+The mutant check caught 30 of 30 mutants and 16 of 20 control mutants by
+the design's own bench, and 18 of 20 with the extra benches: mutant 97 by
+the schedule check in ``short_blank`` and mutant 104
+(``u_acc_a_lo.pin_en``) by the same check in ``resets``. Mutants 96 and
+109 survive every bench; 4, 7, 98 and 107 were replaced as equivalent.
+The ``rtl`` check left 325 of 18,805 compare points to 20,000 random
+cycles, the accumulator's bottom product among them, as before.
