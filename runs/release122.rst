@@ -212,3 +212,48 @@ the schedule check in ``short_blank`` and mutant 104
 109 survive every bench; 4, 7, 98 and 107 were replaced as equivalent.
 The ``rtl`` check left 325 of 18,805 compare points to 20,000 random
 cycles, the accumulator's bottom product among them, as before.
+
+6. Release run
+==============
+
+Commit cc10374 was cloned into a folder beside the locked specification
+files, with an empty build folder, and ``make signoff THREADS=8`` ran
+there. Whole run 4's record was written 27 minutes into this run, as its layout
+reached the ECO stage, so the clone was moved on to commit af7d500, which
+changes only ``runs/signoff.csv``, long before its sign-off runs began.
+The layout's inputs are the same at both commits, and no stage ran twice. The
+layout came out as whole run 4's: its ``final.def`` and ``final.v`` have
+the same SHA-256 (c21084df... and 4090df8c...). The ECO stage took
+2,603 s. Every own check and bad case of ``make signoff`` passed, among
+them ``check-floorplan`` and ``check-floorplan-final`` (44.95%),
+``scan-sim`` (8 chains, 6,077 flip-flops, 3 lockup latches),
+``xsim-final``, ``slots`` with ``short_blank``, ``short-blank-bad`` (41
+error lines), ``equivalence-final`` (16 s) and its bad case, and
+``mutant-equivalent``. The release run ended:
+
+.. code-block:: text
+
+   PASS  slack        48 of 48 items passed, 121 s
+   PASS  antenna      1 of 1 items passed, 137 s
+   PASS  lvs          10 of 10 items passed, 827 s
+   PASS  drc          3 of 3 items passed, 1049 s
+   PASS  rtl          7 of 7 items passed, 1062 s
+           note: not a full proof: 325 of 18805 compare points rest on 20000 random cycles (u_accumulator.bottom_product[10], ...)
+   PASS  power        4 of 4 items passed, 1226 s
+   PASS  gatesim      16 of 16 items passed, 1262 s
+   PASS  mutants      2 of 2 items passed, 1510 s
+           note: control: 80.0% by the design's own bench alone, which is what binds at a release
+   PASS  record       20 of 20 items passed, 0 s
+   SIGNOFF PASS yucamane_irc: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The figures equal whole run 4's: setup +0.953 ns, hold +0.093 ns, power
+60.36 mW. The design's own bench caught 30 of 30 mutants and 16 of 20
+control mutants (96, 97, 104 and 109 survive it), and its eight runs took
+69 s together. The gate-level runs, by ``flow/gatesim_times.py`` as in
+"Release 1.2.1", section 1, took at most 272 s for one start of the final
+netlist, at 0.75 to 1.01 times the synthesized netlist's time, and the
+power check's own workload run 766 s. The IHP reference's run (``--only
+lock,design,bench,gatesim,size``) passed its bench and every gate-level
+run of the synthesized netlist, ``short_blank`` among them, with only
+the final-netlist item open as listed. ``make signoff`` exited 0 after
+6,236 s (104 minutes).

@@ -56,6 +56,12 @@ Release 1.2 layout, whole run 2   sign-off        +0.73 ns  0.00 ns   +0.11 ns  
 Release 1.2                       sign-off        +0.73 ns  0.00 ns   +0.11 ns  n/a            0       3.111 mm2
 Release 1.2.1, whole run 3        sign-off        +0.73 ns  0.00 ns   +0.11 ns  n/a            0       3.111 mm2
 Release 1.2.1                     sign-off        +0.73 ns  0.00 ns   +0.11 ns  n/a            0       3.111 mm2
+Release 1.2.2, whole words        floorplan       n/a       n/a       n/a       n/a            n/a     3.111 mm2
+Release 1.2.2, whole run 1        ECO stage       +0.73 ns  0.00 ns   +0.05 ns  11,870 tracks  0       3.111 mm2
+Release 1.2.2, whole run 2        ECO stage       +0.73 ns  0.00 ns   +0.05 ns  11,870 tracks  0       3.111 mm2
+Release 1.2.2, whole run 3        ECO stage       +0.73 ns  0.00 ns   +0.05 ns  11,870 tracks  0       3.111 mm2
+Release 1.2.2, whole run 4        sign-off        +0.95 ns  0.00 ns   +0.09 ns  n/a            0       3.111 mm2
+Release 1.2.2                     sign-off        +0.95 ns  0.00 ns   +0.09 ns  n/a            0       3.111 mm2
 ================================  ==============  ========  ========  ========  =============  ======  =========
 
 The overflow is the global placer's density overflow for runs that stopped
@@ -108,3 +114,10 @@ held those of whole run 4 of "Release 1.1 layout".
 Release 1.2.1 ("Release 1.2.1") keeps release 1.2's layout and changes the
 bench; its rows are sign-off's. Its whole run 3 wrote ``runs/signoff.csv``
 again with ``--record``, and the file did not change.
+
+For the rows of release 1.2.2 ("Release 1.2.2") the overflow is the
+global route's after placement. "Whole words" stopped at the floorplan
+stage on its utilization. Whole runs 1 to 3 stopped in the ECO stage, and
+their slack and DRC figures are those of the detailed route before it, on
+the flow's extraction. Whole run 4 and the release run give sign-off's
+figures. Whole run 4 wrote ``runs/signoff.csv`` with ``--record``.
